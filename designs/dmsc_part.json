@@ -1,0 +1,75 @@
+{
+  "top": "dmsc_part",
+  "files": [
+    "rtl/dmsc_part_pkg.sv",
+    "rtl/dmsc_clock_gate.sv",
+    "rtl/dmsc_sram_2048x64.sv",
+    "rtl/dmsc_part_stats.sv",
+    "rtl/dmsc_part_div.sv",
+    "rtl/dmsc_part_coef.sv",
+    "rtl/dmsc_part_bank.sv",
+    "rtl/dmsc_part_interp.sv",
+    "rtl/dmsc_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dmsc_tb",
+    "files": [
+      "rtl/dmsc_pkg.sv",
+      "rtl/dmsc_sync.sv",
+      "rtl/dmsc_reset_sync.sv",
+      "rtl/dmsc_sram_1024x64.sv",
+      "rtl/dmsc_seq.sv",
+      "rtl/dmsc_gain.sv",
+      "rtl/dmsc_linebuf.sv",
+      "rtl/dmsc_guide.sv",
+      "rtl/dmsc_bcast.sv",
+      "rtl/dmsc_merge.sv",
+      "rtl/dmsc_csr.sv",
+      "rtl/dmsc_cfg_cdc.sv",
+      "rtl/dmsc_top.sv",
+      "tb/dmsc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dmsc.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dmsc_part/setup.tcl",
+    "sdc": [
+      "constraints/dmsc_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

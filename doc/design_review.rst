@@ -1,0 +1,112 @@
+Honiton-DMSC design review
+==========================
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
+Each finding below was fixed in the plan, and the fix is part of *Honiton-DMSC specification*.
+The last column names the bench run (``dmsc_tb`` with ``+test=NAME``), the RTL assertion or the CI check that covers the case.
+A run or check marked *planned* does not exist yet.
+
+Findings R15 to R17 come from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - With no pixels arriving, software writes the gains and applies, then a frame starts. The core side of the configuration transfer sat behind the pipeline's clock gate and saw no edges, so the engine either hung with ``s_axis_tready`` low or ran the first pixels on the old gains and size.
+     - serious
+     - The core side of the transfer, the pending and active sets and the ``clk`` reset synchronizer run on the ungated clock. The pending set becomes active in one clock while no frame is in progress.
+     - ``config_idle``: idle for over 1,000 clocks, write and read back every register, apply, send a frame, check pixel (0, 0), the gain of every band and the frame size.
+   * - R2
+     - Loading the set at frame start tied the pixel path to the register domain. ``reg_rst_n`` held across a frame start kept ``s_axis_tready`` low for the whole reset, and a 1 to 2 clock ``rst_n`` pulse while ``ack`` was high, followed by ``tuser`` in the first clock after release, completed a transfer at once with a stale set and left a false ``ack``.
+     - serious
+     - The transfer runs on apply, not at frame start, with a four-phase handshake in which each side starts only when it sees the other's signal low. Either reset drops a partial transfer. The register side sees any core reset pulse through its own reset synchronizer of ``rst_n`` and replays the last applied set. A frame start never waits.
+     - ``reset_core`` and ``reset_reg``: each reset alone in mid-traffic, inside the transfer window and held across a frame start, with an access in the first cycle after release.
+   * - R3
+     - A band of 770 um held two 336.46 um line-buffer rows, two 40 um channels and halos needing 793 um, which left 28 um of placeable depth per channel for the output registers, tie cells, hold cells and the output bus. 40 um channels beside stacked SRAMs are known to fail global route.
+     - serious
+     - A band of 800 um derived from the macro heights, channels of at least 45 um placeable depth, plain channels left out of the utilization measure.
+     - CI floorplan check of channel depth, halos and utilization; top global route with no overflow in the band (planned).
+   * - R4
+     - With NUM_DIVIDERS of 2 or 3, dividers taken in turn by tile column get a task every 8 or 12 clocks while a 16-clock quotient is still running. The lockstep pipeline cannot stall, so quotients are lost.
+     - serious for N below 4
+     - NUM_DIVIDERS is 4 (radix 2, 16 clocks), 2 (radix 4, 8 clocks) or 1 (pipelined), so each divider has 4 x NUM_DIVIDERS clocks.
+     - RTL assertion that no divider is given a task while busy; the bench on builds with NUM_DIVIDERS 1, 2 and 4 (project test outside sign-off).
+   * - R5
+     - A 16/16 split of the 32-bit coefficient entry clips d = I - a G (I = 50,000 with a = 0 gives +50,000, and I = 1,000, G = 40,000, a = 0.5 gives -19,000), so the output no longer equals the sample at its own site.
+     - minor
+     - a is unsigned Q2.11 (13 bits) and d is 19-bit signed.
+     - Model check that the output at every site equals the gained sample; every bench run compares all pixels with the model.
+   * - R6
+     - The plan claimed that an output delay of 9 rows was the only one that works. D = 8 also meets both bounds with a row of margin each way and removes a same-row overwrite race.
+     - minor
+     - D = 8 with 10 padding rows. The zero-weight read at output row 4t + p contributes nothing whatever the entry holds.
+     - RTL assertion that every weighted coefficient read finds the row it expects.
+   * - R7
+     - One fixed slot per line-buffer macro cannot carry the raw ring, where one macro takes two row reads and the incoming row's write in each group of 4 clocks.
+     - minor
+     - A slot per access, with the write of row r after the read of row r - 4 at the same word.
+     - RTL assertion on that order; every bench run crosses the ring wrap and is compared with the model.
+   * - R8
+     - Guide rows 0 and 1 cannot weight every band equally, since the same-band row above the frame has not arrived. Filling from received rows gives some bands zero or double weight there.
+     - minor
+     - The edge rule is stated in the specification and matched bit for bit by the model. The top-edge bias is a known deviation.
+     - Model comparison of every bench frame, with distinct band levels in the top rows.
+   * - R9
+     - Gains, lambda and size take several writes, and a frame start inside an update loaded a mixed set (gains 0 to 7 new, 8 to 15 old).
+     - minor
+     - Only a set committed by APPLY is transferred.
+     - ``config_frame``: register writes across a frame start, the frame checked to run wholly on one set.
+   * - R10
+     - ``reg_rst_n`` asserted while ``ack`` is high and already sampled: the core captured the data bus while the reset was changing it, giving a torn set.
+     - minor
+     - ``reg_rst_n`` does not clear the transfer register, and the core captures only after it has synchronized ``req``.
+     - ``reset_reg``: ``reg_rst_n`` inside the transfer window, the core keeps a complete set.
+   * - R11
+     - The band centre lies in macro halos, so neither the clock root nor the broadcast launch registers could be placed there. The nearest sites were 340 to 390 um off centre, with crossings over line buffers where no repeater fits.
+     - minor
+     - A spine of at least 60 um between the second and third line buffers of each row holds the clock root, the launch registers and the north-south wiring on Metal2 and Metal4.
+     - Clock skew report at the four partition clock pins and broadcast hold at the fast corner (planned, after the top's clock tree).
+   * - R12
+     - An outline of 3900 x 2770 um has an aspect of 1.41, not near 3:2, and the band fix made it worse.
+     - minor
+     - Partitions of about 2020 x 955 um and a die of about 4081 x 2710 um (1.51).
+     - CI floorplan check of the aspect ratio.
+   * - R13
+     - A partition width of 1930 um is not a multiple of the 0.48 um track pitch, so the mirrored copies put their pin-edge pins off the top's tracks.
+     - minor
+     - Partition width a multiple of 0.48 um (2020.32 um).
+     - CI floorplan check that every partition pin lies on a top routing track.
+   * - R14
+     - A line gap of 32 clocks was marginal. Partition 3's window at tile column 511 needs padded column 2051, and slot waits, sums, divide and coefficient write take 30 to 32 clocks.
+     - minor
+     - G = 64, derived in the specification from the worst partition and the divider latency.
+     - RTL assertion that the last coefficient write of every line lands before the line's gap ends; the bench on builds with NUM_DIVIDERS 1, 2 and 4.
+   * - R15
+     - Set A is applied and, while its handshake is still running, software changes a gain and applies set B. If APPLY is a pulse, B is acknowledged on the port but never reaches the core, since a new request cannot start yet.
+     - serious
+     - An APPLY write is held (``csr_ack`` delayed) until the previous handshake is idle, then copied and sent. While the core is in reset it is acknowledged at once and sent as the replay. BUSY reads the transfer state.
+     - ``config_frame``: two applies back to back, ``csr_ack`` of the second held, BUSY read, next frame on set B.
+   * - R16
+     - Software applies enable = 0 and the next frame start makes it active. With ``s_axis_tready`` low no frame start can ever be taken again, so a later set with enable = 1 never becomes active and the input hangs until a core reset.
+     - serious
+     - The pending set becomes active whenever no frame is in progress, not only on a frame's first sample. While disabled, ``s_axis_tready`` is low.
+     - ``enable``: disable between frames, ``s_axis_tready`` low for over 1,000 clocks, re-enable, the next frame taken and correct.
+   * - R17
+     - The transfer register is not cleared by ``reg_rst_n`` and the register side replays its last set whenever the core leaves reset. At power-up both resets end before any apply, so the replay would send random gains and frame size over the core's defaults.
+     - serious
+     - A valid flag, cleared by ``reg_rst_n`` and set by APPLY, gates the replay. A core reset after a register reset leaves the defaults until the next apply.
+     - ``powerup``: ``reg_rst_n`` then ``rst_n`` with no apply, the core runs on its defaults; gate simulation from random starts (sign-off) covers the random power-up state.
+
+Budget notes that needed no change
+----------------------------------
+
+* The 2048-word read takes 8.99 to 9.29 ns at the slow corner and 9.76 ns derated, which leaves about 1 ns with a scan flop's setup and the uncertainty, so bank outputs go straight into registers.
+* SRAM data, mask and address inputs need up to about 1 ns of hold, so hold repair puts delay cells on macro inputs.
+* Idle power with the root gates closed was estimated near 1% of full load.
+* The top's TopMetal2 straps fed at both ends were estimated to drop about 0.2%.

@@ -1,0 +1,359 @@
+Honiton-DMSC interface
+======================
+
+These notes give what is seen at the ports and registers of ``dmsc_top`` and ``dmsc_part``.
+The function behind them is in *Honiton-DMSC specification*.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 87.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 25 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register-domain reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - clk
+     - west
+     - raw mosaic sample
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - west
+     - sample valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - west
+     - sample taken when high with ``s_axis_tvalid``
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - clk
+     - west
+     - first sample of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - west
+     - last sample of a line
+   * - ``m_axis_tdata``
+     - out
+     - 256
+     - clk
+     - east
+     - output pixel, band b in bits 16b+15..16b
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - east
+     - pixel valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - east
+     - pixel taken when high with ``m_axis_tvalid``
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - clk
+     - east
+     - first pixel of a frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - east
+     - last pixel of a line
+   * - ``csr_req``
+     - in
+     - 1
+     - reg_clk
+     - north
+     - access request, held until ``csr_ack``
+   * - ``csr_we``
+     - in
+     - 1
+     - reg_clk
+     - north
+     - write when high, read when low
+   * - ``csr_addr``
+     - in
+     - 8
+     - reg_clk
+     - north
+     - byte address, bits 1..0 ignored
+   * - ``csr_wdata``
+     - in
+     - 32
+     - reg_clk
+     - north
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - reg_clk
+     - north
+     - one-cycle acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - reg_clk
+     - north
+     - read data, valid with ``csr_ack``, zero otherwise
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode, bypasses reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable, opens the clock gates
+   * - ``scan_in``
+     - in
+     - 20
+     - shift
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - shift
+     - south
+     - scan chain outputs, low until the chains are stitched
+
+Pixel input
+-----------
+
+A sample is taken on a rising edge of ``clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+A frame is H lines of W samples in raster order, its first sample with ``s_axis_tuser`` high and the last sample of each line with ``s_axis_tlast`` high.
+Band b = 4 (y mod 4) + (x mod 4) is sampled at pixel (y, x).
+
+``s_axis_tready`` is low while ``rst_n`` is asserted and until the first clock after its synchronized release, while the active enable is 0 and no frame is in progress, while the input FIFO is full, and for the line gaps and padding rows once the FIFO has filled.
+A source may present a sample at any time, including the first clock after a reset, and it is taken once ``s_axis_tready`` is high.
+
+Between frames a sample with ``s_axis_tuser`` low is taken and discarded, and the DROPPED status bit is set.
+A sample with ``s_axis_tuser`` high inside a frame is held until the current frame has been completed with zero samples and padded, and then starts the next frame (SOF_EARLY).
+``s_axis_tlast`` is checked against the count of W and only sets EOL_ERR when it differs.
+
+Pixel output
+------------
+
+A pixel is delivered on a rising edge where ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
+Every frame delivers exactly H lines of W pixels, ``m_axis_tuser`` high on pixel (0, 0) and ``m_axis_tlast`` high on the last pixel of each line.
+Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` unchanged, until the pixel is taken.
+
+``m_axis_tready`` may go low at any clock, in a line, in the line gap or in the padding rows.
+The engine then stops advancing within the 3 entries of the skid buffer, so no pixel is lost and the values do not change, and ``s_axis_tready`` falls once the input FIFO is full.
+With ``m_axis_tready`` high and a sample available on every clock the output delivers each line of W pixels on W consecutive clocks.
+
+Register port
+-------------
+
+An access starts when ``csr_req`` is high and ``csr_ack`` is low at a rising edge of ``reg_clk``.
+The master holds ``csr_req``, ``csr_we``, ``csr_addr`` and ``csr_wdata`` until it sees ``csr_ack`` high at a rising edge, and drops ``csr_req`` (or presents its next access) at that edge.
+``csr_ack`` is high for exactly one cycle per access.
+Reads return ``csr_rdata`` in the ``csr_ack`` cycle.
+An ordinary access raises ``csr_ack`` right after the edge where it starts, so the master sees it at the next rising edge.
+APPLY and STATUS writes may wait longer, until their transfer to the core is done (see below).
+``csr_ack`` is low while ``reg_rst_n`` is asserted, and a request held across the release is served once the register domain is out of reset.
+
+Registers
+---------
+
+Addresses are byte addresses.
+Reads of unlisted addresses return 0 and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - meaning
+   * - 0x00
+     - ID
+     - RO
+     - 31..0
+     - 0x444D5343
+     - block identifier
+   * - 0x04
+     - CTRL
+     - RW
+     - 0
+     - 1
+     - ENABLE
+   * - 0x08
+     - FRAME_SIZE
+     - RW
+     - 11..0, 27..16
+     - 2048, 1088
+     - WIDTH in bits 11..0, HEIGHT in bits 27..16
+   * - 0x0C
+     - LAMBDA
+     - RW
+     - 31..0
+     - 0x00010000
+     - regularization term
+   * - 0x10
+     - APPLY
+     - W, R
+     - 0
+     - 0
+     - write 1 to apply the register set; reads BUSY
+   * - 0x14
+     - STATUS
+     - RW1C
+     - 2..0
+     - 0
+     - DROPPED (bit 2), EOL_ERR (bit 1), SOF_EARLY (bit 0), cleared by ``rst_n``, kept through ``reg_rst_n``
+   * - 0x40 + 4b
+     - GAIN[b]
+     - RW
+     - 15..0
+     - 0x1000
+     - gain of band b, unsigned Q4.12, b = 0..15
+
+WIDTH and HEIGHT are stored with bits 1..0 cleared and limited to 16..2048 and 8..2048, so a value outside the range reads back as the nearest limit.
+Unused bits read as 0.
+
+Reading a register returns the register-side set, not the set the core is running on.
+BUSY is high from an apply until its handshake has returned to idle, and while a replay is waiting or in flight.
+A write of 0 to APPLY does nothing and is acknowledged at once.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write during a transfer
+     - lands in the register-side set only; the set in flight is unchanged
+   * - APPLY while a transfer is in flight
+     - ``csr_ack`` is held until the handshake is idle, then the new set is copied and sent
+   * - APPLY while the core is in reset
+     - acknowledged at once; the set is sent when the core leaves reset
+   * - two applies before a frame start
+     - the later set replaces the earlier in the pending set; the frame runs on the later one
+   * - apply landing in the pending set during a frame
+     - becomes active when that frame has ended
+   * - apply landing while no frame is in progress
+     - becomes active on the next clock
+   * - pending set landing on the clock of a frame's first sample
+     - the frame runs on the new set
+   * - write to STATUS on the clock that an error event arrives
+     - the order is free; the bit may stay set or be cleared
+   * - read of STATUS after a write to it
+     - returns the cleared bits as 0, because the write is acknowledged only after the core has cleared them
+   * - ``m_axis_tready`` low mid-line, in the line gap or during padding
+     - the engine stops advancing; no data is lost or changed
+   * - ``s_axis_tuser`` in the first clock after ``rst_n`` releases
+     - the sample is taken once ``s_axis_tready`` rises and starts a frame on the default set
+   * - ``s_axis_tuser`` in the first clock after ``reg_rst_n`` releases
+     - no effect on the pixel path; the frame starts on the active set
+   * - ``csr_req`` in the first cycle after ``reg_rst_n`` releases
+     - served once the register domain is out of reset
+   * - ``rst_n`` asserted during a transfer
+     - the transfer is dropped and replayed after the core reset, if the valid flag is set
+   * - ``reg_rst_n`` asserted during a transfer
+     - the core keeps its sets; the transfer is either complete or not captured
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, gated at the partition's root by ``advance``
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset
+   * - ``advance``
+     - in
+     - 1
+     - registered advance, enable of the root clock gate
+   * - ``bc_raw``, ``bc_guide``, ``bc_out_guide``
+     - in
+     - 16 each
+     - broadcast samples
+   * - ``bc_col``, ``bc_row``
+     - in
+     - 12 each
+     - broadcast position
+   * - ``bc_last_tile_col``, ``bc_last_tile_row``
+     - in
+     - 9 each
+     - C - 1 and T - 1 of the frame
+   * - ``band_col``
+     - in
+     - 2
+     - column phase, tied at each instance to its index
+   * - ``cfg_lambda``
+     - in
+     - 32
+     - lambda of the active set
+   * - ``px_data``
+     - out
+     - 64
+     - four bands of one pixel, band 4p + band_col in bits 16p+15..16p
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains
+
+The broadcast fields and the ``LATENCY`` from a word to its pixel on ``px_data`` are defined in the specification under *Broadcast rows*.

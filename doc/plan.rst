@@ -1,0 +1,527 @@
+Honiton-DMSC specification
+==========================
+
+Honiton-DMSC is the demosaic engine of the hyperspectral inspection camera SoC, built on IHP SG13G2.
+The sensor carries a 4x4 filter mosaic, so each pixel sees one of sixteen bands.
+The engine takes one 16-bit mosaic sample per clock on AXI4-Stream and returns one sixteen-band pixel per clock on a 256-bit AXI4-Stream, sustained across a line, at 87.5 MHz.
+
+The top level ``dmsc_top`` applies a gain per band, forms a pseudo-panchromatic guide image with a fixed 5x5 kernel, holds the line buffers and broadcasts guide and raw samples to four identical hardened partitions ``dmsc_part`` (instances ``u_part0`` to ``u_part3``).
+Each partition runs guided residual interpolation for the four bands of one column phase and returns their values for every pixel.
+The top merges the four partition outputs into the output word.
+A register port on its own clock carries the band gains, the regularization term, the frame size and an enable.
+
+This document is the specification.
+Port and register detail that verification needs is in the interface notes (*Honiton-DMSC interface*), and the findings of the plan review are in *Honiton-DMSC design review*.
+
+Terms
+-----
+
+We use these names throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - ``W``, ``H``
+     - frame width and height in pixels, both multiples of 4, 16 <= W <= 2048, 8 <= H <= 2048
+   * - ``C``, ``T``
+     - frame width and height in tiles, C = W/4 and T = H/4
+   * - band
+     - band b = 4p + q sees pixel (y, x) when y mod 4 = p and x mod 4 = q
+   * - tile
+     - tile (t, c) covers rows 4t..4t+3 and columns 4c..4c+3
+   * - site
+     - the pixel (4t+p, 4c+q) where band (p, q) is sampled in tile (t, c)
+   * - advance
+     - one step of the lockstep pipeline, which moves every stage by one pixel position
+   * - ``G``
+     - the line gap, 64 advances after every line
+   * - ``D``
+     - the output delay, 8 pixel rows behind the broadcast
+
+Partition k holds the four bands of column phase q = k, which are bands k, 4+k, 8+k and 12+k.
+In each row exactly one of them, the band of row phase p = y mod 4, receives a sample every 4 clocks.
+We call it the live band.
+
+Function
+--------
+
+All arithmetic is on integers.
+``>>`` is an arithmetic shift right, which rounds towards minus infinity, and ``clamp(v, lo, hi)`` limits v to the range.
+The Python model in ``model/`` implements exactly these steps and is the reference for every bench run.
+
+Gain
+~~~~
+
+Each raw sample R(y, x) of band b is multiplied by the band's gain ``gain[b]``, an unsigned Q4.12 number (1.0 is 0x1000), with rounding and saturation:
+
+.. code-block:: none
+
+   I(y, x) = min(65535, (R(y, x) * gain[b] + 2048) >> 12)
+
+All later steps see only the gained samples I.
+
+Guide
+~~~~~
+
+The guide G is a 5x5 weighted average of I with weights w = (1, 2, 2, 2, 1) along both axes, which sum to 64:
+
+.. code-block:: none
+
+   G(y, x) = (sum over i, j in -2..2 of w[i+2] * w[j+2] * I(y+i, x+j) + 32) >> 6
+
+In any 5x5 window the two outer rows share a row phase, so each row phase has weight 2 of 8 and each column phase likewise.
+Every band then has weight 4 of 64 and the guide carries no band bias in the interior.
+
+Samples outside the frame are filled from samples of the same frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - rule
+     - phase kept
+   * - left, x < 0
+     - use column x + 4
+     - yes
+   * - right, x >= W
+     - use column x - 4
+     - yes
+   * - bottom, y >= H
+     - use row y - 4
+     - yes
+   * - top, y < 0
+     - use row -y
+     - no
+
+At the top edge the same-phase row above the frame has not arrived, so rows 0 and 1 of the guide take the mirrored rows.
+Row 0 is formed from rows (2, 1, 0, 1, 2), which gives row phase 1 double weight and row phase 3 none, and row 1 from rows (1, 0, 1, 2, 3).
+This top-edge band bias is a known deviation of the design.
+It changes only the guide of rows 0 and 1, and the output at the sites of those rows still equals the gained sample.
+
+Statistics
+~~~~~~~~~~
+
+For band (p, q) the window of tile (t, c) is the 3x3 block of its sites in tiles t-1..t+1 and c-1..c+1.
+Sites outside the frame take the nearest tile inside it in the same band, so tile row -1 is replaced by tile row 0, tile row T by T-1, tile column -1 by 0 and tile column C by C-1.
+Over the nine sites (I_i, G_i) the partition forms
+
+.. code-block:: none
+
+   S_I  = sum I_i            (20 bits)
+   S_G  = sum G_i            (20 bits)
+   S_IG = sum I_i * G_i      (36 bits)
+   S_GG = sum G_i * G_i      (36 bits)
+   N    = 9 * S_IG - S_I * S_G                  (signed, 40 bits)
+   M    = 9 * S_GG - S_G * S_G + lambda         (unsigned, 40 bits)
+
+where ``lambda`` is the 32-bit unsigned regularization term of the register set.
+N and M are 81 times the window's covariance and variance, so lambda is in those units.
+
+Regression divide
+~~~~~~~~~~~~~~~~~
+
+The gain coefficient a is unsigned Q2.11 (13 bits), the quotient N / M truncated and clamped to [0, 4):
+
+.. code-block:: none
+
+   a = 0                          if N <= 0 or M = 0
+   a = 8191                       if N >= 4 * M
+   a = floor(N * 2048 / M)        otherwise
+
+Residual
+~~~~~~~~
+
+At the site of tile (t, c) with sample (I_c, G_c) the partition stores
+
+.. code-block:: none
+
+   d = I_c - ((a * G_c + 1024) >> 11)
+
+as a 19-bit signed number.
+For a in [0, 4) and 16-bit samples d lies in [-262140, 65535], so it never saturates.
+We keep the offset and the residual of guided residual interpolation on the same grid, so their sum d is stored and a bank entry holds only a and d.
+
+Interpolation and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output pixel (y, x) gets a value for each of the sixteen bands.
+For band (p, q) the four nearest sites are found per axis:
+
+.. code-block:: none
+
+   v = y - p
+   if v < 0:           t0 = 0,   fy = 0
+   elif v >> 2 >= T-1: t0 = T-1, fy = 0
+   else:               t0 = v >> 2, fy = v & 3
+
+and likewise c0 and fx from x - q against C - 1.
+The corner weights are w00 = (4-fy)(4-fx), w01 = (4-fy) fx, w10 = fy (4-fx) and w11 = fy fx, which sum to 16.
+With the coefficients (a, d) of tiles (t0, c0), (t0, c0+1), (t0+1, c0) and (t0+1, c0+1):
+
+.. code-block:: none
+
+   A   = w00 a00 + w01 a01 + w10 a10 + w11 a11        (17 bits)
+   Dd  = w00 d00 + w01 d01 + w10 d10 + w11 d11        (23 bits, signed)
+   out = clamp(((A * G(y, x) + 16384) >> 15) + ((Dd + 8) >> 4), 0, 65535)
+
+A corner of weight zero contributes nothing whatever its entry holds, and may lie outside the frame.
+At a band's own site both weights fx and fy are zero, A = 16a and Dd = 16d, so the output equals the gained sample I there exactly.
+Beyond the outermost sites of a band the coefficients of the nearest site are used with the pixel's own guide.
+
+The output word carries band b in bits 16b+15..16b.
+Partition k returns the bands of column phase k on ``px_data``, band 4p+k in bits 16p+15..16p, and the top places them.
+
+Data flow and timing
+--------------------
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+The sequencer in the top counts the advances of a frame.
+A frame has H + 10 input rows of W + G advances each, in raster order.
+In the first H rows the first W advances each take one sample from the input FIFO and the last G advances take none.
+The last 10 rows take no samples.
+They are end-of-frame padding, 2 rows for the guide kernel and D = 8 rows for the output delay.
+A frame therefore takes exactly (H + 10)(W + G) advances, and all its output pixels leave within them.
+
+An advance happens on a clock when the input FIFO holds a sample (or the advance takes none) and the output skid buffer has room.
+The advance is registered in the sequencer and enables the root clock gates of the top's pipeline and of every partition.
+With a sample on every clock and ``m_axis_tready`` high the engine advances on every clock.
+
+For the sensor's 2048 x 1088 frame a frame takes 1098 x 2112 = 2,318,976 clocks, which is 90,752 clocks beyond one per pixel.
+At 87.5 MHz that is 37.7 frames per second against the required 35.
+Each line delivers W output beats on W consecutive clocks when the output is not stalled.
+
+Broadcast rows
+~~~~~~~~~~~~~~
+
+While input row y_in is read the top broadcasts row r = y_in - 2, column by column, after a fixed number of advances.
+One broadcast word goes to all four partitions on the same clock and carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content at broadcast position (r, x)
+   * - ``bc_raw``
+     - 16
+     - I(r, x), meaningful when 0 <= r < H and x < W
+   * - ``bc_guide``
+     - 16
+     - G(r, x), same range
+   * - ``bc_out_guide``
+     - 16
+     - G(r - 8, x), meaningful when 0 <= r - 8 < H and x < W
+   * - ``bc_col``
+     - 12
+     - x, from 0 to W + G - 1
+   * - ``bc_row``
+     - 12
+     - y_in = r + 2, from 0 to H + 9
+   * - ``bc_last_tile_col``
+     - 9
+     - C - 1 of the current frame
+   * - ``bc_last_tile_row``
+     - 9
+     - T - 1 of the current frame
+
+Outside the meaningful ranges the sample fields may hold anything, and the partitions must not let them reach a weighted result.
+The output pixel of broadcast position (r, x) is (r - 8, x).
+It leaves the partition on ``px_data`` exactly ``LATENCY`` advances after the advance that loads the word into the partition's input registers, where ``LATENCY`` is a constant of the partition's package that the top imports.
+The top keeps the valid, ``tuser`` and ``tlast`` flags of each position in a matching shift register, so only positions with 0 <= r - 8 < H and x < W reach the skid buffer.
+
+The broadcast takes at most four cycles from the line-buffer read to every partition's input register: the read, the line-buffer output register, the kernel or word select, and the launch register in the spine.
+All four partitions capture the same word on the same edge, because a pixel's four band groups leave on the same clock.
+
+Coefficient schedule
+~~~~~~~~~~~~~~~~~~~~
+
+For band p, coefficient row t is computed from the live samples of tile row t + 1, which arrive in broadcast row 4t + p + 4.
+It first carries weight at output row 4t + p + 1, which is broadcast in row 4t + p + 9, and is last weighted at output row 4t + p + 3, broadcast in row 4t + p + 11.
+The next coefficient row of the same parity, t + 2, overwrites it in broadcast row 4t + p + 12.
+With D = 8 there is one broadcast row of margin on both bounds.
+The only overlap is the zero-weight read at output row 4t + p, broadcast in the row that writes the entry, and weight zero makes it harmless.
+Coefficient rows outside 0..T-1 are never written.
+
+The guide is held for 8 rows between its computation and its output, so the 12-row guide ring has 4 rows spare.
+
+Line gap
+~~~~~~~~
+
+The stats of tile column C - 1 need the padded tile column C, whose site in partition 3 is column W + 3.
+From that broadcast word the last coefficient of the row takes at most 36 advances in the worst partition: 1 to the input register, up to 3 waiting for the sample slot, 2 for the bank read, 2 for the column and window sums, 3 for N and M, 16 for the divide (4 x NUM_DIVIDERS for the iterative dividers, 16 stages for the pipelined one), 2 for d and up to 4 waiting for the write slot, plus 3 for the spread of the four tile phases.
+The partition's bank schedule leaves the bank of that write no free slot in the next row (see *Banks*), so the write must land before the next broadcast row starts.
+The gap must therefore cover 4 + 36 = 40 advances beyond the last column.
+We use G = 64, which leaves 24 advances of margin and keeps W + G a multiple of 4.
+The bench asserts that the last coefficient write of each line lands before the line's gap ends, for each allowed NUM_DIVIDERS.
+
+Units
+-----
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``dmsc_seq``
+     - input FIFO of 4 entries, frame and line counters, tuser and tlast checks, line gaps and padding, advance register and gate enables
+   * - ``dmsc_gain``
+     - gain multiply with saturation, ahead of the raw line buffers
+   * - ``dmsc_linebuf``
+     - raw ring of 4 rows in two macros and guide ring of 12 rows in six macros
+   * - ``dmsc_guide``
+     - the 5x5 kernel with the edge rules
+   * - ``dmsc_bcast``
+     - the broadcast launch registers
+   * - ``dmsc_merge``
+     - the output word and a 3-entry skid buffer ahead of ``m_axis``
+   * - ``dmsc_csr``
+     - register file on ``reg_clk``
+   * - ``dmsc_cfg_cdc``
+     - transfer of the applied set to ``clk``, pending and active sets, status crossing
+   * - wrappers
+     - ``dmsc_sram_1024x64``, ``dmsc_sram_2048x64``, ``dmsc_clock_gate``, ``dmsc_sync``, ``dmsc_reset_sync``
+
+Each line-buffer macro (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) holds two 2048-sample rows as 512 words of four samples.
+Every access has a fixed slot in each group of 4 clocks.
+A raw macro takes up to three accesses per group, two row reads and the write of the incoming row, which follows the read of the row it replaces at the same word.
+A guide macro takes at most two.
+During the 10 padding rows the raw ring is not written, so the slot of row y >= H still holds row y - 4, which is exactly the bottom-edge fill.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``dmsc_part_stats``
+     - column and window sums of the live band against the bank's two previous tile rows, N and M
+   * - ``dmsc_part_div``
+     - NUM_DIVIDERS dividers taken in turn by tile column
+   * - ``dmsc_part_coef``
+     - d at the window centre and the coefficient write
+   * - ``dmsc_part_bank``
+     - two ``dmsc_sram_2048x64`` banks and their slot schedule
+   * - ``dmsc_part_interp``
+     - bilinear interpolation of a and d and the output for four bands every clock
+
+``NUM_DIVIDERS`` is a default in the partition's package and is never overridden at an instance.
+It may be 4 (radix 2, 16 clocks a quotient), 2 (radix 4, 8 clocks) or 1 (one pipelined divider).
+The live band needs a quotient every 4 clocks, so each of N dividers has 4N clocks for a quotient.
+The bench asserts that no divider is given a task while busy.
+
+Banks
+~~~~~
+
+Each bank word is 64 bits.
+Per band and tile column there are two words, Ws with (I, G) of two tile rows and Wc with (a, d) of two tile rows, both indexed by tile row parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 15..0
+     - bits 31..16
+     - bits 47..32
+     - bits 63..48
+   * - Ws
+     - I, even row
+     - G, even row
+     - I, odd row
+     - G, odd row
+
+A Wc word holds a of the even row in bits 12..0, d of the even row in bits 31..13, a of the odd row in bits 44..32 and d of the odd row in bits 63..45.
+
+Per 4 clocks a partition needs one Ws read and one masked Ws write for the live band, one masked Wc write for a new coefficient and four Wc reads for the output.
+The Ws and Wc words of a band are split across the banks so that neither bank needs more than four accesses in a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - holds
+     - live band in {0, 1}
+     - live band in {2, 3}
+   * - A
+     - Ws of row phases 0, 1, Wc of row phases 2, 3
+     - Ws read and write, Wc reads 2, 3 (4 of 4)
+     - Wc write, Wc reads 2, 3 (3 of 4)
+   * - B
+     - Ws of row phases 2, 3, Wc of row phases 0, 1
+     - Wc write, Wc reads 0, 1 (3 of 4)
+     - Ws read and write, Wc reads 0, 1 (4 of 4)
+
+The address is the word kind and row phase in bits 10..9 and the tile column in bits 8..0.
+The Ws write of tile row t+1 replaces row t-1 in the same word and must follow its read.
+No bank access is made for a tile column at or beyond C.
+
+Bank outputs go straight into registers placed against the macro's pin edge with no logic between, because the 2048-word read takes up to 9.76 ns at the slow corner with derating.
+
+Configuration
+-------------
+
+Register sets
+~~~~~~~~~~~~~
+
+There are four copies of the configuration, the register-side set, the transfer register, the pending set and the active set.
+A set is the sixteen gains, lambda, the frame width and height and the enable.
+
+* Register writes land in the register-side set on ``reg_clk``.
+* Writing APPLY copies the register-side set into the transfer register, sets its valid flag and starts a transfer.
+  ``reg_rst_n`` clears the valid flag but not the transfer register.
+* A four-phase handshake (``req`` from the register side, ``ack`` from the core, each side starting only when it sees the other's signal low) moves the transfer register into the pending set on ``clk``.
+  The register side's synchronizer of ``ack`` resets to 1, so after a register reset no transfer starts before the core's ``ack`` has been seen low.
+  The core captures the transfer register only after it has synchronized ``req``, and the transfer register does not change until the handshake is over.
+* The core copies the pending set into the active set in one clock whenever the sequencer has no frame in progress, including the clock of the advance that takes a frame's first sample.
+  So a frame always runs on one complete set, old or new, and a frame start never waits for the register domain.
+  A later apply that arrives before the pending set became active replaces it.
+
+The core side of the handshake, the pending and active sets and the ``clk`` reset synchronizer are on the ungated clock.
+
+Apply while a transfer is in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APPLY write that arrives while the previous handshake has not finished is held.
+Its ``csr_ack`` is delayed until the handshake has returned to idle, then the set is copied and the new transfer starts.
+Every acknowledged apply therefore reaches the pending set, unless a later apply replaces it first.
+While the register side sees the core in reset an APPLY write is acknowledged at once.
+It copies the set and sets the valid flag, and the transfer follows as the replay when the core leaves reset, so the port can never hang.
+
+Enable
+~~~~~~
+
+The enable is part of the set.
+While the active enable is 0 the sequencer starts no frame and ``s_axis_tready`` is low.
+Because no frame is in progress, a later set with enable 1 becomes active as soon as it is pending, and the engine accepts samples again.
+A set with enable 0 applied during a frame takes effect when that frame has ended, so a frame is never cut short by the enable.
+
+Resets
+------
+
+Both resets assert asynchronously and release synchronously through ``dmsc_reset_sync`` in their own domain.
+``rst_n`` resets the core on ``clk`` and ``reg_rst_n`` the register domain on ``reg_clk``.
+In ``test_mode`` the reset synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core on ``clk``
+     - register domain on ``reg_clk``
+   * - ``rst_n`` alone
+     - pipeline, FIFO and skid buffer emptied, ``s_axis_tready`` and ``m_axis_tvalid`` low, sequencer idle, pending and active sets at their defaults, status flags cleared, handshake ``ack`` low
+     - register set kept; the register side sees the core in reset through its own synchronizer of ``rst_n``, drops its ``req`` and ends any transfer; once it sees the core out of reset it sends the last applied set again if the valid flag is set
+   * - ``reg_rst_n`` alone
+     - active and pending sets kept, pixels keep flowing; a transfer in flight is either complete in the pending set or not captured at all
+     - register set at its defaults, valid flag cleared, ``req`` low, ``csr_ack`` low while in reset; the status flags live on the core side and are kept
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` is low from the assertion of ``rst_n`` until the first clock after the synchronized release, and ``csr_ack`` stays low while the register domain is in reset.
+A request held on a port across the release is served normally once the logic is out of reset.
+
+A frame whose first sample is taken in the first clocks after a core reset runs on the defaults, because the replay takes several ``reg_clk`` cycles to arrive.
+The replayed set becomes active at the end of that frame.
+After a register reset followed by a core reset the valid flag is clear, so the core keeps its defaults until the next apply.
+At power-up both resets end before any apply, so no uninitialized transfer register is ever sent.
+
+The SRAM contents are not reset.
+No output depends on memory written before the current frame, because every weighted read follows a write of the same frame, rows above the frame are substituted, and the raw ring's fill rows are written in the same frame.
+
+Input errors
+------------
+
+The sequencer takes the line length from W and the frame length from H, and keeps every output frame complete with W x H beats and correct ``tuser`` and ``tlast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - behaviour
+     - status bit
+   * - samples with ``tuser`` low while no frame is in progress
+     - taken and discarded
+     - DROPPED
+   * - ``tuser`` on a sample inside a frame
+     - the sample is not taken; the rest of the current frame is filled with zero samples, the frame is padded and ended, and the held sample starts the next frame
+     - SOF_EARLY
+   * - ``tlast`` high on a sample that is not the W-th of its line, or low on the W-th
+     - data taken by count, the line ends after W samples
+     - EOL_ERR
+   * - enable changed by apply during a frame
+     - takes effect when the frame has ended
+     - none
+
+Status bits are sticky flags on the core side, set by the events above and cleared by a core reset or by writing 1 to STATUS.
+The register side reads them through synchronizers.
+A write to STATUS sends the mask to the core in a four-phase handshake of its own and is acknowledged once the core has cleared those bits, so a read after the write never returns a cleared bit as set.
+While the register side sees the core in reset the write is acknowledged at once.
+
+Clocks, test and power
+----------------------
+
+``clk`` enters at the north edge centre and is distributed from the spine at the centre of the band, equidistant to the four partitions.
+``reg_clk`` serves only ``dmsc_csr`` and the register side of ``dmsc_cfg_cdc``.
+
+There are five root clock gates (``dmsc_clock_gate`` on ``sg13g2_slgcp_1``): one for the top's pipeline, one at the clock input of each partition, all enabled by the registered advance, and one for the skid buffer data, enabled by its write.
+Only the sequencer and input FIFO, the skid buffer control, the core side of ``dmsc_cfg_cdc`` with the pending and active sets, the reset synchronizer and the register domain are clocked when the engine is idle.
+The partitions' insertion delay, root gate plus internal tree, is balanced in the top's clock tree against the broadcast launch registers.
+
+Scan is full.
+Each partition has four chains, the top three ``clk`` chains and one ``reg_clk`` chain, 20 chains in all, each in one clock domain.
+In ``test_mode`` the reset synchronizers are bypassed and the clock gates are opened by ``scan_en``.
+No chain ends on a synchronizer's first stage.
+The SRAM wrappers force the memory enable low while ``scan_en`` is high.
+
+The idle target is at most 15% of full-load standard-cell power with clocks running and no pixels.
+With the root gates closed only the always-clocked logic listed above switches.
+
+Partition port budgets
+----------------------
+
+Every partition input except ``rst_n`` comes from a register in the top's spine (broadcast launch registers, the advance register and the active set), and ``px_data`` goes to the merge registers at the band's east end.
+The top's share of those paths is the launch register's clock-to-output and up to about 2 mm of buffered wire.
+We give the top 7.0 ns of the 11.428 ns period and the partition the rest less 0.34 ns of uncertainty, about 4.1 ns, which holds the input register's setup and the route from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max (ns)
+     - min (ns)
+   * - ``advance``, ``bc_*``, ``band_col``, ``cfg_lambda``
+     - input
+     - 7.0
+     - 0.2
+   * - ``px_data``
+     - output
+     - 7.0
+     - 0.0
+
+All are counted from the mean clock arrival at the partition's registers.
+The minimum input delay is the launch register's fastest clock-to-output, since the top's tree balances the partition's insertion against the launch registers.
+
+Floorplan
+---------
+
+The die is a horizontal band between two rows of partitions.
+The band holds the eight line buffers in two back-to-back rows of four (north row flipped), a logic channel of at least 45 um placeable depth along each side facing the partitions' pin edges, the input end at the west edge and the merge at the east edge.
+A vertical spine of at least 60 um between the second and third line buffers of each row holds the clock root and the broadcast launch registers.
+Partitions are placed ``u_part0`` R0 (north-west), ``u_part1`` MY (north-east), ``u_part2`` MX (south-west) and ``u_part3`` R180 (south-east), so each has its pin edge on the band and its broadcast and output pins at its end nearest the die's vertical centre line.
+The two 40 um channels between the partitions of a row are plain, with supply straps and repeaters only.
+
+Inside a partition the two banks sit side by side along the outer edge, pins facing a logic strip along the pin edge, with a logic column beside them.
+The bank output registers sit in the strip against the banks.
+
+Known deviations
+----------------
+
+* The guide of rows 0 and 1 gives some bands double or zero weight (see *Guide*).
