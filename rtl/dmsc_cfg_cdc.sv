@@ -1,0 +1,196 @@
+// Transfer of the applied set to the core clock and of the status flags back.
+module dmsc_cfg_cdc
+  import dmsc_pkg::*;
+(
+  input  logic reg_clk,
+  input  logic reg_rst_n,
+  input  logic core_ready,                      // core out of reset, seen on reg_clk
+  input  config_t reg_set,
+  input  logic apply_request,
+  output logic apply_grant,
+  input  logic clear_request,
+  input  logic [2:0] clear_mask,
+  output logic clear_grant,
+  output logic busy,
+  output logic [2:0] status_seen,
+  input  logic clk,
+  input  logic rst_n,
+  input  logic idle,
+  input  logic [2:0] events,
+  output config_t active,
+  output config_t frame_set,
+  output logic start_enable
+);
+
+  logic link_rst_n;
+
+  config_t transfer;
+  logic transfer_valid;
+  logic transfer_req;
+  logic transfer_ack;
+  logic transfer_req_seen;
+  logic transfer_ack_seen;
+  logic transfer_idle;
+  logic replay;
+  logic start_replay;
+
+  logic [2:0] clear_hold;
+  logic clear_req;
+  logic clear_ack;
+  logic clear_req_seen;
+  logic clear_ack_seen;
+  logic clear_started;
+  logic start_clear;
+  logic [2:0] cleared;
+  logic [2:0] status;
+
+  config_t pending;
+
+  // The request lines drop as soon as the core enters reset, so the core never sees a request
+  // left over from before its reset while the transfer register changes.
+  assign link_rst_n = reg_rst_n && core_ready;
+
+  // SET TRANSFER, REGISTER SIDE
+  dmsc_sync #(.RESET_VALUE(1'b1)) u_transfer_ack_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .d(transfer_ack),
+    .q(transfer_ack_seen)
+  );
+
+  assign transfer_idle = !transfer_req && !transfer_ack_seen;
+  assign apply_grant = apply_request && (!core_ready || transfer_idle);
+  assign start_replay = core_ready && transfer_idle && replay && transfer_valid && !apply_request;
+  assign busy = transfer_req || transfer_ack_seen || (replay && transfer_valid);
+
+  // Kept through the register reset, so that a core reset can still be followed by a replay
+  always_ff @(posedge reg_clk) begin
+    if (apply_grant) begin
+      transfer <= reg_set;
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      transfer_valid <= 1'b0;
+      replay <= 1'b0;
+    end else begin
+      if (apply_grant) begin
+        transfer_valid <= 1'b1;
+      end
+      if (!core_ready) begin
+        replay <= 1'b1;
+      end else if (transfer_idle) begin
+        replay <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      transfer_req <= 1'b0;
+    end else if ((apply_grant && core_ready) || start_replay) begin
+      transfer_req <= 1'b1;
+    end else if (transfer_ack_seen) begin
+      transfer_req <= 1'b0;
+    end
+  end
+
+  // SET TRANSFER, CORE SIDE
+  dmsc_sync u_transfer_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(transfer_req),
+    .q(transfer_req_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer_ack <= 1'b0;
+      pending <= CONFIG_DEFAULT;
+      active <= CONFIG_DEFAULT;
+    end else begin
+      if (transfer_req_seen && !transfer_ack) begin
+        pending <= transfer;
+        transfer_ack <= 1'b1;
+      end else if (!transfer_req_seen) begin
+        transfer_ack <= 1'b0;
+      end
+      if (idle) begin
+        active <= pending;
+      end
+    end
+  end
+
+  // A frame starts on the set that becomes active on the clock of its first advance. Its start
+  // waits on the pending enable, which is already the next set on the last clock of a frame.
+  assign frame_set = idle ? pending : active;
+  assign start_enable = pending.enable;
+
+  // STATUS CLEAR, REGISTER SIDE
+  dmsc_sync #(.RESET_VALUE(1'b1)) u_clear_ack_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .d(clear_ack),
+    .q(clear_ack_seen)
+  );
+
+  assign start_clear = clear_request && core_ready && !clear_started && !clear_ack_seen;
+  assign clear_grant = clear_request && (!core_ready || (clear_started && !clear_req && !clear_ack_seen));
+
+  always_ff @(posedge reg_clk) begin
+    if (start_clear) begin
+      clear_hold <= clear_mask;
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      clear_req <= 1'b0;
+      clear_started <= 1'b0;
+    end else begin
+      if (start_clear) begin
+        clear_req <= 1'b1;
+        clear_started <= 1'b1;
+      end else if (clear_req && clear_ack_seen) begin
+        clear_req <= 1'b0;
+      end
+      if (clear_grant) begin
+        clear_started <= 1'b0;
+      end
+    end
+  end
+
+  // STATUS, CORE SIDE
+  dmsc_sync u_clear_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(clear_req),
+    .q(clear_req_seen)
+  );
+
+  assign cleared = clear_req_seen && !clear_ack ? clear_hold : 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_ack <= 1'b0;
+      status <= '0;
+    end else begin
+      status <= (status & ~cleared) | events;
+      if (clear_req_seen && !clear_ack) begin
+        clear_ack <= 1'b1;
+      end else if (!clear_req_seen) begin
+        clear_ack <= 1'b0;
+      end
+    end
+  end
+
+  // STATUS, REGISTER SIDE
+  dmsc_sync #(.WIDTH(3)) u_status_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .d(status),
+    .q(status_seen)
+  );
+
+endmodule
