@@ -26,24 +26,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.428, "target_ns": 11.428},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dmsc_tb",
-    "files": ["tb/dmsc_tb.sv"],
+    "files": [
+      "tb/dmsc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=config_idle",
+      "+test=config_frame",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=malformed",
+      "+test=enable",
+      "+test=powerup",
+      "+test=corners"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dmsc.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "dmsc_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dmsc_top/setup.tcl", "sdc": ["constraints/dmsc_top.func.sdc"]},
-  "goal": {"figure": "frames_per_second", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dmsc_top/setup.tcl",
+    "sdc": [
+      "constraints/dmsc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frames_per_second",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

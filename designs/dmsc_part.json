@@ -49,7 +49,16 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=config_idle",
+      "+test=config_frame",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=malformed",
+      "+test=enable",
+      "+test=powerup",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

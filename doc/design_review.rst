@@ -43,9 +43,9 @@ Findings R15 to R17 come from a second reading of the plan and the requirements.
      - a is unsigned Q2.11 (13 bits) and d is 19-bit signed.
      - Model check that the output at every site equals the gained sample; every bench run compares all pixels with the model.
    * - R6
-     - The plan claimed that an output delay of 9 rows was the only one that works. D = 8 also meets both bounds with a row of margin each way and removes a same-row overwrite race.
+     - The plan claimed that an output delay of 9 rows was the only one that works. Worked through the interpolation rules, D = 9 weights an entry in the row that overwrites it, and D = 8 meets both bounds, with the write in the row before the first weighted use and the overwrite in the row after the last.
      - minor
-     - D = 8 with 10 padding rows. The zero-weight read at output row 4t + p contributes nothing whatever the entry holds.
+     - D = 8 with 10 padding rows. The zero-weight read in the row that writes the entry contributes nothing whatever the entry holds. The write lands in the line gap, before the next row starts.
      - RTL assertion that every weighted coefficient read finds the row it expects.
    * - R7
      - One fixed slot per line-buffer macro cannot carry the raw ring, where one macro takes two row reads and the incoming row's write in each group of 4 clocks.

@@ -240,10 +240,12 @@ Coefficient schedule
 ~~~~~~~~~~~~~~~~~~~~
 
 For band p, coefficient row t is computed from the live samples of tile row t + 1, which arrive in broadcast row 4t + p + 4.
-It first carries weight at output row 4t + p + 1, which is broadcast in row 4t + p + 9, and is last weighted at output row 4t + p + 3, broadcast in row 4t + p + 11.
+It first carries weight as the lower row of output row 4t + p - 3, which is broadcast in row 4t + p + 5, and is last weighted as the upper row of output row 4t + p + 3, broadcast in row 4t + p + 11.
 The next coefficient row of the same parity, t + 2, overwrites it in broadcast row 4t + p + 12.
-With D = 8 there is one broadcast row of margin on both bounds.
-The only overlap is the zero-weight read at output row 4t + p, broadcast in the row that writes the entry, and weight zero makes it harmless.
+So with D = 8 the entry is written in the broadcast row before its first weighted use, and the line gap lets that write land before the next row starts.
+It is overwritten in the broadcast row after its last weighted use.
+D = 7 would weight the entry in the row that writes it and D = 9 in the row that overwrites it, so D = 8 is the only delay that works.
+The only overlap is the zero-weight read as the lower row of output row 4t + p - 4, broadcast in the row that writes the entry, and weight zero makes it harmless.
 Coefficient rows outside 0..T-1 are never written.
 
 The guide is held for 8 rows between its computation and its output, so the 12-row guide ring has 4 rows spare.
