@@ -1,0 +1,135 @@
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+THREADS ?= 8
+BUILD ?= build
+TECH_DIR := build/tech
+
+export TECH_DIR THREADS
+export FLOW_DIR := flow
+export TMPDIR := /tmp
+
+DESIGN_dmsc_part ?= designs/dmsc_part.json
+DESIGN_dmsc_top ?= design.json
+BLACKBOXES_dmsc_part :=
+BLACKBOXES_dmsc_top := dmsc_part
+SDC_dmsc_part := constraints/dmsc_part.func.sdc
+SDC_dmsc_top := constraints/dmsc_top.func.sdc
+VIEWS_dmsc_part :=
+VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part.lib
+PERIOD_PS := 11428
+
+rtl_files = $(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_$(1)) 2>/dev/null)
+openroad_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	|| (tail -5 $(BUILD)/$(1)/$(2).log; exit 1)
+
+.PHONY: all tech dmsc_part dmsc_top synth ci-flow check-flow check-floorplan check-floorplan-top test-flow-checks images clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: dmsc_part dmsc_top
+
+# TECHNOLOGY SET-UP
+TECH := $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
+
+tech: $(TECH)
+
+$(TECH) &: flow/tech.py FORCE
+	@$(PYTHON) flow/tech.py $(TECH_DIR)
+
+# STAGES
+# Each stage reruns when the hash of its inputs' content changes, never on a date alone.
+prev_2_1_floorplan := 1_synth.v
+prev_2_2_scan := 2_1_floorplan.odb
+prev_2_3_pdn := 2_2_scan.odb
+prev_3_1_global_place := 2_3_pdn.odb
+prev_3_2_repair := 3_1_global_place.odb
+prev_3_place := 3_2_repair.odb
+script_2_1_floorplan := floorplan
+script_2_2_scan := scan
+script_2_3_pdn := pdn
+script_3_1_global_place := global_place
+script_3_2_repair := repair
+script_3_place := detail_place
+extra_3_1_global_place := flow/common/stitch.tcl
+STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place 3_2_repair 3_place
+
+define level_rules
+$(BUILD)/$(1)/1_synth.inputs: $(TECH) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(call rtl_files,$(1)) $(DESIGN_$(1)) flow/common/synth.tcl flow/common/abc.script $(TECH) \
+		BLACKBOXES=$(BLACKBOXES_$(1)) PERIOD=$(PERIOD_PS)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
+	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) DESIGN_JSON=$(DESIGN_$(1)) BLACKBOXES="$(BLACKBOXES_$(1))" ABC_PERIOD_PS=$(PERIOD_PS) \
+		$(YOSYS) -q -l $(BUILD)/$(1)/1_synth.log -c flow/common/synth.tcl
+	$(PYTHON) flow/cell_count.py $(BUILD)/$(1)/1_synth.stat.json $(1) > $(BUILD)/$(1)/1_synth.cells.txt
+	@cat $(BUILD)/$(1)/1_synth.cells.txt
+
+$(1): $(BUILD)/$(1)/3_place.json
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(prev_$(2)) $(TECH) $(VIEWS_$(1)) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/common/open.tcl flow/common/$(script_$(2)).tcl \
+		$(extra_$(2)) $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	$(call openroad_run,$(1),$(2),$(script_$(2)))
+endef
+
+$(foreach level,dmsc_part dmsc_top,$(eval $(call level_rules,$(level))))
+$(foreach level,dmsc_part dmsc_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+synth: $(BUILD)/dmsc_part/1_synth.v $(BUILD)/dmsc_top/1_synth.v
+
+# REPORTS
+$(BUILD)/%/3_place.json: $(BUILD)/%/3_place.odb flow/common/report.tcl
+	$(call openroad_run,$*,3_place.report,report)
+
+# PARTITION VIEWS FOR THE TOP
+# Abstract and timing model of the placed partition; the top's figures rest on them until the
+# partition is routed.
+$(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part.lib &: $(BUILD)/dmsc_part/3_place.odb flow/common/views.tcl
+	$(call openroad_run,dmsc_part,views,views)
+
+# CHECKS
+# The check session's own exit status is not trusted: check_flow.py fails unless the log is complete.
+check-flow: $(BUILD)/dmsc_part/3_1_global_place.odb
+	-LEVEL=dmsc_part BUILD_DIR=$(BUILD)/dmsc_part SDC=$(SDC_dmsc_part) DATABASE=$< \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/check_flow.tcl > $(BUILD)/dmsc_part/check_flow.log 2>&1
+	$(PYTHON) flow/check_flow.py $(BUILD)/dmsc_part/check_flow.log
+
+ci-flow: check-flow check-floorplan
+
+# Held to the floorplan targets: the partition at global placement in CI, both levels once placed.
+FLOORPLAN_STAGE ?= 3_1_global_place
+check-floorplan: $(BUILD)/dmsc_part/$(FLOORPLAN_STAGE).odb
+	rm -f $(BUILD)/dmsc_part/floorplan.json
+	-LEVEL=dmsc_part BUILD_DIR=$(BUILD)/dmsc_part SDC=$(SDC_dmsc_part) DATABASE=$< FACTS=$(BUILD)/dmsc_part/floorplan.json \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/dmsc_part/floorplan_facts.log 2>&1
+	$(PYTHON) flow/check_floorplan.py dmsc_part $(BUILD)/dmsc_part/floorplan.json
+
+check-floorplan-top: $(BUILD)/dmsc_top/$(FLOORPLAN_STAGE).odb
+	rm -f $(BUILD)/dmsc_top/floorplan.json
+	-LEVEL=dmsc_top BUILD_DIR=$(BUILD)/dmsc_top SDC=$(SDC_dmsc_top) DATABASE=$< FACTS=$(BUILD)/dmsc_top/floorplan.json \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/dmsc_top/floorplan_facts.log 2>&1
+	$(PYTHON) flow/check_floorplan.py dmsc_top $(BUILD)/dmsc_top/floorplan.json
+
+test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb
+	$(PYTHON) flow/test_flow_checks.py $(BUILD)/dmsc_part
+
+images: runs/dmsc_part_place.png runs/dmsc_top_place.png
+
+KIT_LEFS := $(shell sed -n 's/^set \(tech_lef\|cell_lef\) //p; s/^set macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/tech.tcl 2>/dev/null)
+PYTHON_EXE ?= python3
+
+runs/dmsc_part_place.png: $(BUILD)/dmsc_part/3_place.json flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/dmsc_part/3_place.def $@ $(KIT_LEFS)
+
+runs/dmsc_top_place.png: $(BUILD)/dmsc_top/3_place.json flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/dmsc_top/3_place.def $@ $(KIT_LEFS) $(BUILD)/dmsc_part/dmsc_part.lef
+
+clean-flow:
+	rm -rf $(BUILD)/dmsc_part $(BUILD)/dmsc_top $(TECH_DIR)
+
+FORCE:

@@ -1,0 +1,71 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# The tester drives both clocks at 25 MHz. They stay unrelated, as in the functional mode.
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.0 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode: every flop takes its scan input, the clock gates are open and the reset
+# synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# CLK: SCAN CHAINS
+# The tester applies scan_in and strobes scan_out a quarter period (10 ns) from the clock edge,
+# which leaves most of the shift cycle for the wires to the partitions' chains.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 10.0 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 10.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+
+# CLK: FUNCTIONAL PORTS
+# The tester holds them during shift. They keep their functional budgets.
+set pixel_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready}]
+set pixel_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_input_delay {*}$outside -max 5.7 $pixel_in
+set_input_delay {*}$outside -min 0.0 $pixel_in
+set_output_delay {*}$outside -max 5.7 $pixel_out
+set_output_delay {*}$outside -min 0.0 $pixel_out
+
+# REG_CLK: REGISTER PORT
+set register_side [at_mean_arrival reg_clk]
+set csr_in [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set csr_out [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay {*}$register_side -max 18.0 $csr_in
+set_input_delay {*}$register_side -min 0.0 $csr_in
+set_output_delay {*}$register_side -max 18.0 $csr_out
+set_output_delay {*}$register_side -min 0.0 $csr_out
+
+# RESETS
+# Both resets assert asynchronously. In shift mode they reach the flops directly past the bypassed
+# synchronizers, and a bound of one shift period replaces the setup check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CLK AND REG_CLK CROSSINGS
+# The configuration transfer's synchronizers still sit between the two clocks. A bound of one shift
+# period keeps the crossing timed without a relation between the tester's two clocks.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Hold a level's placed database to its floorplan, pin, scan and layer targets."""
+
+import fnmatch
+import json
+import math
+import sys
+
+TRACK = 0.48
+ROW = 3.78
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def grow(box, margin):
+    return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def side(box, die):
+    left, bottom, right, top = die
+    if math.isclose(box[0], left, abs_tol=0.01):
+        return "left"
+    if math.isclose(box[2], right, abs_tol=0.01):
+        return "right"
+    if math.isclose(box[1], bottom, abs_tol=0.01):
+        return "bottom"
+    if math.isclose(box[3], top, abs_tol=0.01):
+        return "top"
+    return "inside"
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+class Check:
+    def __init__(self):
+        self.faults = []
+        self.passed = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.faults.append(message)
+
+
+def common(check, facts, halo_min, macros_expected):
+    die = facts["die"]
+    for name, count in macros_expected.items():
+        found = [macro for macro in facts["macros"] if macro["master"] == name]
+        check.expect(len(found) == count, f"{len(found)} {name} placed, {count} expected")
+    grid = facts["manufacturing_grid"]
+    for macro in facts["macros"]:
+        box = macro["box"]
+        check.expect(on_grid(box[0], grid) and on_grid(box[1], grid), f"{macro['name']} off the manufacturing grid")
+        check.expect(macro["status"] in ("FIRM", "LOCKED"), f"{macro['name']} is {macro['status']}, not fixed")
+        keep_out = grow(box, halo_min - 0.001)
+        intruders = [cell for cell in facts["cells"] if overlap(cell[:4], keep_out)]
+        check.expect(not intruders, f"{len(intruders)} cells within {halo_min} um of {macro['name']}")
+
+    # Signal pins
+    signal_pins = [pin for pin in facts["pins"] if pin["use"] == "SIGNAL"]
+    check.expect(bool(signal_pins), "no signal pins")
+    for pin in signal_pins:
+        if pin["layer"] in ("Metal2", "Metal4"):
+            centre = (pin["box"][0] + pin["box"][2]) / 2
+            check.expect(on_grid(centre - die[0], TRACK), f"pin {pin['name']} off the {TRACK} um tracks at x {centre}")
+
+    # Scan chains
+    check.expect(facts["plain_flops"] == 0, f"{facts['plain_flops']} flops without scan")
+    return signal_pins
+
+
+def pins_on(check, pins, die, patterns, wanted, low=None, high=None):
+    for pin in pins:
+        if not any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in patterns):
+            continue
+        where = side(pin["box"], die)
+        check.expect(where == wanted, f"pin {pin['name']} on the {where} edge, {wanted} expected")
+        if low is not None:
+            along = (pin["box"][0] + pin["box"][2]) / 2 if wanted in ("top", "bottom") else (pin["box"][1] + pin["box"][3]) / 2
+            check.expect(low <= along <= high, f"pin {pin['name']} at {along:.2f}, outside {low:.2f} to {high:.2f}")
+
+
+def chains(check, facts, count):
+    found = facts["chains"]
+    complete = [chain for chain in found if chain["to"] and chain["length"] > 0]
+    check.expect(len(complete) == count, f"{len(complete)} complete scan chains, {count} expected: {found}")
+    total = sum(chain["length"] for chain in complete)
+    check.expect(total == facts["scan_flops"], f"chains hold {total} of {facts['scan_flops']} scan flops")
+
+
+def utilization(check, facts, free_area, target, tolerance):
+    value = 100.0 * facts["cell_area"] / free_area
+    check.expect(abs(value - target) <= tolerance,
+                 f"utilization {value:.1f}% outside {target} +/- {tolerance} points")
+    return value
+
+
+def partition(check, facts):
+    die = facts["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    check.expect(on_grid(width, TRACK), f"partition width {width} not a multiple of {TRACK} um")
+    check.expect(facts["signal_layers"][-1] == "Metal5", f"partition signals up to {facts['signal_layers'][-1]}")
+    pins = common(check, facts, 10.0, {"RM_IHPSG13_1P_2048x64_c2_bm_bist": 2})
+    banks = sorted((m for m in facts["macros"] if m["master"].startswith("RM_IHPSG13")), key=lambda m: m["box"][0])
+    core = facts["core"]
+    for bank in banks:
+        check.expect(bank["orient"] == "R0", f"{bank['name']} is {bank['orient']}: its pins must face the pin edge")
+        check.expect(core[3] - bank["box"][3] < ROW, f"{bank['name']} is not along the outer (north) edge")
+    if len(banks) == 2:
+        strip = banks[0]["box"][1] - core[1] - 10.0
+        column = core[2] - banks[1]["box"][2] - 10.0
+        check.expect(strip >= 250.0, f"logic strip {strip:.1f} um deep, at least 250 expected")
+        check.expect(column >= 300.0, f"logic column {column:.1f} um wide, at least 300 expected")
+    pins_on(check, pins, die, ["*"], "bottom", die[0] + 0.75 * width, die[2])
+    supply = [pin for pin in facts["pins"] if pin["use"] in ("POWER", "GROUND")]
+    check.expect(bool(supply), "no supply pins")
+    check.expect(all(pin["layer"] == "TopMetal1" for pin in supply), "supply pins off TopMetal1")
+    chains(check, facts, 4)
+    free = area(core) - sum(area(grow(bank["box"], 10.0)) for bank in banks)
+    return {"utilization_pct": utilization(check, facts, free, 52.0, 8.0)}
+
+
+def top(check, facts):
+    die = facts["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    check.expect(1.4 <= width / height <= 1.6, f"aspect {width / height:.2f}, near 1.5 expected")
+    check.expect(facts["signal_layers"][-1] == "TopMetal1", f"top signals up to {facts['signal_layers'][-1]}")
+    pins = common(check, facts, 10.0, {"RM_IHPSG13_1P_1024x64_c2_bm_bist": 8, "dmsc_part": 4})
+    parts = sorted((m for m in facts["macros"] if m["master"] == "dmsc_part"), key=lambda m: m["name"])
+    wanted = [("R0", "north-west"), ("MY", "north-east"), ("MX", "south-west"), ("R180", "south-east")]
+    centre_x, centre_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
+    for part, (orient, place) in zip(parts, wanted):
+        box = part["box"]
+        where = ("north" if box[1] > centre_y else "south") + "-" + ("west" if box[2] < centre_x else "east")
+        check.expect(part["orient"] == orient and where == place,
+                     f"{part['name']} is {part['orient']} in the {where}, {orient} in the {place} expected")
+    buffers = [m for m in facts["macros"] if m["master"] == "RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+    band_low = max((p["box"][3] for p in parts if p["box"][3] < centre_y), default=die[1])
+    band_high = min((p["box"][1] for p in parts if p["box"][1] > centre_y), default=die[3])
+    south = sorted((b for b in buffers if b["box"][1] < centre_y), key=lambda b: b["box"][0])
+    north = sorted((b for b in buffers if b["box"][1] >= centre_y), key=lambda b: b["box"][0])
+    check.expect(all(b["orient"] == "R0" for b in south) and all(b["orient"] == "MX" for b in north),
+                 "line buffer rows must be back to back, the north row flipped")
+    for row in (south, north):
+        if len(row) == 4:
+            spine = row[2]["box"][0] - row[1]["box"][2] - 20.0
+            check.expect(spine >= 60.0, f"spine {spine:.1f} um of placeable width, at least 60 expected")
+    if south and north:
+        seam = min(b["box"][1] for b in north) - max(b["box"][3] for b in south)
+        check.expect(seam >= 10.0 - 1e-6, f"seam {seam:.2f} um, at least 10 expected")
+        for name, low, high in (("south", band_low, min(b["box"][1] for b in south) - 10.0),
+                                ("north", max(b["box"][3] for b in north) + 10.0, band_high)):
+            depth = sum(ROW for row in facts["rows"] if row[1] >= low - 1e-6 and row[3] <= high + 1e-6
+                        and row[0] <= die[0] + 1.0 and row[2] >= die[2] - 1.0)
+            rows = [row for row in facts["rows"] if row[1] >= low - 1e-6 and row[3] <= high + 1e-6]
+            ys = sorted({row[1] for row in rows})
+            depth = len(ys) * ROW
+            check.expect(depth >= 45.0, f"{name} logic channel {depth:.2f} um of placeable depth, at least 45 expected")
+    north_parts = sorted((p for p in parts if p["box"][1] > centre_y), key=lambda p: p["box"][0])
+    south_parts = sorted((p for p in parts if p["box"][1] <= centre_y), key=lambda p: p["box"][0])
+    channels = []
+    for row in (north_parts, south_parts):
+        if len(row) == 2:
+            gap = row[1]["box"][0] - row[0]["box"][2]
+            check.expect(gap <= 40.0, f"plain channel {gap:.2f} um wide, at most 40 expected")
+            channels.append([row[0]["box"][2], row[0]["box"][1], row[1]["box"][0], row[0]["box"][3]])
+    for channel in channels:
+        inside = [cell for cell in facts["cells"] if overlap(cell[:4], channel) and not cell[4].startswith("sg13g2_buf_")]
+        check.expect(not inside, f"{len(inside)} cells other than repeaters in a plain channel")
+    if channels:
+        pins_on(check, pins, die, ["csr_*"], "top", channels[0][0], channels[0][2])
+        pins_on(check, pins, die, ["test_mode", "scan_en", "scan_in*", "scan_out*"], "bottom", channels[-1][0], channels[-1][2])
+    pins_on(check, pins, die, ["clk", "rst_n", "reg_clk", "reg_rst_n"], "top", centre_x - 20.0, centre_x + 20.0)
+    pins_on(check, pins, die, ["s_axis_*"], "left", band_low, band_high)
+    pins_on(check, pins, die, ["m_axis_*"], "right", band_low, band_high)
+    chains(check, facts, 4)
+    free = area(facts["core"]) - sum(area(grow(b["box"], 10.0)) for b in buffers) \
+        - sum(area(p["box"]) for p in parts) - sum(area(c) for c in channels)
+    return {"utilization_pct": utilization(check, facts, free, 50.0, 8.0)}
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in ("dmsc_part", "dmsc_top"):
+        sys.exit("usage: check_floorplan.py dmsc_part|dmsc_top FACTS_JSON")
+    try:
+        with open(sys.argv[2]) as handle:
+            facts = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_floorplan.py: {error}")
+    check = Check()
+    try:
+        figures = partition(check, facts) if sys.argv[1] == "dmsc_part" else top(check, facts)
+    except (KeyError, IndexError, TypeError) as error:
+        sys.exit(f"check_floorplan.py: facts incomplete ({error!r})")
+    for fault in check.faults:
+        print(f"FAIL {fault}")
+    figures_text = ", ".join(f"{key} {value:.1f}" for key, value in figures.items())
+    print(f"check_floorplan {sys.argv[1]}: {'FAIL' if check.faults else 'PASS'} "
+          f"({check.passed} passed, {len(check.faults)} failed; {figures_text})")
+    sys.exit(1 if check.faults else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/common/open.tcl
+open_stage $build/2_3_pdn.odb
+read_constraints
+set_dont_use $dont_use
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# TIE CELLS
+# Placed after global placement, next to their loads; repair legalizes them.
+# Flops without a reset and the macros' unused BIST inputs hang on one tie cell each way; give
+# every load its own tie cell so that no constant net breaks the slew and fanout limits.
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/common/stitch.tcl
+stitch_chains $scan_domains 200.0
+
+estimate_parasitics -placement
+report_worst_slack -max
+write_stage 3_1_global_place

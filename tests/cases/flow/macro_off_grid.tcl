@@ -1,0 +1,9 @@
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
