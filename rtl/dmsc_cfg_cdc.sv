@@ -4,6 +4,7 @@ module dmsc_cfg_cdc
 (
   input  logic reg_clk,
   input  logic reg_rst_n,
+  input  logic scan_en,
   input  logic core_ready,                      // core out of reset, seen on reg_clk
   input  config_t reg_set,
   input  logic apply_request,
@@ -18,12 +19,14 @@ module dmsc_cfg_cdc
   input  logic idle,
   input  logic [2:0] events,
   output config_t active,
-  output config_t frame_set,
+  output logic [9:0] frame_width_tiles,         // C of the set a frame starting now runs on
+  output logic [9:0] frame_height_tiles,        // T of that set
   output logic start_enable
 );
 
   logic link_rst_n;
 
+  logic transfer_clk;
   config_t transfer;
   logic transfer_valid;
   logic transfer_req;
@@ -44,6 +47,9 @@ module dmsc_cfg_cdc
   logic [2:0] cleared;
   logic [2:0] status;
 
+  logic capture;
+  logic pending_clk;
+  logic active_clk;
   config_t pending;
 
   // The request lines drop as soon as the core enters reset, so the core never sees a request
@@ -64,10 +70,15 @@ module dmsc_cfg_cdc
   assign busy = transfer_req || transfer_ack_seen || (replay && transfer_valid);
 
   // Kept through the register reset, so that a core reset can still be followed by a replay
-  always_ff @(posedge reg_clk) begin
-    if (apply_grant) begin
-      transfer <= reg_set;
-    end
+  dmsc_clock_gate u_transfer_gate (
+    .clk(reg_clk),
+    .enable(apply_grant),
+    .test_enable(scan_en),
+    .gated_clk(transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    transfer <= reg_set;
   end
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -104,27 +115,55 @@ module dmsc_cfg_cdc
     .q(transfer_req_seen)
   );
 
+  assign capture = transfer_req_seen && !transfer_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transfer_ack <= 1'b0;
+    end else if (capture) begin
+      transfer_ack <= 1'b1;
+    end else if (!transfer_req_seen) begin
+      transfer_ack <= 1'b0;
+    end
+  end
+
+  // PENDING AND ACTIVE SETS
+  // Each set takes a clock gate enabled by its load, so it needs no hold path. The gates also open in
+  // reset, so a simulation that starts in reset loads the defaults on the first edges.
+  dmsc_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(capture || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  dmsc_clock_gate u_active_gate (
+    .clk(clk),
+    .enable(idle || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending <= CONFIG_DEFAULT;
+    end else begin
+      pending <= transfer;
+    end
+  end
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
       active <= CONFIG_DEFAULT;
     end else begin
-      if (transfer_req_seen && !transfer_ack) begin
-        pending <= transfer;
-        transfer_ack <= 1'b1;
-      end else if (!transfer_req_seen) begin
-        transfer_ack <= 1'b0;
-      end
-      if (idle) begin
-        active <= pending;
-      end
+      active <= pending;
     end
   end
 
   // A frame starts on the set that becomes active on the clock of its first advance. Its start
   // waits on the pending enable, which is already the next set on the last clock of a frame.
-  assign frame_set = idle ? pending : active;
+  assign frame_width_tiles = idle ? pending.width_tiles : active.width_tiles;
+  assign frame_height_tiles = idle ? pending.height_tiles : active.height_tiles;
   assign start_enable = pending.enable;
 
   // STATUS CLEAR, REGISTER SIDE

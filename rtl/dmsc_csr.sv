@@ -4,6 +4,7 @@ module dmsc_csr
 (
   input  logic reg_clk,
   input  logic reg_rst_n,
+  input  logic scan_en,
   input  logic csr_req,
   input  logic csr_we,
   input  logic [7:0] csr_addr,
@@ -26,7 +27,11 @@ module dmsc_csr
   logic gain_word;
   logic access;
   logic done;
+  logic write;
   logic [31:0] read_value;
+  logic ctrl_clk;
+  logic frame_size_clk;
+  logic lambda_clk;
 
   // DECODE
   assign word = csr_addr[7:2];
@@ -59,27 +64,73 @@ module dmsc_csr
   endfunction
 
   // REGISTER SET
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+  // Each register takes a clock gate enabled by its write, so the set needs no hold path. The gates also
+  // open in reset, so a simulation that starts in reset loads the defaults on the first edges.
+  assign write = access && csr_we;
+
+  dmsc_clock_gate u_ctrl_gate (
+    .clk(reg_clk),
+    .enable((write && word == ADDR_CTRL[7:2]) || !reg_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(ctrl_clk)
+  );
+
+  dmsc_clock_gate u_frame_size_gate (
+    .clk(reg_clk),
+    .enable((write && word == ADDR_FRAME_SIZE[7:2]) || !reg_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(frame_size_clk)
+  );
+
+  dmsc_clock_gate u_lambda_gate (
+    .clk(reg_clk),
+    .enable((write && word == ADDR_LAMBDA[7:2]) || !reg_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(lambda_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      reg_set <= CONFIG_DEFAULT;
-    end else if (access && csr_we) begin
-      case (word)
-        ADDR_CTRL[7:2]: begin
-          reg_set.enable <= csr_wdata[0];
-        end
-        ADDR_FRAME_SIZE[7:2]: begin
-          reg_set.width_tiles <= limit_tiles(csr_wdata[11:2], 10'(MIN_WIDTH_TILES));
-          reg_set.height_tiles <= limit_tiles(csr_wdata[27:18], 10'(MIN_HEIGHT_TILES));
-        end
-        ADDR_LAMBDA[7:2]: begin
-          reg_set.lambda <= csr_wdata;
-        end
-        default: begin
-          if (gain_word) begin
-            reg_set.gain[word[3:0]] <= csr_wdata[15:0];
-          end
-        end
-      endcase
+      reg_set.enable <= CONFIG_DEFAULT.enable;
+    end else begin
+      reg_set.enable <= csr_wdata[0];
+    end
+  end
+
+  always_ff @(posedge frame_size_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_set.width_tiles <= CONFIG_DEFAULT.width_tiles;
+      reg_set.height_tiles <= CONFIG_DEFAULT.height_tiles;
+    end else begin
+      reg_set.width_tiles <= limit_tiles(csr_wdata[11:2], 10'(MIN_WIDTH_TILES));
+      reg_set.height_tiles <= limit_tiles(csr_wdata[27:18], 10'(MIN_HEIGHT_TILES));
+    end
+  end
+
+  always_ff @(posedge lambda_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_set.lambda <= CONFIG_DEFAULT.lambda;
+    end else begin
+      reg_set.lambda <= csr_wdata;
+    end
+  end
+
+  for (genvar band = 0; band < 16; band++) begin : g_gain
+    logic gain_clk;
+
+    dmsc_clock_gate u_gain_gate (
+      .clk(reg_clk),
+      .enable((write && gain_word && word[3:0] == 4'(band)) || !reg_rst_n),
+      .test_enable(scan_en),
+      .gated_clk(gain_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge reg_rst_n) begin
+      if (!reg_rst_n) begin
+        reg_set.gain[band] <= CONFIG_DEFAULT.gain[band];
+      end else begin
+        reg_set.gain[band] <= csr_wdata[15:0];
+      end
     end
   end
 

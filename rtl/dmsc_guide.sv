@@ -14,16 +14,22 @@ module dmsc_guide
   output position_t position                    // stage 11
 );
 
-  logic [4:0][15:0] kernel_rows;                // row y - k in kernel_rows[k]
   logic [15:0] row_minus1;
   logic [15:0] row_minus2;
   logic [15:0] row_minus3;
   logic [15:0] row_minus4;
   logic [15:0] row_current;
+  logic [15:0] kernel_row3;                     // row y - 3 or its mirror
+  logic [15:0] kernel_row4;                     // row y - 4 or its mirror
+  logic [16:0] outer_rows;                      // kernel rows 0 and 4
+  logic [16:0] inner_rows;                      // kernel rows 1 and 2
+  logic [15:0] lower_row;                       // kernel row 3
+  logic [15:0] centre_row;                      // kernel row 2
   logic [18:0] column_sum;
   logic [5:0][18:0] columns;                    // columns[k] holds the sum of the newest column less k
   logic [18:0] left_outer;
   logic [18:0] left_inner;
+  logic [21:0] inner_columns;
   logic [21:0] window_sum;
   logic [4:0][15:0] raw_delay;
   position_t position6;
@@ -40,17 +46,19 @@ module dmsc_guide
   assign row_current = row_position.input_row ? incoming : row_minus4;
 
   // Rows above the frame mirror to rows 1 and 2
-  always_ff @(posedge pipe_clk) begin
-    kernel_rows[0] <= row_current;
-    kernel_rows[1] <= row_minus1;
-    kernel_rows[2] <= row_minus2;
-    kernel_rows[3] <= row_position.top_row0 ? row_minus1 : row_minus3;
-    kernel_rows[4] <= row_position.top_row0 ? row_current : row_position.top_row1 ? row_minus2 : row_minus4;
-  end
+  assign kernel_row3 = row_position.top_row0 ? row_minus1 : row_minus3;
+  assign kernel_row4 = row_position.top_row0 ? row_current : row_position.top_row1 ? row_minus2 : row_minus4;
 
   // COLUMN SUMS
-  assign column_sum = 19'(kernel_rows[0]) + 19'(kernel_rows[4])
-                    + {2'b00, kernel_rows[1], 1'b0} + {2'b00, kernel_rows[2], 1'b0} + {2'b00, kernel_rows[3], 1'b0};
+  // The outer rows and two of the inner rows are paired as they are registered.
+  always_ff @(posedge pipe_clk) begin
+    outer_rows <= 17'(row_current) + 17'(kernel_row4);
+    inner_rows <= 17'(row_minus1) + 17'(row_minus2);
+    lower_row <= kernel_row3;
+    centre_row <= row_minus2;
+  end
+
+  assign column_sum = 19'(outer_rows) + {1'b0, inner_rows, 1'b0} + {2'b00, lower_row, 1'b0};
 
   // Columns beyond the right edge repeat the column four to the left
   always_ff @(posedge pipe_clk) begin
@@ -62,11 +70,14 @@ module dmsc_guide
 
   // WINDOW SUM
   // The window of column x completes when column x + 3 arrives, which the left edge needs for
-  // column -1.
+  // column -1. The three right columns are summed an advance ahead, from the columns before they shift.
+  always_ff @(posedge pipe_clk) begin
+    inner_columns <= 22'(columns[0]) + {2'b00, columns[1], 1'b0} + {2'b00, columns[2], 1'b0};
+  end
+
   assign left_outer = select_position.first_col || select_position.second_col ? columns[1] : columns[5];
   assign left_inner = select_position.first_col ? columns[0] : columns[4];
-  assign window_sum = 22'(left_outer) + 22'(columns[1]) + 22'd32
-                    + {2'b00, left_inner, 1'b0} + {2'b00, columns[3], 1'b0} + {2'b00, columns[2], 1'b0};
+  assign window_sum = 22'(left_outer) + {2'b00, left_inner, 1'b0} + inner_columns + 22'd32;
 
   always_ff @(posedge pipe_clk) begin
     guide <= window_sum[21:6];
@@ -74,7 +85,7 @@ module dmsc_guide
 
   // RAW SAMPLE OF THE BROADCAST ROW
   always_ff @(posedge pipe_clk) begin
-    raw_delay[0] <= kernel_rows[2];
+    raw_delay[0] <= centre_row;
     for (int k = 1; k < 5; k++) begin
       raw_delay[k] <= raw_delay[k-1];
     end

@@ -21,6 +21,10 @@ module dmsc_linebuf
   localparam int RAW_MACROS = 2;
   localparam int GUIDE_MACROS = 6;
 
+  logic [2:0] raw_lane_clk;
+  logic raw_word_clk;
+  logic even_clk;
+  logic odd_clk;
   logic [RAW_MACROS-1:0] raw_enable;
   logic raw_write;
   logic [9:0] raw_addr;
@@ -39,6 +43,9 @@ module dmsc_linebuf
   logic raw_write_row;
   logic [1:0] raw_write_slot;
 
+  logic [2:0] guide_lane_clk;
+  logic guide_word_clk;
+  logic [GUIDE_MACROS-1:0] guide_read_clk;
   logic [GUIDE_MACROS-1:0] guide_enable;
   logic guide_write;
   logic [9:0] guide_addr;
@@ -96,16 +103,46 @@ module dmsc_linebuf
   end
 
   // RAW WRITE WORD
-  always_ff @(posedge pipe_clk) begin
-    if (gained_position.col[1:0] != 2'd3) begin
-      raw_lanes[gained_position.col[1:0]] <= gained;
-    end
-    if (read_position.col[1:0] == 2'd2 && raw_write_row) begin
-      raw_wdata <= {gained, raw_lanes[2], raw_lanes[1], raw_lanes[0]};
+  // Lanes and words take clock gates enabled by their loads, so they need no hold path.
+  for (genvar lane = 0; lane < 3; lane++) begin : g_raw_lane
+    dmsc_clock_gate u_lane_gate (
+      .clk(pipe_clk),
+      .enable(gained_position.col[1:0] == 2'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(raw_lane_clk[lane])
+    );
+
+    always_ff @(posedge raw_lane_clk[lane]) begin
+      raw_lanes[lane] <= gained;
     end
   end
 
+  dmsc_clock_gate u_raw_word_gate (
+    .clk(pipe_clk),
+    .enable(read_position.col[1:0] == 2'd2 && raw_write_row),
+    .test_enable(scan_en),
+    .gated_clk(raw_word_clk)
+  );
+
+  always_ff @(posedge raw_word_clk) begin
+    raw_wdata <= {gained, raw_lanes[2], raw_lanes[1], raw_lanes[0]};
+  end
+
   // RAW MACROS
+  dmsc_clock_gate u_even_gate (
+    .clk(pipe_clk),
+    .enable(read_position.col[1:0] == 2'd2 && raw_read_row),
+    .test_enable(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  dmsc_clock_gate u_odd_gate (
+    .clk(pipe_clk),
+    .enable(read_position.col[1:0] == 2'd3 && raw_read_row),
+    .test_enable(scan_en),
+    .gated_clk(odd_clk)
+  );
+
   for (genvar m = 0; m < RAW_MACROS; m++) begin : g_raw
     dmsc_sram_1024x64 u_sram (
       .clk(pipe_clk),
@@ -118,13 +155,12 @@ module dmsc_linebuf
       .scan_en(scan_en)
     );
 
-    always_ff @(posedge pipe_clk) begin
-      if (read_position.col[1:0] == 2'd2 && raw_read_row) begin
-        even_word[m] <= raw_rdata[m];
-      end
-      if (read_position.col[1:0] == 2'd3 && raw_read_row) begin
-        odd_word[m] <= raw_rdata[m];
-      end
+    always_ff @(posedge even_clk) begin
+      even_word[m] <= raw_rdata[m];
+    end
+
+    always_ff @(posedge odd_clk) begin
+      odd_word[m] <= raw_rdata[m];
     end
 
     // The even word arrives one advance ahead of the odd word, so its lane waits one stage
@@ -213,13 +249,28 @@ module dmsc_linebuf
   end
 
   // GUIDE WRITE WORD
-  always_ff @(posedge pipe_clk) begin
-    if (guide_position.col[1:0] != 2'd3) begin
-      guide_lanes[guide_position.col[1:0]] <= guide;
+  for (genvar lane = 0; lane < 3; lane++) begin : g_guide_lane
+    dmsc_clock_gate u_lane_gate (
+      .clk(pipe_clk),
+      .enable(guide_position.col[1:0] == 2'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(guide_lane_clk[lane])
+    );
+
+    always_ff @(posedge guide_lane_clk[lane]) begin
+      guide_lanes[lane] <= guide;
     end
-    if (guide_position.col[1:0] == 2'd3 && guide_write_row) begin
-      guide_wdata <= {guide, guide_lanes[2], guide_lanes[1], guide_lanes[0]};
-    end
+  end
+
+  dmsc_clock_gate u_guide_word_gate (
+    .clk(pipe_clk),
+    .enable(guide_position.col[1:0] == 2'd3 && guide_write_row),
+    .test_enable(scan_en),
+    .gated_clk(guide_word_clk)
+  );
+
+  always_ff @(posedge guide_word_clk) begin
+    guide_wdata <= {guide, guide_lanes[2], guide_lanes[1], guide_lanes[0]};
   end
 
   // GUIDE MACROS
@@ -235,10 +286,15 @@ module dmsc_linebuf
       .scan_en(scan_en)
     );
 
-    always_ff @(posedge pipe_clk) begin
-      if (guide_read_position.col[1:0] == 2'd2 && guide_read_row && guide_read_slot[3:1] == 3'(m)) begin
-        guide_word[m] <= guide_rdata[m];
-      end
+    dmsc_clock_gate u_read_gate (
+      .clk(pipe_clk),
+      .enable(guide_read_position.col[1:0] == 2'd2 && guide_read_row && guide_read_slot[3:1] == 3'(m)),
+      .test_enable(scan_en),
+      .gated_clk(guide_read_clk[m])
+    );
+
+    always_ff @(posedge guide_read_clk[m]) begin
+      guide_word[m] <= guide_rdata[m];
     end
   end
 

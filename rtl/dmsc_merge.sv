@@ -35,7 +35,7 @@ module dmsc_merge
   logic write;
   logic read;
   logic next_write;
-  logic data_clk;
+  logic [SKID_DEPTH-1:0] entry_clk;
 
   // OUTPUT FLAGS
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -61,17 +61,24 @@ module dmsc_merge
   end
 
   // SKID DATA
+  // Each entry has its own clock gate, enabled by a write to it, so its data registers need no hold path.
   assign write = advance && flags[FLAG_STAGES-1].valid;
 
-  dmsc_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(write),
-    .test_enable(scan_en),
-    .gated_clk(data_clk)
-  );
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_entry
+    beat_t data_q;
 
-  always_ff @(posedge data_clk) begin
-    entries[write_pointer] <= '{data: pixel, first: flags[FLAG_STAGES-1].first, last: flags[FLAG_STAGES-1].last};
+    dmsc_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(write && write_pointer == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data_q <= '{data: pixel, first: flags[FLAG_STAGES-1].first, last: flags[FLAG_STAGES-1].last};
+    end
+
+    assign entries[entry] = data_q;
   end
 
   // SKID CONTROL

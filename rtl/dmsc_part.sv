@@ -22,6 +22,7 @@ module dmsc_part
 );
 
   logic gated_clk;
+  logic [3:0] slot_clk;
 
   logic [SAMPLE_WIDTH-1:0] raw_q;
   logic [SAMPLE_WIDTH-1:0] guide_q;
@@ -62,8 +63,8 @@ module dmsc_part
 
   logic [COEF_WIDTH-1:0] multiply_coef;
   logic [SAMPLE_WIDTH-1:0] multiply_guide;
-  logic [23:0] product_high;
-  logic [23:0] product_low;
+  logic [31:0] product_sum;
+  logic [31:0] product_carry;
 
   logic task_valid;
   logic [TILE_WIDTH-1:0] task_column;
@@ -115,10 +116,23 @@ module dmsc_part
   assign line_start = col_q == '0;
   assign frame_start = line_start && row_q == '0;
 
+  // SLOT CLOCK GATES
+  // Registers loaded once a group take the clock of their slot and need no hold path.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    dmsc_clock_gate u_slot_gate (
+      .clk         (gated_clk),
+      .enable      (phase == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+  end
+
   // UNITS
   dmsc_part_stats u_stats (
     .clk             (gated_clk),
+    .slot_clk        (slot_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .phase           (phase),
     .tile            (tile),
     .row             (row),
@@ -139,8 +153,8 @@ module dmsc_part
     .ws_write_column (ws_write_column),
     .ws_write_parity (ws_write_parity),
     .ws_write_data   (ws_write_data),
-    .product_high    (product_high),
-    .product_low     (product_low),
+    .product_sum     (product_sum),
+    .product_carry   (product_carry),
     .task_valid      (task_valid),
     .task_column     (task_column),
     .task_last       (task_last),
@@ -155,6 +169,7 @@ module dmsc_part
   dmsc_part_div u_div (
     .clk            (gated_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .task_valid     (task_valid),
     .task_column    (task_column),
     .numerator      (numerator),
@@ -165,6 +180,7 @@ module dmsc_part
 
   dmsc_part_coef u_coef (
     .clk             (gated_clk),
+    .slot_clk        (slot_clk),
     .rst_n           (rst_n),
     .phase           (phase),
     .line_start      (line_start),
@@ -177,8 +193,8 @@ module dmsc_part
     .task_guide      (task_guide),
     .quotient_valid  (quotient_valid),
     .quotient        (quotient),
-    .product_high    (product_high),
-    .product_low     (product_low),
+    .product_sum     (product_sum),
+    .product_carry   (product_carry),
     .multiply_coef   (multiply_coef),
     .multiply_guide  (multiply_guide),
     .wc_write        (wc_write),
@@ -217,6 +233,7 @@ module dmsc_part
 
   dmsc_part_interp u_interp (
     .clk            (gated_clk),
+    .slot_clk       (slot_clk),
     .phase          (phase),
     .tile           (tile),
     .row            (row),

@@ -41,6 +41,7 @@ module dmsc_part_bank
     logic [31:0] data;
     logic parity;
     logic coef_here;
+    logic request_clk;
     logic request_q;
     logic write_q;
     logic [BANK_ADDR_WIDTH-1:0] address_q;
@@ -95,13 +96,18 @@ module dmsc_part_bank
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (request) begin
-        write_q <= write;
-        address_q <= address;
-        data_q <= data;
-        parity_q <= parity;
-      end
+    dmsc_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      write_q <= write;
+      address_q <= address;
+      data_q <= data;
+      parity_q <= parity;
     end
 
     dmsc_sram_2048x64 u_sram (

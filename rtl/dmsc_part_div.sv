@@ -4,6 +4,7 @@ module dmsc_part_div
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           task_valid,
   input  logic [TILE_WIDTH-1:0]          task_column,
   input  logic signed [MOMENT_WIDTH-1:0] numerator,
@@ -105,6 +106,8 @@ module dmsc_part_div
     for (genvar unit = 0; unit < NUM_DIVIDERS; unit++) begin : g_unit
       logic start;
       logic step;
+      logic task_clk;
+      logic step_clk;
       logic pending;
       logic [COUNT_WIDTH-1:0] count;
       logic [DIVISOR_WIDTH-1:0] remainder;
@@ -133,10 +136,8 @@ module dmsc_part_div
         logic [DIVISOR_WIDTH+2:0] difference1;
         logic [DIVISOR_WIDTH+2:0] difference2;
         logic [DIVISOR_WIDTH+2:0] difference3;
-        always_ff @(posedge clk) begin
-          if (start) begin
-            triple <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
-          end
+        always_ff @(posedge task_clk) begin
+          triple <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
         end
         assign shifted = {remainder, 2'b00};
         assign difference1 = {1'b0, shifted} - {3'b0, unit_divisor};
@@ -179,14 +180,32 @@ module dmsc_part_div
         end
       end
 
-      always_ff @(posedge clk) begin
+      // The task operands take a clock of their own, and the remainder and quotient a clock for each step.
+      dmsc_clock_gate u_task_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (task_clk)
+      );
+
+      dmsc_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (start || step),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+      );
+
+      always_ff @(posedge task_clk) begin
+        unit_divisor <= divisor;
+        unit_zero <= zero;
+        unit_saturate <= saturate;
+      end
+
+      always_ff @(posedge step_clk) begin
         if (start) begin
           remainder <= dividend;
-          unit_divisor <= divisor;
           unit_quotient <= '0;
-          unit_zero <= zero;
-          unit_saturate <= saturate;
-        end else if (step) begin
+        end else begin
           remainder <= next_remainder;
           unit_quotient <= {unit_quotient[QUOTIENT_WIDTH-STEP_BITS-1:0], digit};
         end

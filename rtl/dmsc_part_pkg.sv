@@ -28,4 +28,39 @@ package dmsc_part_pkg;
   localparam logic WORD_STATS = 1'b0;
   localparam logic WORD_COEF = 1'b1;
 
+  // CARRY-SAVE REDUCTION
+  // Rows of unsigned partial products are compressed three to two until two remain, whose sum is the total.
+  // Callers pad unused rows and high bits with zeros, which synthesis removes.
+  localparam int SAVE_ROWS = 16;
+  localparam int SAVE_WIDTH = 40;
+
+  typedef logic [SAVE_ROWS-1:0][SAVE_WIDTH-1:0] save_rows_t;
+  typedef logic [1:0][SAVE_WIDTH-1:0] save_pair_t;
+
+  function automatic save_pair_t carry_save(input save_rows_t rows, input int count);
+    save_rows_t current;
+    save_rows_t next;
+    int remaining;
+    int written;
+    current = rows;
+    remaining = count;
+    while (remaining > 2) begin
+      next = '0;
+      written = 0;
+      for (int row = 0; row + 2 < remaining; row += 3) begin
+        next[written] = current[row] ^ current[row+1] ^ current[row+2];
+        next[written+1] = ((current[row] & current[row+1]) | (current[row] & current[row+2])
+                          | (current[row+1] & current[row+2])) << 1;
+        written += 2;
+      end
+      for (int row = remaining - remaining % 3; row < remaining; row++) begin
+        next[written] = current[row];
+        written += 1;
+      end
+      current = next;
+      remaining = written;
+    end
+    return {current[1], current[0]};
+  endfunction
+
 endpackage

@@ -10,7 +10,8 @@ module dmsc_seq
   output logic s_axis_tready,
   input  logic s_axis_tuser,
   input  logic s_axis_tlast,
-  input  config_t frame_set,
+  input  logic [9:0] frame_width_tiles,
+  input  logic [9:0] frame_height_tiles,
   input  logic start_enable,                    // enable of the set a new frame would start on
   input  logic room,
   output logic advance,
@@ -56,14 +57,16 @@ module dmsc_seq
   logic flush_next;
   logic [11:0] col_next;
   logic [11:0] row_next;
+  logic col_next_live;
+  logic row_next_input;
   logic needs_sample_next;
   logic advance_next;
 
   position_t current;
 
   // FRAME CONSTANTS
-  assign width = {frame_set.width_tiles, 2'b00};
-  assign height = {frame_set.height_tiles, 2'b00};
+  assign width = {frame_width_tiles, 2'b00};
+  assign height = {frame_height_tiles, 2'b00};
 
   // POSITION
   assign line_end = col == width + 12'(G - 1);
@@ -94,7 +97,10 @@ module dmsc_seq
   // NEXT ADVANCE
   // A sample pushed on this clock is not counted, which keeps the input port out of the
   // decision and still gives one advance per clock once a sample waits in the FIFO.
-  assign needs_sample_next = row_next < height && col_next < width && !flush_next;
+  // The next position is compared through the present one, so the compares do not wait for the increment.
+  assign col_next_live = advance ? line_end || col < width - 12'd1 : col < width;
+  assign row_next_input = advance && line_end ? frame_end || row < height - 12'd1 : row < height;
+  assign needs_sample_next = row_next_input && col_next_live && !flush_next;
 
   always_comb begin
     if (in_frame_next) begin
@@ -158,8 +164,8 @@ module dmsc_seq
   always_comb begin
     current.col = col;
     current.row = row;
-    current.last_tile_col = 9'(frame_set.width_tiles - 10'd1);
-    current.last_tile_row = 9'(frame_set.height_tiles - 10'd1);
+    current.last_tile_col = 9'(frame_width_tiles - 10'd1);
+    current.last_tile_row = 9'(frame_height_tiles - 10'd1);
     current.guide_slot = guide_slot;
     current.live_col = col < width;
     current.input_row = row < height;

@@ -35,7 +35,8 @@ module dmsc_top
 
   config_t reg_set;
   config_t active;
-  config_t frame_set;
+  logic [9:0] frame_width_tiles;
+  logic [9:0] frame_height_tiles;
   logic start_enable;
   logic apply_request;
   logic apply_grant;
@@ -101,6 +102,7 @@ module dmsc_top
   dmsc_csr u_csr (
     .reg_clk(reg_clk),
     .reg_rst_n(reg_domain_rst_n),
+    .scan_en(scan_en),
     .csr_req(csr_req),
     .csr_we(csr_we),
     .csr_addr(csr_addr),
@@ -120,6 +122,7 @@ module dmsc_top
   dmsc_cfg_cdc u_cfg_cdc (
     .reg_clk(reg_clk),
     .reg_rst_n(reg_domain_rst_n),
+    .scan_en(scan_en),
     .core_ready(core_ready),
     .reg_set(reg_set),
     .apply_request(apply_request),
@@ -134,7 +137,8 @@ module dmsc_top
     .idle(idle),
     .events(events),
     .active(active),
-    .frame_set(frame_set),
+    .frame_width_tiles(frame_width_tiles),
+    .frame_height_tiles(frame_height_tiles),
     .start_enable(start_enable)
   );
 
@@ -156,7 +160,8 @@ module dmsc_top
     .s_axis_tready(s_axis_tready),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
-    .frame_set(frame_set),
+    .frame_width_tiles(frame_width_tiles),
+    .frame_height_tiles(frame_height_tiles),
     .start_enable(start_enable),
     .room(room),
     .advance(advance),
