@@ -1,9 +1,10 @@
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
 THREADS ?= 8
 BUILD ?= build
-TECH_DIR := build/tech
+TECH_DIR := $(BUILD)/tech
 
 export TECH_DIR THREADS
 export FLOW_DIR := flow
@@ -16,7 +17,7 @@ BLACKBOXES_dmsc_top := dmsc_part
 SDC_dmsc_part := constraints/dmsc_part.func.sdc
 SDC_dmsc_top := constraints/dmsc_top.func.sdc
 VIEWS_dmsc_part :=
-VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part.lib
+VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part_slow.lib
 PERIOD_PS := 11428
 
 rtl_files = $(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_$(1)) 2>/dev/null)
@@ -24,7 +25,7 @@ openroad_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	|| (tail -5 $(BUILD)/$(1)/$(2).log; exit 1)
 
-.PHONY: all tech dmsc_part dmsc_top synth ci-flow check-flow check-floorplan check-floorplan-top test-flow-checks images clean-flow FORCE
+.PHONY: all tech dmsc_part dmsc_top synth views ci ci-flow check-flow check-floorplan check-floorplan-top test-flow-checks images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: dmsc_part dmsc_top
@@ -51,7 +52,7 @@ script_2_3_pdn := pdn
 script_3_1_global_place := global_place
 script_3_2_repair := repair
 script_3_place := detail_place
-extra_3_1_global_place := flow/common/stitch.tcl
+extra_3_1_global_place := flow/common/stitch.tcl flow/common/synchronizers.tcl
 STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place 3_2_repair 3_place
 
 define level_rules
@@ -87,10 +88,16 @@ $(BUILD)/%/3_place.json: $(BUILD)/%/3_place.odb flow/common/report.tcl
 	$(call openroad_run,$*,3_place.report,report)
 
 # PARTITION VIEWS FOR THE TOP
-# Abstract and timing model of the placed partition; the top's figures rest on them until the
-# partition is routed.
-$(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part.lib &: $(BUILD)/dmsc_part/3_place.odb flow/common/views.tcl
-	$(call openroad_run,dmsc_part,views,views)
+# Abstract and timing models of the placed partition; the top's figures rest on them until the
+# partition is routed. Each corner's view comes from a session with only that corner loaded.
+PART_VIEWS := $(BUILD)/dmsc_part/dmsc_part.lef $(foreach corner,slow typ fast,$(BUILD)/dmsc_part/dmsc_part_$(corner).lib)
+
+$(PART_VIEWS) &: $(BUILD)/dmsc_part/3_place.odb flow/common/views.tcl flow/common/open.tcl $(SDC_dmsc_part)
+	CORNER=slow $(call openroad_run,dmsc_part,views_slow,views)
+	CORNER=typ $(call openroad_run,dmsc_part,views_typ,views)
+	CORNER=fast $(call openroad_run,dmsc_part,views_fast,views)
+
+views: $(PART_VIEWS)
 
 # CHECKS
 # The check session's own exit status is not trusted: check_flow.py fails unless the log is complete.
@@ -99,7 +106,7 @@ check-flow: $(BUILD)/dmsc_part/3_1_global_place.odb
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/check_flow.tcl > $(BUILD)/dmsc_part/check_flow.log 2>&1
 	$(PYTHON) flow/check_flow.py $(BUILD)/dmsc_part/check_flow.log
 
-ci-flow: check-flow check-floorplan
+ci-flow: check-flow
 
 # Held to the floorplan targets: the partition at global placement in CI, both levels once placed.
 FLOORPLAN_STAGE ?= 3_1_global_place
@@ -115,19 +122,36 @@ check-floorplan-top: $(BUILD)/dmsc_top/$(FLOORPLAN_STAGE).odb
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/dmsc_top/floorplan_facts.log 2>&1
 	$(PYTHON) flow/check_floorplan.py dmsc_top $(BUILD)/dmsc_top/floorplan.json
 
-test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb
-	$(PYTHON) flow/test_flow_checks.py $(BUILD)/dmsc_part
+test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb $(BUILD)/dmsc_top/3_1_global_place.odb
+	$(PYTHON) flow/test_flow_checks.py $(BUILD)/dmsc_part $(BUILD)/dmsc_top
 
+# CONTINUOUS INTEGRATION
+# The steps run in this order, and the first failure ends the run. The top is placed, since its
+# placement takes a few minutes, and its early sign-off reads the placed database.
+SIGNOFF_PART ?= signoff/dmsc_part.toml
+SIGNOFF_TOP ?= signoff/dmsc_top.toml
+
+ci:
+	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(PYTHON) tests/test_model.py
+	signoff run signoff/dmsc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/top
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan
+	$(MAKE) test-flow-checks
+	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/3_place.odb
+	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
+	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_top
+
+# LAYOUT PICTURES
 images: runs/dmsc_part_place.png runs/dmsc_top_place.png
 
-KIT_LEFS := $(shell sed -n 's/^set \(tech_lef\|cell_lef\) //p; s/^set macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/tech.tcl 2>/dev/null)
-PYTHON_EXE ?= python3
+.PRECIOUS: $(BUILD)/%/3_place.facts.json
+$(BUILD)/%/3_place.facts.json: $(BUILD)/%/3_place.odb flow/common/floorplan_facts.tcl
+	rm -f $@
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC=$(SDC_$*) DATABASE=$< FACTS=$@ \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/$*/3_place.facts.log 2>&1
 
-runs/dmsc_part_place.png: $(BUILD)/dmsc_part/3_place.json flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/dmsc_part/3_place.def $@ $(KIT_LEFS)
-
-runs/dmsc_top_place.png: $(BUILD)/dmsc_top/3_place.json flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/dmsc_top/3_place.def $@ $(KIT_LEFS) $(BUILD)/dmsc_part/dmsc_part.lef
+runs/%_place.png: $(BUILD)/%/3_place.facts.json flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@ 1000
 
 clean-flow:
 	rm -rf $(BUILD)/dmsc_part $(BUILD)/dmsc_top $(TECH_DIR)

@@ -233,8 +233,36 @@ The output pixel of broadcast position (r, x) is (r - 8, x).
 It leaves the partition on ``px_data`` exactly ``LATENCY`` advances after the advance that loads the word into the partition's input registers, where ``LATENCY`` is a constant of the partition's package that the top imports.
 The top keeps the valid, ``tuser`` and ``tlast`` flags of each position in a matching shift register, so only positions with 0 <= r - 8 < H and x < W reach the skid buffer.
 
-The broadcast takes at most four cycles from the line-buffer read to every partition's input register: the read, the line-buffer output register, the kernel or word select, and the launch register in the spine.
+Each output-guide sample passes four stages from the line-buffer read to every partition's input register: the read with its output register, the word select, the launch register in the spine and the partition's input register.
+The four samples of a word wait in the output register for their column, so they arrive 4 to 7 advances after the read.
+The live raw sample and guide come from the kernel, which needs columns up to x + 2 and the edge fill, so they leave the launch register 12 advances after their sample was taken from the FIFO.
 All four partitions capture the same word on the same edge, because a pixel's four band groups leave on the same clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - advance after the FIFO pop
+     - stage
+   * - 1 to 3
+     - gain select, partial products, rounding and saturation
+   * - 5
+     - four raw-ring rows and the incoming row, one column per advance
+   * - 6
+     - row select with the top and bottom fill
+   * - 7
+     - column sums with the right-edge fill
+   * - 11
+     - window sum with the left-edge fill
+   * - 12
+     - broadcast launch registers
+   * - 13
+     - partition input registers
+   * - 29
+     - ``px_data`` holds the pixel (``LATENCY`` = 16)
+   * - 30
+     - skid buffer write
+
+The whole path is 30 advances, below G, so all of a frame's output leaves within the frame's own advances.
 
 Coefficient schedule
 ~~~~~~~~~~~~~~~~~~~~
@@ -254,10 +282,10 @@ Line gap
 ~~~~~~~~
 
 The stats of tile column C - 1 need the padded tile column C, whose site in partition 3 is column W + 3.
-From that broadcast word the last coefficient of the row takes at most 36 advances in the worst partition: 1 to the input register, up to 3 waiting for the sample slot, 2 for the bank read, 2 for the column and window sums, 3 for N and M, 16 for the divide (4 x NUM_DIVIDERS for the iterative dividers, 16 stages for the pipelined one), 2 for d and up to 4 waiting for the write slot, plus 3 for the spread of the four tile phases.
+From that broadcast word the last coefficient of the row is written 33 advances later: the column products and sums, the window sums and N and M take 13 advances with the shared multipliers, the divide 16 (4 x NUM_DIVIDERS for the iterative dividers, 16 stages for the pipelined one) and d and the write slot the rest.
 The partition's bank schedule leaves the bank of that write no free slot in the next row (see *Banks*), so the write must land before the next broadcast row starts.
-The gap must therefore cover 4 + 36 = 40 advances beyond the last column.
-We use G = 64, which leaves 24 advances of margin and keeps W + G a multiple of 4.
+The gap must therefore cover 4 + 33 = 37 advances beyond the last column.
+We use G = 64, which leaves 27 advances of margin and keeps W + G a multiple of 4.
 The bench asserts that the last coefficient write of each line lands before the line's gap ends, for each allowed NUM_DIVIDERS.
 
 Units
@@ -291,7 +319,28 @@ Top
      - ``dmsc_sram_1024x64``, ``dmsc_sram_2048x64``, ``dmsc_clock_gate``, ``dmsc_sync``, ``dmsc_reset_sync``
 
 Each line-buffer macro (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) holds two 2048-sample rows as 512 words of four samples.
-Every access has a fixed slot in each group of 4 clocks.
+Every access has a fixed slot in each group of 4 clocks, counted by the column phase x mod 4 of the sample entering the gain stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - raw macros (slots 2m and 2m + 1 in macro m)
+     - guide macros (slot r mod 12 in macro slot / 2)
+   * - 0
+     - write of the incoming word to macro (y mod 4) / 2
+     - write of guide row r
+   * - 1
+     - free
+     - read of guide row r - 8
+   * - 2
+     - read of the even slots
+     - free
+   * - 3
+     - read of the odd slots
+     - free
+
+Word g of a raw row is read in phases 2 and 3 of its group and written 5 advances later, so the write always follows the read it replaces.
 A raw macro takes up to three accesses per group, two row reads and the write of the incoming row, which follows the read of the row it replaces at the same word.
 A guide macro takes at most two.
 During the 10 padding rows the raw ring is not written, so the slot of row y >= H still holds row y - 4, which is exactly the bottom-edge fill.
@@ -319,6 +368,37 @@ Partition
 It may be 4 (radix 2, 16 clocks a quotient), 2 (radix 4, 8 clocks) or 1 (one pipelined divider).
 The live band needs a quotient every 4 clocks, so each of N dividers has 4N clocks for a quotient.
 The bench asserts that no divider is given a task while busy.
+
+Size
+~~~~
+
+The requirements estimate 18,000 cells per partition and 12,000 of the top's own.
+We set ``NUM_DIVIDERS`` to the value that comes nearest 18,000, counting cells of the synthesized netlist without buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - NUM_DIVIDERS 4
+     - NUM_DIVIDERS 2
+     - NUM_DIVIDERS 1
+     - estimate
+   * - partition
+     - 24,324
+     - 24,704
+     - 27,796
+     - 18,000
+   * - top, own logic
+     - 12,209
+     -
+     -
+     - 12,000
+
+``NUM_DIVIDERS`` is 4.
+The partition stays 35% above the estimate with every allowed value, because its multipliers alone take about 12,000 cells in this library (a 17 x 16 product costs about 2,000 cells).
+The interpolation needs four such products on every advance, one per band, and the statistics already share their multipliers over the 4 advances of a group.
+Nothing was cut or added to reach a size.
+The counts move by about 200 cells between runs of the synthesis script.
 
 Banks
 ~~~~~
@@ -361,7 +441,30 @@ The Ws and Wc words of a band are split across the banks so that neither bank ne
      - Wc write, Wc reads 0, 1 (3 of 4)
      - Ws read and write, Wc reads 0, 1 (4 of 4)
 
-The address is the word kind and row phase in bits 10..9 and the tile column in bits 8..0.
+The address holds the word kind (0 for Ws, 1 for Wc) in bit 10, bit 0 of the row phase in bit 9 and the tile column in bits 8..0.
+Slots are counted by the position of the word in its group at the partition's input register, slot 0 being the live sample, and each access is made one advance later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - bank holding Ws of the live band
+     - other bank
+   * - 0
+     - Ws read, column c
+     - idle
+   * - 1
+     - masked Ws write of the live row
+     - Wc write, when a coefficient is due
+   * - 2
+     - Wc read of column c, bank A band 2, bank B band 0
+     - same
+   * - 3
+     - Wc read of column c, bank A band 3, bank B band 1
+     - same
+
+Group c reads the coefficients of column c, and the pixels of the group use them one group later, which keeps the reads of pixels x < q out of the previous line's gap.
+The coefficient of a window is written 33 advances after its live sample with four or one dividers (25 with two).
 The Ws write of tile row t+1 replaces row t-1 in the same word and must follow its read.
 No bank access is made for a tile column at or beyond C.
 
@@ -472,8 +575,11 @@ Clocks, test and power
 ``clk`` enters at the north edge centre and is distributed from the spine at the centre of the band, equidistant to the four partitions.
 ``reg_clk`` serves only ``dmsc_csr`` and the register side of ``dmsc_cfg_cdc``.
 
-There are five root clock gates (``dmsc_clock_gate`` on ``sg13g2_slgcp_1``): one for the top's pipeline, one at the clock input of each partition, all enabled by the registered advance, and one for the skid buffer data, enabled by its write.
-Only the sequencer and input FIFO, the skid buffer control, the core side of ``dmsc_cfg_cdc`` with the pending and active sets, the reset synchronizer and the register domain are clocked when the engine is idle.
+The root clock gates (``dmsc_clock_gate`` on ``sg13g2_slgcp_1``) are one for the top's pipeline and one at the clock input of each partition, all enabled by the registered advance.
+Behind the roots, registers that load once per group or on an enable get a gate of their own instead of a hold multiplexer, which in this library costs three NAND2 cells a bit.
+That gives 16 gates in a partition and 42 in the top, among them one per skid buffer entry enabled by its write, and gates on the register set, the transfer register and the pending and active sets, enabled by their loads.
+The gates of the register and configuration sets also open during reset, so that the defaults load without a clock edge from a stopped gate.
+With the engine idle only the sequencer and input FIFO, the skid buffer control, the handshake logic of ``dmsc_cfg_cdc``, the reset synchronizers and the register domain's control are clocked.
 The partitions' insertion delay, root gate plus internal tree, is balanced in the top's clock tree against the broadcast launch registers.
 
 Scan is full.
@@ -522,6 +628,14 @@ The two 40 um channels between the partitions of a row are plain, with supply st
 
 Inside a partition the two banks sit side by side along the outer edge, pins facing a logic strip along the pin edge, with a logic column beside them.
 The bank output registers sit in the strip against the banks.
+
+The sizes follow from the placed cell area.
+Each partition is 2020.32 x 1011.1 um.
+Its width is 4,209 tracks of 0.48 um, so the mirrored copies keep their pins on the top's tracks, and its height holds the 626.7 um banks, their halos and the logic strip.
+The die is 4080.48 x 2823.66 um (aspect 1.45), two partitions and a 39.84 um plain channel wide, and two partitions and an 801.46 um band high.
+The band leaves each logic channel 12 rows of 3.78 um (45.36 um) of placeable depth beside the two 336.46 um line-buffer rows, the 10 um seam and the halos.
+Ports at the outer ends of the plain channels are buffered at the channels' band ends, and the roots of ``clk`` and ``reg_clk`` sit at the north end of the spine.
+The logic fills about 52% of the partition area free of banks and halos and 48% of the top's (run ``dmsc_part_place_4`` and ``dmsc_top_place_3``), since a larger die would move the aspect further from 3:2.
 
 Known deviations
 ----------------

@@ -39,6 +39,21 @@ def on_grid(value, step):
     return abs(value / step - round(value / step)) < 1e-6
 
 
+def track_of(facts, layer):
+    found = [track for track in facts["tracks"] if track["layer"] == layer]
+    return found[0] if found else None
+
+
+def on_track(facts, layer, box):
+    """Whether a pin's centre lies on a routing track of its layer, and where it lies."""
+    track = track_of(facts, layer)
+    if track is None or track["step"] <= 0:
+        return False, None
+    centre = (box[0] + box[2]) / 2 if track["axis"] == "x" else (box[1] + box[3]) / 2
+    index = (centre - track["origin"]) / track["step"]
+    return abs(index - round(index)) < 1e-3 and 0 <= round(index) < track["count"], centre
+
+
 class Check:
     def __init__(self):
         self.faults = []
@@ -51,7 +66,7 @@ class Check:
             self.faults.append(message)
 
 
-def common(check, facts, halo_min, macros_expected):
+def common(check, facts, keep_outs, macros_expected):
     die = facts["die"]
     for name, count in macros_expected.items():
         found = [macro for macro in facts["macros"] if macro["master"] == name]
@@ -61,17 +76,19 @@ def common(check, facts, halo_min, macros_expected):
         box = macro["box"]
         check.expect(on_grid(box[0], grid) and on_grid(box[1], grid), f"{macro['name']} off the manufacturing grid")
         check.expect(macro["status"] in ("FIRM", "LOCKED"), f"{macro['name']} is {macro['status']}, not fixed")
-        keep_out = grow(box, halo_min - 0.001)
+        halo = keep_outs[macro["master"]]
+        keep_out = grow(box, halo - 0.001) if halo > 0 else box
         intruders = [cell for cell in facts["cells"] if overlap(cell[:4], keep_out)]
-        check.expect(not intruders, f"{len(intruders)} cells within {halo_min} um of {macro['name']}")
+        where = f"within {halo} um of" if halo > 0 else "over"
+        check.expect(not intruders, f"{len(intruders)} cells {where} {macro['name']}")
 
     # Signal pins
+    check.expect(bool(facts["tracks"]), "no routing tracks")
     signal_pins = [pin for pin in facts["pins"] if pin["use"] == "SIGNAL"]
     check.expect(bool(signal_pins), "no signal pins")
     for pin in signal_pins:
-        if pin["layer"] in ("Metal2", "Metal4"):
-            centre = (pin["box"][0] + pin["box"][2]) / 2
-            check.expect(on_grid(centre - die[0], TRACK), f"pin {pin['name']} off the {TRACK} um tracks at x {centre}")
+        good, centre = on_track(facts, pin["layer"], pin["box"])
+        check.expect(good, f"pin {pin['name']} off the {pin['layer']} tracks at {centre}")
 
     # Scan chains
     check.expect(facts["plain_flops"] == 0, f"{facts['plain_flops']} flops without scan")
@@ -89,12 +106,22 @@ def pins_on(check, pins, die, patterns, wanted, low=None, high=None):
             check.expect(low <= along <= high, f"pin {pin['name']} at {along:.2f}, outside {low:.2f} to {high:.2f}")
 
 
-def chains(check, facts, count):
+def chains(check, facts, count, through_partitions, synchronizers):
     found = facts["chains"]
     complete = [chain for chain in found if chain["to"] and chain["length"] > 0]
     check.expect(len(complete) == count, f"{len(complete)} complete scan chains, {count} expected: {found}")
+    passing = [chain for chain in found if chain["to"] and chain["length"] == 0 and len(chain["through"]) == 1]
+    check.expect(len(passing) == through_partitions,
+                 f"{len(passing)} chains through a partition, {through_partitions} expected")
     total = sum(chain["length"] for chain in complete)
     check.expect(total == facts["scan_flops"], f"chains hold {total} of {facts['scan_flops']} scan flops")
+    first_stages = set(facts["first_stages"])
+    for chain in complete:
+        check.expect(chain["last"] not in first_stages,
+                     f"chain {chain['from']} to {chain['to']} ends on the synchronizer first stage {chain['last']}")
+    # The synchronizers must be seen where the RTL has them.
+    if synchronizers:
+        check.expect(bool(first_stages), "no synchronizer first stage found")
 
 
 def utilization(check, facts, free_area, target, tolerance):
@@ -109,7 +136,7 @@ def partition(check, facts):
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(on_grid(width, TRACK), f"partition width {width} not a multiple of {TRACK} um")
     check.expect(facts["signal_layers"][-1] == "Metal5", f"partition signals up to {facts['signal_layers'][-1]}")
-    pins = common(check, facts, 10.0, {"RM_IHPSG13_1P_2048x64_c2_bm_bist": 2})
+    pins = common(check, facts, {"RM_IHPSG13_1P_2048x64_c2_bm_bist": 10.0}, {"RM_IHPSG13_1P_2048x64_c2_bm_bist": 2})
     banks = sorted((m for m in facts["macros"] if m["master"].startswith("RM_IHPSG13")), key=lambda m: m["box"][0])
     core = facts["core"]
     for bank in banks:
@@ -124,7 +151,7 @@ def partition(check, facts):
     supply = [pin for pin in facts["pins"] if pin["use"] in ("POWER", "GROUND")]
     check.expect(bool(supply), "no supply pins")
     check.expect(all(pin["layer"] == "TopMetal1" for pin in supply), "supply pins off TopMetal1")
-    chains(check, facts, 4)
+    chains(check, facts, 4, 0, synchronizers=False)
     free = area(core) - sum(area(grow(bank["box"], 10.0)) for bank in banks)
     return {"utilization_pct": utilization(check, facts, free, 52.0, 8.0)}
 
@@ -134,7 +161,9 @@ def top(check, facts):
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(1.4 <= width / height <= 1.6, f"aspect {width / height:.2f}, near 1.5 expected")
     check.expect(facts["signal_layers"][-1] == "TopMetal1", f"top signals up to {facts['signal_layers'][-1]}")
-    pins = common(check, facts, 10.0, {"RM_IHPSG13_1P_1024x64_c2_bm_bist": 8, "dmsc_part": 4})
+    # The band's logic channels reach right up to the partitions, which need no halo.
+    pins = common(check, facts, {"RM_IHPSG13_1P_1024x64_c2_bm_bist": 10.0, "dmsc_part": 0.0},
+                  {"RM_IHPSG13_1P_1024x64_c2_bm_bist": 8, "dmsc_part": 4})
     parts = sorted((m for m in facts["macros"] if m["master"] == "dmsc_part"), key=lambda m: m["name"])
     wanted = [("R0", "north-west"), ("MY", "north-east"), ("MX", "south-west"), ("R180", "south-east")]
     centre_x, centre_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
@@ -153,7 +182,7 @@ def top(check, facts):
     for row in (south, north):
         if len(row) == 4:
             spine = row[2]["box"][0] - row[1]["box"][2] - 20.0
-            check.expect(spine >= 60.0, f"spine {spine:.1f} um of placeable width, at least 60 expected")
+            check.expect(spine >= 60.0 - 1e-6, f"spine {spine:.1f} um of placeable width, at least 60 expected")
     if south and north:
         seam = min(b["box"][1] for b in north) - max(b["box"][3] for b in south)
         check.expect(seam >= 10.0 - 1e-6, f"seam {seam:.2f} um, at least 10 expected")
@@ -176,13 +205,23 @@ def top(check, facts):
     for channel in channels:
         inside = [cell for cell in facts["cells"] if overlap(cell[:4], channel) and not cell[4].startswith("sg13g2_buf_")]
         check.expect(not inside, f"{len(inside)} cells other than repeaters in a plain channel")
+        fenced = [region for region in facts["regions"] if region["type"] == "EXCLUSIVE"
+                  and all(math.isclose(a, b, abs_tol=0.01) for a, b in zip(region["box"], channel))]
+        check.expect(bool(fenced), f"plain channel {channel} is not an exclusive region")
+
+    # Partition pins on the top's tracks
+    block_pins = facts["block_pins"]
+    check.expect(len({pin["instance"] for pin in block_pins}) == len(parts), "pins of some partitions missing")
+    for pin in block_pins:
+        good, centre = on_track(facts, pin["layer"], pin["box"])
+        check.expect(good, f"pin {pin['instance']}/{pin['name']} off the top's {pin['layer']} tracks at {centre}")
     if channels:
         pins_on(check, pins, die, ["csr_*"], "top", channels[0][0], channels[0][2])
         pins_on(check, pins, die, ["test_mode", "scan_en", "scan_in*", "scan_out*"], "bottom", channels[-1][0], channels[-1][2])
     pins_on(check, pins, die, ["clk", "rst_n", "reg_clk", "reg_rst_n"], "top", centre_x - 20.0, centre_x + 20.0)
     pins_on(check, pins, die, ["s_axis_*"], "left", band_low, band_high)
     pins_on(check, pins, die, ["m_axis_*"], "right", band_low, band_high)
-    chains(check, facts, 4)
+    chains(check, facts, 4, 16, synchronizers=True)
     free = area(facts["core"]) - sum(area(grow(b["box"], 10.0)) for b in buffers) \
         - sum(area(p["box"]) for p in parts) - sum(area(c) for c in channels)
     return {"utilization_pct": utilization(check, facts, free, 50.0, 8.0)}

@@ -4,7 +4,7 @@
 import re
 import sys
 
-COUNTS = ("illegal_macros", "unconnected_supplies", "power_grid_faults")
+COUNTS = ("unconstrained_endpoints", "illegal_macros", "unconnected_supplies", "power_grid_faults")
 
 
 def main():
@@ -19,13 +19,9 @@ def main():
     counts = {}
     done = False
     sdc_read = False
-    unconstrained = None
     for line in lines:
         if re.search(r"\[WARNING STA-\d+\] .*\bnot found\b", line) or re.search(r"\[ERROR STA-\d+\]", line):
             faults.append(f"constraint matches nothing or fails: {line.strip()}")
-        match = re.match(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?\.", line)
-        if match:
-            unconstrained = int(match.group(1))
         if line.startswith("flow-check "):
             words = line.split()
             if words[1] == "done":
@@ -47,14 +43,11 @@ def main():
         if name not in counts:
             faults.append(f"no {name} count in the log")
         elif counts[name]:
-            faults.append(f"{name} {counts[name]}")
-    if unconstrained:
-        faults.append(f"{unconstrained} unconstrained endpoints")
+            faults.append(f"{counts[name]} {name.replace('_', ' ')}")
 
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"check_flow: {'FAIL' if faults else 'PASS'} ({len(faults)} faults, "
-          f"{unconstrained or 0} unconstrained endpoints, {counts})")
+    print(f"check_flow: {'FAIL' if faults else 'PASS'} ({len(faults)} faults, {counts})")
     sys.exit(1 if faults else 0)
 
 

@@ -50,16 +50,210 @@ not run at this stage.
      - not run
      - 589,776
    * - ``dmsc_top_first_runs``
-     - power grid (failed)
+     - repair (failed)
+     - -31.94 at global placement
+     - -14,012 at global placement
      - not run
      - not run
      - not run
      - not run
+   * - ``dmsc_part_place_3``
+     - detailed placement
+     - +1.281
+     - 0
+     - -0.560
      - not run
      - not run
+     - 553,633
+   * - ``dmsc_top_place_1``
+     - repair (failed)
+     - +0.40 at global placement
+     - 0 at global placement
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``dmsc_top_place_2``
+     - detailed placement
+     - +0.113
+     - 0
+     - -0.528
+     - not run
+     - not run
+     - 515,983
+   * - ``dmsc_part_place_4``
+     - detailed placement
+     - +1.281
+     - 0
+     - -0.620
+     - not run
+     - not run
+     - 513,321
+   * - ``dmsc_top_place_3``
+     - detailed placement
+     - +0.238
+     - 0
+     - -0.613
+     - not run
+     - not run
+     - 467,194
+   * - ``dmsc_part_place_4`` rerun on newer RTL
+     - detailed placement
+     - +1.281
+     - 0
+     - -0.587
+     - not run
+     - not run
+     - 512,327
+   * - ``dmsc_top_place_3`` rerun on newer RTL
+     - detailed placement
+     - +0.952
+     - 0
+     - -0.612
+     - not run
+     - not run
+     - 468,123
 
-The top's fourth attempt placed globally (estimated WNS -31.94 ns, not yet read) and then stopped
-in the repair stage, where detailed placement could not legalize one repair buffer (DPL-0036,
-``wire2729``). No placed top database exists yet.
+The first runs of the top ended in the repair stage with an estimate that came from the
+partition's timing view, and the top's placements 1 and 2 found and removed both causes. The top
+reads the partitions through the slow view of a placed partition. ``dmsc_top_place_2`` reads
+``dmsc_part_place_3`` (34,852 cells after repair), and ``dmsc_top_place_3`` reads
+``dmsc_part_place_4`` (30,432 cells), which is the further reduced RTL in a 2020.32 x 1011.1 um
+partition. The reruns read each other in the same way. The layout pictures beside this file show
+the reruns.
+
+Checks
+------
+
+The flow's own checks and their bad inputs are described in the flow checks record. ``make ci``
+runs, in this order and up to the first failure, the model's tests, the top's sign-off checks
+lock, design, bench and mutants, ``make ci-flow``, the partition's floorplan check on its global
+placement, ``make test-flow-checks``, both levels' placement, and the early sign-off of each level
+on its placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build folder
+     - threads
+     - time (min)
+   * - ``make ci`` in a copy of the work tree
+     - empty ``build``
+     - 8
+     - 6.9
+   * - ``make ci BUILD=build/ci_clean``
+     - empty ``build/ci_clean``
+     - 8
+     - 10.9
+
+The copy had no lock file beside it, so sign-off's lock check was not applicable there. In the
+second run the RTL changed while it ran, and both levels were synthesized and placed twice. Both
+runs read sign-off configurations with the port entries that the early sign-off needs, which
+``signoff/dmsc_part.toml`` and ``signoff/dmsc_top.toml`` do not hold yet. Without them the two
+early steps fail on the sdc check, and so does ``make ci``.
 
 The records beside this file give the cause and fix of each run that changed the flow.
+
+Back end
+========
+
+Each row is one stage of a back-end run of the partition. The back end works on its own copy of
+the placed database of ``dmsc_part_place_2`` rerun with tie repair (2125.44 x 1030 um, RTL as
+committed before the newer RTL above). Clocks are propagated from the clock tree on. Setup is at
+the slow corner and hold is the worse of the slow and fast corners, both with the functional
+constraints and the test pins free, on placement-estimated wires at the clock tree, on global
+routes at global route and antenna repair, and extracted with the kit's ``IHP_rcx_patterns.rules``
+once routed unless the row says otherwise. Overflow is global routing's, DRC the detailed
+router's markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``dmsc_part_cts_1``
+     - clock tree
+     - +0.511
+     - 0
+     - +0.026
+     - not run
+     - not run
+     - 630,749
+   * - ``dmsc_part_route_1``
+     - clock tree
+     - +0.511
+     - 0
+     - +0.029
+     - not run
+     - not run
+     - 630,410
+   * - ``dmsc_part_route_1``
+     - global route
+     - +0.228
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - 631,248
+   * - ``dmsc_part_route_1``
+     - antenna repair
+     - +0.228
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - 631,330
+   * - ``dmsc_part_route_1``, extracted with ``ihp-sg13g2.nom.magic.rules``
+     - detailed route
+     - -6.468
+     - -1,213.669
+     - +0.056
+     - 0
+     - 0
+     - 631,373
+   * - ``dmsc_part_route_2``
+     - clock tree
+     - +0.538
+     - 0
+     - +0.012
+     - not run
+     - not run
+     - 628,278
+   * - ``dmsc_part_route_2``
+     - global route
+     - +0.459
+     - 0
+     - +0.043
+     - 0
+     - not run
+     - 629,100
+   * - ``dmsc_part_route_2``
+     - antenna repair
+     - +0.377
+     - 0
+     - +0.043
+     - 0
+     - not run
+     - 629,209
+   * - ``dmsc_part_route_2``
+     - detailed route and fill
+     - +0.903
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 629,225
+
+The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
++0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
+failed on the configuration's missing entries, on ``test_mode`` left unread and on the synthesized
+netlist, which was not the one that the copied placement came from. The route 2 record lists each
+failure. The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` and ``dmsc_part_route_2`` beside
+this file give the causes and fixes.

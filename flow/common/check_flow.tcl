@@ -13,7 +13,14 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup says nothing when every endpoint is constrained, so the count is written either way.
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+puts -nonewline $report
+set unconstrained 0
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> unconstrained
+puts "flow-check unconstrained_endpoints $unconstrained"
 
 # MACROS
 set dbu [$block getDbUnitsPerMicron]

@@ -53,6 +53,13 @@ foreach blockage [$block getBlockages] {
   lappend blockages "{\"box\": [box_json [$blockage getBBox]], \"soft\": [expr {[$blockage isSoft] ? "true" : "false"}]}"
 }
 lappend items "\"blockages\": \[[join $blockages {, }]\]"
+set regions {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend regions "{\"name\": [quote [$region getName]], \"type\": [quote [$region getRegionType]], \"box\": [box_json $box]}"
+  }
+}
+lappend items "\"regions\": \[[join $regions {, }]\]"
 set rows {}
 foreach row [$block getRows] { lappend rows [box_json [$row getBBox]] }
 lappend items "\"rows\": \[[join $rows {, }]\]"
@@ -68,9 +75,38 @@ foreach term [$block getBTerms] {
 }
 lappend items "\"pins\": \[[join $pins {, }]\]"
 
+# PINS OF HARDENED PARTITIONS
+set block_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+      lappend block_pins "{\"instance\": [quote [$inst getName]], \"name\": [quote [[$iterm getMTerm] getName]], \"layer\": [quote [$layer getName]], \"box\": [box_json [$iterm getBBox]]}"
+    }
+  }
+}
+lappend items "\"block_pins\": \[[join $block_pins {, }]\]"
+
+# ROUTING TRACKS
+# Origin, step and count of each layer's tracks. A grid that is not evenly spaced has step 0.
+set tracks {}
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  set axis [expr {[$layer getDirection] eq "VERTICAL" ? "x" : "y"}]
+  set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set step [expr {[llength $lines] > 1 ? [lindex $lines 1] - [lindex $lines 0] : 0}]
+  for {set i 2} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] - [lindex $lines [expr {$i - 1}]] != $step} { set step 0; break }
+  }
+  lappend tracks "{\"layer\": [quote [$layer getName]], \"axis\": \"$axis\", \"origin\": [um [lindex $lines 0]], \"step\": [um $step], \"count\": [llength $lines]}"
+}
+lappend items "\"tracks\": \[[join $tracks {, }]\]"
+
 # SCAN CHAINS
-# Each chain is traced from its scan input through repair buffers and the flops' SCD and Q pins
-# to a scan output.
+# Each chain is traced from its scan input through repair buffers, the flops' SCD and Q pins and
+# the partitions' scan pins of the same index to a scan output.
 proc next_in_chain {net} {
   set queue [list $net]
   set seen {}
@@ -85,6 +121,9 @@ proc next_in_chain {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[\d+\])$} [[$iterm getMTerm] getName] -> index]} {
+        return [list block [$inst findITerm scan_out$index]]
+      }
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
@@ -101,16 +140,29 @@ foreach term [$block getBTerms] {
   set net [$term getNet]
   set length 0
   set end ""
+  set last ""
+  set blocks {}
   while {$net ne "NULL" && $length < 100000} {
     lassign [next_in_chain $net] kind found
     if {$kind eq "port"} { set end $found; break }
+    if {$kind eq "block"} {
+      lappend blocks [quote [[$found getInst] getName]/[[$found getMTerm] getName]]
+      set last ""
+      set net [$found getNet]
+      continue
+    }
     if {$kind ne "flop"} break
     incr length
+    set last [$found getName]
     set net [[$found findITerm Q] getNet]
   }
-  lappend chains "{\"from\": [quote [$term getName]], \"to\": [quote $end], \"length\": $length}"
+  lappend chains "{\"from\": [quote [$term getName]], \"to\": [quote $end], \"length\": $length, \"last\": [quote $last], \"through\": \[[join $blocks {, }]\]}"
 }
 lappend items "\"chains\": \[[join $chains {, }]\]"
+
+source $::env(FLOW_DIR)/common/synchronizers.tcl
+set first_stages [lmap name [synchronizer_first_stages $build/modules.txt] {quote $name}]
+lappend items "\"first_stages\": \[[join $first_stages {, }]\]"
 
 set out [open $::env(FACTS) w]
 puts $out "{[join $items {, }]}"

@@ -3,6 +3,15 @@ open_stage $build/2_3_pdn.odb
 read_constraints
 set_dont_use $dont_use
 
+source $::env(FLOW_DIR)/common/stitch.tcl
+
+# PLAIN CHANNELS
+set channels [file exists $::env(FLOW_DIR)/$level/channels.tcl]
+if {$channels} {
+  source $::env(FLOW_DIR)/$level/channels.tcl
+  buffer_channel_ports
+}
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # TIE CELLS
@@ -13,8 +22,11 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 
 # SCAN CHAINS
-source $::env(FLOW_DIR)/common/stitch.tcl
 stitch_chains $scan_domains 200.0
+if {$channels} {
+  buffer_channel_ports
+  fence_channels
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -2,10 +2,13 @@ source $::env(TECH_DIR)/tech.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
+
+# Stages time the slow corner. A timing view is written in a session of its own for each corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 source $::env(FLOW_DIR)/$level/setup.tcl
 
 # LIBRARIES
-foreach lib [concat $slow_libs $extra_libs] { read_liberty $lib }
+foreach lib [concat [set ${corner}_libs] $extra_libs] { read_liberty $lib }
 
 # Open the previous stage's database, or start from the tech and cell views.
 proc open_stage {database} {

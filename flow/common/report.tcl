@@ -39,5 +39,3 @@ puts $out [format {{"level": "%s", "setup_wns_ns": %.3f, "setup_tns_ns": %.3f, "
   $cells $cell_area $macro_area $core_area]
 close $out
 
-# LAYOUT FOR THE PICTURE
-write_def $build/3_place.def

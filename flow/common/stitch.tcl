@@ -1,4 +1,6 @@
 # Stitch the scan flops into chains, one clock domain per chain, in location order.
+source $::env(FLOW_DIR)/common/synchronizers.tcl
+
 proc net_of {block iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -43,6 +45,8 @@ proc stitch_chains {domains column_width} {
   set inputs [lsort -integer -index 0 $inputs]
   set outputs [lsort -integer -index 0 $outputs]
   set enable [[$block findBTerm scan_en] getNet]
+  set first_stages [synchronizer_first_stages $::build/modules.txt]
+  puts "synchronizer first stages: [llength $first_stages]"
 
   set chain 0
   foreach {clock count} $domains {
@@ -62,12 +66,22 @@ proc stitch_chains {domains column_width} {
       if {$chain >= [llength $inputs] || $chain >= [llength $outputs]} { error "stitch: no free scan port for chain $chain" }
       set first [expr {$part * $total / $count}]
       set last [expr {($part + 1) * $total / $count - 1}]
+      set segment [lrange $flops $first $last]
+
+      # A chain that ends on a synchronizer's first stage drives a port from a metastable flop.
+      # Such a flop moves to the place of the nearest earlier flop that is no first stage.
+      for {set end [expr {[llength $segment] - 1}]} {$end >= 0} {incr end -1} {
+        if {[lindex $segment $end 2] ni $first_stages} break
+      }
+      if {$end < 0} { error "stitch: chain $chain holds only synchronizer first stages" }
+      set tail [lindex $segment $end]
+      set segment [linsert [lreplace $segment $end $end] end $tail]
       set previous [[lindex $inputs $chain 1] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in_net_$chain"]
         [lindex $inputs $chain 1] connect $previous
       }
-      foreach entry [lrange $flops $first $last] {
+      foreach entry $segment {
         set inst [lindex $entry 3]
         [$inst findITerm SCE] connect $enable
         [$inst findITerm SCD] connect $previous
@@ -81,14 +95,21 @@ proc stitch_chains {domains column_width} {
     }
   }
 
-  # Tie cells and their buffers left without a load
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set loaded 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set loaded 1 }
+  # Tie cells and their buffers left without a load, until none is left
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set loaded 1 }
+      }
+      if {!$loaded} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
     }
-    if {!$loaded} { odb::dbInst_destroy $inst }
   }
 }

@@ -36,6 +36,18 @@ dict for {base names} $variants {
 }
 hierarchy -check -top $top
 
+# BLACK BOXES
+# The reader gives the instances of a black box the genvars of its body as parameters, which the
+# netlist would carry and OpenROAD cannot read. A hardened partition is never instantiated with a
+# parameter, so all of them are dropped.
+foreach name [split $::env(BLACKBOXES)] {
+  tee -q -o $out/blackbox_$name.txt dump -n $top/t:$name
+  set text [read [open $out/blackbox_$name.txt]]
+  set parameters {}
+  foreach {line parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] { lappend parameters $parameter }
+  foreach parameter [lsort -unique $parameters] { setparam -unset $parameter $top/t:$name }
+}
+
 # The bench's immediate assertions are no logic to build.
 chformal -remove
 delete t:\$print

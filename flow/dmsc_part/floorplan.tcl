@@ -1,7 +1,9 @@
 # OUTLINE
 # The width is a whole number of 0.48 um tracks, so a mirrored copy keeps its pins on the top's tracks.
-set width 2125.44
-set height 1030.0
+# Width and height hold the logic at about 52% of the area free of banks and halos, and keep the top's
+# band near 50% with an aspect near 3:2 (run record "dmsc_top: placement 3").
+set width 2020.32
+set height 1011.1
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 4.8 3.78 [expr {$width - 4.8}] [expr {$height - 3.78}]] -site $site
 source $::env(TECH_DIR)/tracks.tcl
 

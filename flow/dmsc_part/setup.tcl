@@ -4,3 +4,6 @@ set extra_lefs {}
 set scan_chains 4
 set scan_domains {clk 4}
 set place_density 0.60
+
+# Repair counts the banks in, 49% of the core. 76% stops it at about 56% of the free area.
+set max_utilization 76

@@ -2,8 +2,8 @@
 # Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around a
 # band of about 800 um. The channel is a whole number of tracks so that every copy keeps its pins
 # on them, and the band makes the die a whole number of rows, which keeps the partitions in the core.
-set part_width 2125.44
-set part_height 1030.0
+set part_width 2020.32
+set part_height 1011.1
 set channel 39.84
 set band 801.46
 set width [expr {2 * $part_width + $channel}]
@@ -73,11 +73,12 @@ foreach name $buffers {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 
-# The plain channels between the partitions of a row carry straps and repeaters only.
+# The plain channels between the partitions of a row carry straps and repeaters only. Hard
+# blockages keep global placement out of them. After it, each becomes an exclusive region whose
+# group holds only the buffers that the flow fixes there (channels.tcl).
 foreach y [list 0 $north] {
-  set blockage [odb::dbBlockage_create $block [expr {round($part_width * $dbu)}] [expr {round($y * $dbu)}] \
-    [expr {round($east * $dbu)}] [expr {round(($y + $part_height) * $dbu)}]]
-  $blockage setSoft
+  odb::dbBlockage_create $block [expr {round($part_width * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round(($y + $part_height) * $dbu)}]
 }
 
 # PINS

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Judge a clock tree from the clock pins that flow/clock_report.tcl writes, one file a corner."""
+
+import argparse
+import csv
+import json
+import sys
+from pathlib import Path
+
+CORNERS = ["slow", "typ", "fast"]
+SLEW_LIMIT_NS = 0.150
+
+
+def read_pins(paths):
+    pins = {}
+    for path in paths:
+        with open(path, newline="") as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                try:
+                    entry = (row["pin"], row["kind"], row["port_path"] == "1",
+                             float(row["arrival_ns"]), float(row["slew_ns"]))
+                except (KeyError, ValueError) as error:
+                    sys.exit(f"clock_report.py: {path}: unreadable row {row} ({error})")
+                pins.setdefault(row["corner"], []).append(entry)
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--period", type=float, required=True, help="clock period in ns")
+    parser.add_argument("--json", type=Path, help="figures for the run records")
+    parser.add_argument("pins", nargs="+", type=Path)
+    args = parser.parse_args()
+
+    pins = read_pins(args.pins)
+    failures = []
+    missing = [corner for corner in CORNERS if not pins.get(corner)]
+    for corner in missing:
+        failures.append(f"no clock pins for the {corner} corner")
+
+    # Registers on port paths are held to the mean of all registers. With macros the wider bar holds.
+    macros = any(kind == "macro" for rows in pins.values() for _, kind, _, _, _ in rows)
+    share, floor = (0.03, 0.500) if macros else (0.02, 0.300)
+    tolerance = max(share * args.period, floor)
+
+    figures = {"tolerance_ns": round(tolerance, 3)}
+    print(f"{'corner':8}{'registers':>10}{'on ports':>10}{'mean ns':>10}{'spread ns':>11}{'worst off ns':>14}{'slew ps':>9}")
+    for corner in CORNERS:
+        rows = pins.get(corner)
+        if not rows:
+            continue
+        registers = [row for row in rows if row[1] == "register"]
+        ported = [row for row in registers if row[2]]
+        if not registers or not ported:
+            failures.append(f"{corner}: {len(registers)} registers, {len(ported)} on port paths")
+            continue
+        mean = sum(row[3] for row in registers) / len(registers)
+        arrivals = [row[3] for row in registers]
+        worst = max(ported, key=lambda row: abs(row[3] - mean))
+        off = abs(worst[3] - mean)
+        slowest = max(rows, key=lambda row: row[4])
+        print(f"{corner:8}{len(registers):>10}{len(ported):>10}{mean:>10.3f}{max(arrivals) - min(arrivals):>11.3f}"
+              f"{off:>14.3f}{slowest[4] * 1000:>9.0f}")
+        figures[corner] = {"mean_ns": round(mean, 3), "spread_ns": round(max(arrivals) - min(arrivals), 3),
+                           "port_off_ns": round(off, 3), "slew_ps": round(slowest[4] * 1000, 1)}
+        if off > tolerance:
+            failures.append(f"{corner}: {worst[0]} arrives {worst[3] - mean:+.3f} ns from the mean, "
+                            f"beyond {tolerance:.3f} ns")
+        if corner == "typ" and slowest[4] > SLEW_LIMIT_NS:
+            failures.append(f"typ: clock slew {slowest[4] * 1000:.0f} ps at {slowest[0]}, "
+                            f"over {SLEW_LIMIT_NS * 1000:.0f} ps")
+
+    if args.json:
+        figures["failures"] = failures
+        args.json.write_text(json.dumps(figures, indent=1) + "\n")
+    print(f"tolerance {tolerance:.3f} ns from the mean ({'with' if macros else 'without'} macros), "
+          f"slew limit {SLEW_LIMIT_NS * 1000:.0f} ps at typ")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print("clock tree PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,113 @@
+source $::env(FLOW_DIR)/common/corners.tcl
+set step $::env(STEP)
+set ::clock_tree_built 1
+
+proc route_incremental {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::build/5_1_grt.incremental.rpt
+}
+
+# Hold is mended with delay cells alone, so that no drive strength is spent where only delay is wanted.
+proc repair_hold {} {
+  set_dont_use [get_lib_cells sg13g2_buf_*]
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin 0.03 -max_utilization 80
+  unset_dont_use [get_lib_cells sg13g2_buf_*]
+  set_dont_use $::dont_use
+}
+
+if {$step eq "global"} {
+  open_stage $build/4_cts.odb
+  read_constraints
+  set_dont_use $dont_use
+
+  # PORT DIODES
+  # The partition's abstract carries no antenna values, so the top's check cannot see the gates
+  # behind its inputs. Each input net gets an sg13g2_antennanp beside every cell that it drives.
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [odb::dbInst_create $block $diode "port_diode_[$term getId]_$diodes"]
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr diodes
+    }
+  }
+  puts "port diodes $diodes"
+  detailed_placement
+  global_connect
+
+  # ROUTING RESOURCES
+  # Metal2 carries the pin access and Metal3 the most short wires, so the router keeps more of
+  # them free; this shortens detailed routing.
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+  # Global routing stops with an error on overflow, and the stage then fails with its congestion
+  # report written.
+  global_route -congestion_report_file $build/5_1_grt.congestion.rpt -congestion_iterations 50 -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # REPAIR ON ROUTED WIRES
+  repair_design -slew_margin 20 -cap_margin 20
+  route_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+  route_incremental
+  estimate_parasitics -global_routing
+  repair_hold
+  route_incremental
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt [list overflow 0 port_diodes $diodes]
+  write_stage 5_1_grt
+
+  # JUDGEMENT
+  # Detailed routing starts only from a routed database with setup nearly met.
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$wns < -0.05} { error "setup WNS $wns ns at global route: fix before detailed routing" }
+}
+
+if {$step eq "detailed"} {
+  open_stage $build/5_2_antenna.odb
+  read_constraints
+  set route_arguments [list -output_drc $build/5_3_route.drc.rpt -output_maze $build/5_3_route.maze.log \
+    -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_arguments
+
+  # ANTENNAS AFTER ROUTING
+  unset_dont_use sg13g2_antennanp
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_arguments
+    incr round
+  }
+  set antenna_nets [check_antennas -report_file $build/5_3_route.antenna.rpt]
+
+  # ROUTER MARKERS
+  set markers 0
+  if {[file exists $build/5_3_route.drc.rpt]} {
+    set report [open $build/5_3_route.drc.rpt]
+    foreach line [split [read $report] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
+    close $report
+  }
+
+  # The extraction below drops the router's patches, so the database is written first.
+  write_stage 5_3_route
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/5_3_route.spef
+  read_spef $build/5_3_route.spef
+  report_stage 5_3_route [list router_markers $markers antenna_nets $antenna_nets]
+}

@@ -1,0 +1,1 @@
+dict set levels dmsc_part signal {Metal2 TopMetal1}
