@@ -102,8 +102,9 @@ module dmsc_merge
 
   assign m_axis_tvalid = count != 2'd0;
   assign m_axis_tdata = entries[read_pointer].data;
-  assign m_axis_tuser = entries[read_pointer].first;
-  assign m_axis_tlast = entries[read_pointer].last;
+  // The flags are held low without a beat, since the entries themselves have no reset
+  assign m_axis_tuser = m_axis_tvalid && entries[read_pointer].first;
+  assign m_axis_tlast = m_axis_tvalid && entries[read_pointer].last;
 
   // ROOM FOR THE NEXT ADVANCE
   // Reads on this clock are not counted, so the skid never overflows whatever m_axis_tready does

@@ -79,9 +79,11 @@ module dmsc_part
   logic [COEF_WIDTH-1:0] quotient;
 
   // ROOT CLOCK GATE
+  // The root and slot gates also open while the partition is in reset, so that its registers take their reset
+  // on a clock edge too. A reset net that never falls resets nothing behind a stopped gate in simulation.
   dmsc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -121,7 +123,7 @@ module dmsc_part
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     dmsc_clock_gate u_slot_gate (
       .clk         (gated_clk),
-      .enable      (phase == 2'(slot)),
+      .enable      (phase == 2'(slot) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[slot])
     );

@@ -143,9 +143,12 @@ module dmsc_top
   );
 
   // PIPELINE CLOCK
+  // The gate also opens while the core is in reset, so that the pipeline's registers take their reset on a
+  // clock edge too. A reset net that never falls, as when the synchronizer powers up low, resets nothing
+  // behind a stopped gate in an event-driven simulation.
   dmsc_clock_gate u_pipe_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance || !core_rst_n),
     .test_enable(scan_en),
     .gated_clk(pipe_clk)
   );
