@@ -17,7 +17,7 @@ module dmsc_gain
 
   logic [15:0] raw;
   logic [15:0] gain;
-  logic [17:0] gain_bits;
+  logic [18:0] gain_bits;
   save_rows_t rows;
   save_pair_t product;
   logic [31:0] product_sum;

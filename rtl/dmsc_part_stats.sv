@@ -74,7 +74,7 @@ module dmsc_part_stats
   save_rows_t square_rows;
   save_pair_t cross_next;
   save_pair_t square_next;
-  logic [17:0] sample_bits;
+  logic [18:0] sample_bits;
   logic [33:0] cross_sum;
   logic [33:0] cross_carry;
   logic [31:0] square_sum;

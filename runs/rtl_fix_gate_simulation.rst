@@ -46,9 +46,29 @@ Result
      - not run
      - pass
 
-Still open
-----------
+Gate simulation
+---------------
 
-``signoff --only gatesim`` on a fresh synthesis of the top with this RTL (partitions as RTL) fails every run from every start, with all bands of pixel (0, 0) at 0xffff, while the register reads of the same runs pass.
-The cause was not found in this session, and the item stands in the pending list.
-The layouts in the run table were made before this change.
+``signoff --only gatesim`` on a fresh synthesis of the top with this change (partitions as RTL) then failed every run from every start, with all bands of pixel (0, 0) at 0xffff while the register reads passed.
+The broadcast into the partitions already carried 0xffff for every raw sample, which pointed at the gain.
+A simulation of ``dmsc_gain`` against its own Yosys netlist disagreed on 430 of 2,000 random samples, while the RTL agreed with the gain formula on all of them.
+
+The radix-4 recoding read ``gain_bits[2*digit +: 3]`` for digits 0 to 8 from a vector declared 18 bits wide, so the top digit read one bit past its end.
+Verilator returns 0 for that bit and Yosys leaves it undefined, so the two tools built different multipliers.
+The statistics unit recoded its samples the same way.
+Both vectors are now 19 bits wide, as their concatenations are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff --only gatesim``, fresh synthesis
+     - before
+     - after
+   * - top netlist, partitions as RTL, 10 runs from 3 random starts and all ones
+     - 0 of 10
+     - 10 of 10
+   * - partition netlist inside the top's RTL, same runs
+     - not run
+     - 10 of 10
+
+The layouts in the run table up to this change were made from the earlier RTL and carry both faults, so their final netlists fail the same runs and must be rebuilt.
