@@ -17,7 +17,7 @@ BLACKBOXES_dmsc_top := dmsc_part
 SDC_dmsc_part := constraints/dmsc_part.func.sdc
 SDC_dmsc_top := constraints/dmsc_top.func.sdc
 VIEWS_dmsc_part :=
-VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part_slow.lib
+VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part_slow.lib $(BUILD)/dmsc_part/dmsc_part_fast.lib
 PERIOD_PS := 11428
 
 rtl_files = $(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_$(1)) 2>/dev/null)
@@ -25,7 +25,8 @@ openroad_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	|| (tail -5 $(BUILD)/$(1)/$(2).log; exit 1)
 
-.PHONY: all tech dmsc_part dmsc_top synth views ci ci-flow check-flow check-floorplan check-floorplan-top test-flow-checks images clean-flow FORCE
+.PHONY: all tech dmsc_part dmsc_top synth views ci ci-flow check-flow check-floorplan check-floorplan-top test-flow-checks images clean-flow \
+	signoff handoff FORCE
 .DELETE_ON_ERROR:
 
 all: dmsc_part dmsc_top
@@ -87,17 +88,8 @@ synth: $(BUILD)/dmsc_part/1_synth.v $(BUILD)/dmsc_top/1_synth.v
 $(BUILD)/%/3_place.json: $(BUILD)/%/3_place.odb flow/common/report.tcl
 	$(call openroad_run,$*,3_place.report,report)
 
-# PARTITION VIEWS FOR THE TOP
-# Abstract and timing models of the placed partition; the top's figures rest on them until the
-# partition is routed. Each corner's view comes from a session with only that corner loaded.
-PART_VIEWS := $(BUILD)/dmsc_part/dmsc_part.lef $(foreach corner,slow typ fast,$(BUILD)/dmsc_part/dmsc_part_$(corner).lib)
-
-$(PART_VIEWS) &: $(BUILD)/dmsc_part/3_place.odb flow/common/views.tcl flow/common/open.tcl $(SDC_dmsc_part)
-	CORNER=slow $(call openroad_run,dmsc_part,views_slow,views)
-	CORNER=typ $(call openroad_run,dmsc_part,views_typ,views)
-	CORNER=fast $(call openroad_run,dmsc_part,views_fast,views)
-
-views: $(PART_VIEWS)
+# BACK END
+include flow/backend.mk
 
 # CHECKS
 # The check session's own exit status is not trusted: check_flow.py fails unless the log is complete.
@@ -133,7 +125,7 @@ SIGNOFF_TOP ?= signoff/dmsc_top.toml
 
 ci:
 	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(PYTHON) tests/test_model.py
-	signoff run signoff/dmsc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/top
+	signoff run signoff/dmsc_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow-checks
@@ -141,19 +133,66 @@ ci:
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_top
 
-# LAYOUT PICTURES
-images: runs/dmsc_part_place.png runs/dmsc_top_place.png
+# SIGN-OFF
+# Both levels from the RTL to GDS, each judged by the sign-off command. The partition goes first,
+# since the top's levels and decks checks read its run. Each verdict is kept, and the target fails
+# at the end if either level failed.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) backend-dmsc_part
+	-signoff run $(SIGNOFF_PART) -j $(THREADS) --out $(SIGNOFF_OUT)/dmsc_part 2>&1 | tee $(SIGNOFF_OUT)/dmsc_part.log
+	$(MAKE) backend-dmsc_top
+	-signoff run $(SIGNOFF_TOP) -j $(THREADS) --out $(SIGNOFF_OUT)/dmsc_top -D part_run=$(SIGNOFF_OUT)/dmsc_part 2>&1 \
+		| tee $(SIGNOFF_OUT)/dmsc_top.log
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/dmsc_part.log $(SIGNOFF_OUT)/dmsc_top.log
+	! grep -q "^SIGNOFF \(FAIL\|ERROR\)" $(SIGNOFF_OUT)/dmsc_part.log $(SIGNOFF_OUT)/dmsc_top.log
 
-.PRECIOUS: $(BUILD)/%/3_place.facts.json
-$(BUILD)/%/3_place.facts.json: $(BUILD)/%/3_place.odb flow/common/floorplan_facts.tcl
-	rm -f $@
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC=$(SDC_$*) DATABASE=$< FACTS=$@ \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/$*/3_place.facts.log 2>&1
+# HANDOFF
+# GDS, abstract, Liberty, netlist, SPEF and constraints of both levels, in a folder a level.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LEVELS := dmsc_part dmsc_top
+handoff_files = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/$(1).lef \
+	$(foreach corner,slow typ fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	rm -rf $(HANDOFF)
+	for level in $(HANDOFF_LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/ && \
+		for corner in slow typ fast; do \
+			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ && \
+			cp $(BUILD)/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+		done && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
+
+# LAYOUT PICTURES
+images: $(foreach level,dmsc_part dmsc_top,runs/$(level)_place.png runs/$(level)_route.png)
+
+define layout_facts
+.PRECIOUS: $(BUILD)/%/$(1).facts.json
+$(BUILD)/%/$(1).facts.json: $(BUILD)/%/$(1).odb flow/common/floorplan_facts.tcl
+	rm -f $$@
+	LEVEL=$$* BUILD_DIR=$(BUILD)/$$* SDC=$$(SDC_$$*) DATABASE=$$< FACTS=$$@ \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/$$*/$(1).facts.log 2>&1
+endef
+$(eval $(call layout_facts,3_place))
+$(eval $(call layout_facts,5_4_eco))
 
 runs/%_place.png: $(BUILD)/%/3_place.facts.json flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@ 1000
+
+runs/%_route.png: $(BUILD)/%/5_4_eco.facts.json flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $< $@ 1000
 
 clean-flow:
 	rm -rf $(BUILD)/dmsc_part $(BUILD)/dmsc_top $(TECH_DIR)
 
 FORCE:
+
+# OWN CHECKS
+-include tests/checks.mk

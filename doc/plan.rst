@@ -384,18 +384,20 @@ We set ``NUM_DIVIDERS`` to the value that comes nearest 18,000, counting cells o
      - NUM_DIVIDERS 1
      - estimate
    * - partition
-     - 24,324
+     - 24,163
      - 24,704
      - 27,796
      - 18,000
    * - top, own logic
-     - 12,209
+     - 12,001
      -
      -
      - 12,000
 
+The counts for four dividers and the top come from the flow's synthesis of the frozen RTL, and those for two and one divider from the same RTL one revision earlier, before the recoding vectors of the gain and statistics were widened by one bit.
+
 ``NUM_DIVIDERS`` is 4.
-The partition stays 35% above the estimate with every allowed value, because its multipliers alone take about 12,000 cells in this library (a 17 x 16 product costs about 2,000 cells).
+The partition stays 34% above the estimate with every allowed value, because its multipliers alone take about 12,000 cells in this library (a 17 x 16 product costs about 2,000 cells).
 The interpolation needs four such products on every advance, one per band, and the statistics already share their multipliers over the 4 advances of a group.
 Nothing was cut or added to reach a size.
 The counts move by about 200 cells between runs of the synthesis script.

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import json
 import sys
 from pathlib import Path
@@ -29,6 +30,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--period", type=float, required=True, help="clock period in ns")
     parser.add_argument("--json", type=Path, help="figures for the run records")
+    parser.add_argument("--blocks", help="clock pins of hardened blocks to list, as a pattern")
+    parser.add_argument("--insertion", type=Path, help="the block's own clock report figures")
     parser.add_argument("pins", nargs="+", type=Path)
     args = parser.parse_args()
 
@@ -69,6 +72,27 @@ def main():
         if corner == "typ" and slowest[4] > SLEW_LIMIT_NS:
             failures.append(f"typ: clock slew {slowest[4] * 1000:.0f} ps at {slowest[0]}, "
                             f"over {SLEW_LIMIT_NS * 1000:.0f} ps")
+
+    # BLOCK CLOCK PINS
+    # A block captures at its pin's arrival plus its own mean register arrival. All copies must
+    # capture within the tolerance of each other, since one broadcast word reaches them all.
+    if args.blocks:
+        insertion = json.loads(args.insertion.read_text()) if args.insertion else {}
+        print(f"{'corner':8}{'block clock pin':28}{'arrival ns':>11}{'insertion ns':>13}{'capture ns':>11}")
+        for corner in CORNERS:
+            blocks = [row for row in pins.get(corner, []) if fnmatch.fnmatch(row[0], args.blocks)]
+            if not blocks:
+                failures.append(f"{corner}: no clock pin matches {args.blocks}")
+                continue
+            inside = insertion.get(corner, {}).get("mean_ns", 0.0)
+            for row in sorted(blocks):
+                print(f"{corner:8}{row[0]:28}{row[3]:>11.3f}{inside:>13.3f}{row[3] + inside:>11.3f}")
+            arrivals = [row[3] for row in blocks]
+            spread = max(arrivals) - min(arrivals)
+            figures.setdefault(corner, {})["block_pins_ns"] = {row[0]: round(row[3], 3) for row in blocks}
+            figures[corner]["block_spread_ns"] = round(spread, 3)
+            if spread > tolerance:
+                failures.append(f"{corner}: block clock pins spread over {spread:.3f} ns, beyond {tolerance:.3f} ns")
 
     if args.json:
         figures["failures"] = failures

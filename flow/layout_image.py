@@ -2,6 +2,7 @@
 """Draw a level's macros, cells, keep-outs and pins from its floorplan facts to a small PNG."""
 
 import json
+import re
 import sys
 
 import klayout.db as db
@@ -20,7 +21,11 @@ STYLES = {
     "region": (0xF4E39A, 0xC9A800, 5),
     "block_pin": (0x1E8C3A, 0x1E8C3A, 0),
     "pin": (0xD01010, 0xD01010, 0),
+    "overflow": (0xFF00FF, 0xFF00FF, 0),
 }
+
+# Global routing's congestion report: one entry a congested tile, with its overflow and box
+CONGESTION = re.compile(r"overflow:(\d+)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 
 
 def box(values):
@@ -28,11 +33,11 @@ def box(values):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: layout_image.py FACTS_JSON PNG [WIDTH_PIXELS]")
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: layout_image.py FACTS_JSON PNG [WIDTH_PIXELS [CONGESTION_REPORT]]")
     with open(sys.argv[1]) as handle:
         facts = json.load(handle)
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 1000
+    width = int(sys.argv[3]) if len(sys.argv) >= 4 else 1000
 
     layout = db.Layout()
     layout.dbu = DBU
@@ -52,6 +57,10 @@ def main():
         top.shapes(layers["cell"]).insert(box(cell[:4]))
     for region in facts["regions"]:
         top.shapes(layers["region"]).insert(box(region["box"]))
+    if len(sys.argv) == 5:
+        with open(sys.argv[4]) as handle:
+            for overflow, *corners in CONGESTION.findall(handle.read()):
+                top.shapes(layers["overflow"]).insert(box([float(value) for value in corners]))
 
     # Pins are a fraction of a micron wide, so each is drawn as a marker a few pixels across.
     marker = die.width() / width * 3.0

@@ -158,14 +158,17 @@ The records beside this file give the cause and fix of each run that changed the
 Back end
 ========
 
-Each row is one stage of a back-end run of the partition. The back end works on its own copy of
-the placed database of ``dmsc_part_place_2`` rerun with tie repair (2125.44 x 1030 um, RTL as
-committed before the newer RTL above). Clocks are propagated from the clock tree on. Setup is at
-the slow corner and hold is the worse of the slow and fast corners, both with the functional
-constraints and the test pins free, on placement-estimated wires at the clock tree, on global
-routes at global route and antenna repair, and extracted with the kit's ``IHP_rcx_patterns.rules``
-once routed unless the row says otherwise. Overflow is global routing's, DRC the detailed
-router's markers.
+Each row is one stage of a back-end run. Clocks are propagated from the clock tree on. Setup is at
+the slow corner and hold is the worse of the slow and fast corners of one session, both with the
+functional constraints and the test pins free, on placement-estimated wires at the clock tree, on
+global routes at global route and antenna repair, and extracted with the kit's
+``IHP_rcx_patterns.rules`` once routed. The sign-off row gives the command's own figures. Overflow
+is global routing's, DRC the detailed router's markers.
+
+Routes 1 and 2 worked on their own copy of the placed database of ``dmsc_part_place_2`` rerun
+with tie repair (2125.44 x 1030 um, RTL as committed before the newer RTL above). Route 3 is the
+back end in the main flow, from the placed partition of the frozen RTL in ``build/dmsc_part``.
+The top's route 1 read the views of the partition's route 3.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +253,123 @@ router's markers.
      - 0
      - 0
      - 629,225
+   * - ``dmsc_part_route_3``
+     - clock tree
+     - +0.963
+     - 0
+     - +0.020
+     - not run
+     - not run
+     - 563,417
+   * - ``dmsc_part_route_3``
+     - global route
+     - +0.892
+     - 0
+     - -0.009
+     - 0
+     - not run
+     - 564,919
+   * - ``dmsc_part_route_3``
+     - antenna repair
+     - +0.901
+     - 0
+     - -0.008
+     - 0
+     - not run
+     - 565,126
+   * - ``dmsc_part_route_3``
+     - detailed route
+     - +0.932
+     - 0
+     - -0.013
+     - 0
+     - 0
+     - 565,164
+   * - ``dmsc_part_route_3``
+     - hold ECO and fill
+     - +0.933
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 565,576
+   * - ``dmsc_part_route_3``, sign-off ``signoff_part``
+     - sign-off (failed)
+     - +0.967
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 565,580
+   * - ``dmsc_top_route_1``
+     - clock tree
+     - +0.333
+     - 0
+     - -0.002
+     - not run
+     - not run
+     - 554,642
+   * - ``dmsc_top_route_1``
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 104,475 at the first pass
+     - not run
+     - not read
+   * - ``dmsc_part_route_4``, first attempt
+     - clock tree
+     - +0.142
+     - 0
+     - +0.026
+     - not run
+     - not run
+     - 564,792
+   * - ``dmsc_part_route_4``, first attempt
+     - global route
+     - +0.336
+     - 0
+     - +0.016
+     - 0
+     - not run
+     - 566,283
+   * - ``dmsc_part_route_4``
+     - clock tree
+     - +0.370
+     - 0
+     - +0.025
+     - not run
+     - not run
+     - 561,533
+   * - ``dmsc_part_route_4``
+     - global route
+     - +0.291
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - 562,660
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
 failed on the configuration's missing entries, on ``test_mode`` left unread and on the synthesized
-netlist, which was not the one that the copied placement came from. The route 2 record lists each
-failure. The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` and ``dmsc_part_route_2`` beside
-this file give the causes and fixes.
+netlist, which was not the one that the copied placement came from.
+
+The sign-off of route 3 (``signoff_part``) passed 25 checks, among them equivalence, timing,
+clocks, electrical, routing, antenna, grid, DRC and LVS. It failed on the gate simulation, whose
+every test stops at the first output pixel with ``tuser`` low, on the synthesized netlist as on the
+final one, and on power and drop, whose workload fails in the same way. It ran with ``--record``
+and wrote the partition's row of ``signoff.csv``. The verdict lines and failed items are in
+``signoff_dmsc_part.txt``. The top's layout has no sign-off. Its early run on the clock tree
+database (``signoff_dmsc_top_early.txt``) passed the constraint checks.
+
+The RTL changed again after route 3 (the pipeline and partition gates open during reset, and the
+radix-4 recoding vectors are wider). Route 4 rebuilds the partition from synthesis on
+that RTL. Its first attempt read the RTL before the last of these changes and was stopped in
+detailed routing; the second (24,344 cells from synthesis) was still running when these tables
+were written, and its later stages are not in them.
+
+The records ``dmsc_part_cts_1``, ``dmsc_part_route_1``, ``dmsc_part_route_2``,
+``dmsc_part_route_3`` and ``dmsc_top_route_1`` beside this file give the causes and fixes. The
+pictures ``dmsc_part_route.png`` (route 3 after the ECO) and ``dmsc_top_route.png`` (route 1
+after the tree, with the congested tiles of global routing) are drawn by ``flow/layout_image.py``.

@@ -12,10 +12,18 @@ if {[llength $corners] == 1} {
   source $::env(FLOW_DIR)/common/open.tcl
   rename read_liberty {}
   rename read_liberty_scene read_liberty
+  # The level's setup names its blocks' views for the session's corner, so it is read again for each.
   foreach scene [lrange $corners 1 end] {
-    foreach lib [set ${scene}_libs] { read_liberty -corner $scene $lib }
+    set corner $scene
+    source $::env(FLOW_DIR)/$level/setup.tcl
+    foreach lib [concat [set ${scene}_libs] $extra_libs] { read_liberty -corner $scene $lib }
   }
+  set corner [lindex $corners 0]
+  source $::env(FLOW_DIR)/$level/setup.tcl
 }
+
+# How far legalization may move a cell after the tree builder or repair placed it
+if {![info exists legalize_arguments]} { set legalize_arguments {} }
 
 # STAGE FIGURES
 proc cell_area {} {

@@ -7,7 +7,7 @@ estimate_parasitics -placement
 # CLOCK TREE
 source $::env(FLOW_DIR)/$level/clock.tcl
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement {*}$::legalize_arguments
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again
 # with the tree in place.
@@ -20,17 +20,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SETUP
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization $backend_utilization
 
 # HOLD
 # Delay cells alone mend hold, so that no drive strength is spent where only delay is wanted.
 set_dont_use [get_lib_cells sg13g2_buf_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0.03 -max_utilization 75
+repair_timing -hold -hold_margin 0.03 -max_utilization $backend_utilization
 unset_dont_use [get_lib_cells sg13g2_buf_*]
 set_dont_use $dont_use
 
-detailed_placement
+detailed_placement {*}$::legalize_arguments
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

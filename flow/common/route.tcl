@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 
 proc route_incremental {} {
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$::legalize_arguments
   global_route -end_incremental -congestion_report_file $::build/5_1_grt.incremental.rpt
 }
 
@@ -12,7 +12,7 @@ proc route_incremental {} {
 proc repair_hold {} {
   set_dont_use [get_lib_cells sg13g2_buf_*]
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin 0.03 -max_utilization 80
+  repair_timing -hold -hold_margin 0.03 -max_utilization $::backend_utilization
   unset_dont_use [get_lib_cells sg13g2_buf_*]
   set_dont_use $::dont_use
 }
@@ -22,27 +22,9 @@ if {$step eq "global"} {
   read_constraints
   set_dont_use $dont_use
 
-  # PORT DIODES
-  # The partition's abstract carries no antenna values, so the top's check cannot see the gates
-  # behind its inputs. Each input net gets an sg13g2_antennanp beside every cell that it drives.
-  set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach term [$block getBTerms] {
-    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} continue
-    set net [$term getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [odb::dbInst_create $block $diode "port_diode_[$term getId]_$diodes"]
-      $inst setLocation {*}[[$iterm getInst] getLocation]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      incr diodes
-    }
-  }
-  puts "port diodes $diodes"
-  detailed_placement
+  source $::env(FLOW_DIR)/$level/diodes.tcl
+  puts "boundary diodes $diodes"
+  detailed_placement {*}$::legalize_arguments
   global_connect
 
   # ROUTING RESOURCES
@@ -63,13 +45,13 @@ if {$step eq "global"} {
   repair_design -slew_margin 20 -cap_margin 20
   route_incremental
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::backend_utilization
   route_incremental
   estimate_parasitics -global_routing
   repair_hold
   route_incremental
   estimate_parasitics -global_routing
-  report_stage 5_1_grt [list overflow 0 port_diodes $diodes]
+  report_stage 5_1_grt [list overflow 0 boundary_diodes $diodes]
   write_stage 5_1_grt
 
   # JUDGEMENT

@@ -9,3 +9,10 @@ set place_density 0.55
 # Repair counts the partitions and line buffers in, 89% of the core. 94% stops it at about 56% of
 # the free area.
 set max_utilization 94
+
+# The back end's repairs may fill the free area to about 70%.
+set backend_utilization 96
+
+# A few branch points of the clock trees and some hold buffers fall over partitions, up to a
+# partition's height from the nearest row, so the back end's legalization may move cells that far.
+set legalize_arguments {-max_displacement {4100 1100}}

@@ -1,0 +1,85 @@
+source $::env(FLOW_DIR)/common/corners.tcl
+open_stage $build/5_3_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+
+# PARASITICS
+# The routed wires are extracted as the views and sign-off extract them, so the repair sees the
+# same hold slack.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/5_4_eco.before.spef
+read_spef $build/5_4_eco.before.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD
+# Delay cells alone mend hold, with the margin that the stages before held to.
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+set_dont_use [get_lib_cells sg13g2_buf_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0.03 -max_utilization $backend_utilization
+unset_dont_use [get_lib_cells sg13g2_buf_*]
+set_dont_use $dont_use
+
+# ENDPOINTS THAT REPAIR LEAVES
+# Repair leaves a few endpoints under the margin (RSZ-0064), and this session of two corners reads
+# their hold up to 25 ps better than a session of the fast corner alone. Each register pin under
+# the margin with a nanosecond of setup slack gets a delay cell of its own.
+set index 0
+foreach end [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 100 -endpoint_path_count 1] {
+  set pin [$end pin]
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0 || [get_property $pin slack_max] < 1.0} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -net $net -load_pins [list $pin] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  puts "eco: delay cell at $name, hold slack [format %.3f [get_property $pin slack_min]] ns"
+  incr index
+}
+detailed_placement {*}$legalize_arguments
+check_placement -verbose
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $added cells added"
+
+# ROUTE AGAIN
+# The router stops on its own pin patches at the ports and bank pins when it meets them again
+# (DRT-1010, a non-orthogonal wire), so every signal wire is destroyed and the design is routed
+# afresh along the kept guides. A routed database that needs no change is written as it is.
+global_route -end_incremental -congestion_report_file $build/5_4_eco.congestion.rpt
+if {$added} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  set route_arguments [list -output_drc $build/5_4_eco.drc.rpt -output_maze $build/5_4_eco.maze.log \
+    -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_arguments
+
+  # ANTENNAS AFTER ROUTING
+  unset_dont_use sg13g2_antennanp
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_arguments
+    incr round
+  }
+}
+set antenna_nets [check_antennas -report_file $build/5_4_eco.antenna.rpt]
+set markers 0
+set drc_report [expr {$added ? "$build/5_4_eco.drc.rpt" : "$build/5_3_route.drc.rpt"}]
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
+  close $report
+}
+
+# The extraction below drops the router's patches, so the database is written first.
+write_stage 5_4_eco
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/5_4_eco.spef
+read_spef $build/5_4_eco.spef
+report_stage 5_4_eco [list router_markers $markers antenna_nets $antenna_nets]
