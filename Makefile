@@ -17,7 +17,8 @@ BLACKBOXES_dmsc_top := dmsc_part
 SDC_dmsc_part := constraints/dmsc_part.func.sdc
 SDC_dmsc_top := constraints/dmsc_top.func.sdc
 VIEWS_dmsc_part :=
-VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part_slow.lib $(BUILD)/dmsc_part/dmsc_part_fast.lib
+VIEWS_dmsc_top := $(BUILD)/dmsc_part/dmsc_part.lef $(BUILD)/dmsc_part/dmsc_part_slow.lib $(BUILD)/dmsc_part/dmsc_part_typ.lib \
+	$(BUILD)/dmsc_part/dmsc_part_fast.lib
 PERIOD_PS := 11428
 
 rtl_files = $(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_$(1)) 2>/dev/null)
