@@ -80,4 +80,4 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff |
 
-`.ci/run` installs what the checks import and calls `make ci`.
+`.ci/run` installs what the checks import and calls `make ci`. From an empty build folder `make ci` took 28 minutes on this machine, more than the 20 aimed at, because the top's placement reads the views of the routed partition, so CI builds the partition's back end too.
