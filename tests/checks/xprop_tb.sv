@@ -71,7 +71,10 @@ module xprop_tb;
   always @(negedge clk) begin
     if (checking) begin
       core_checks++;
-      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast})) begin
+      // Each output is tested alone. Icarus 13 read a concatenation of the netlist's output nets as
+      // unknown for three clocks after every one of them had settled.
+      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid) || $isunknown(m_axis_tuser) ||
+          $isunknown(m_axis_tlast)) begin
         failures++;
         if (failures <= 10) begin
           $display("XPROP UNKNOWN at %t: s_axis_tready %b m_axis_tvalid %b m_axis_tuser %b m_axis_tlast %b",
