@@ -349,27 +349,47 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - not run
      - 562,660
+   * - ``dmsc_part_route_5``
+     - global route
+     - +0.291
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - 562,660
+   * - ``dmsc_part_route_5``
+     - detailed route and ECO
+     - +0.423
+     - 0
+     - +0.018
+     - 0
+     - 0 markers
+     - 563,487
+   * - ``dmsc_part_route_5``, sign-off ``signoff_part_5``
+     - sign-off, extracted
+     - +0.328
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 563,487
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
 failed on the configuration's missing entries, on ``test_mode`` left unread and on the synthesized
 netlist, which was not the one that the copied placement came from.
 
-The sign-off of route 3 (``signoff_part``) passed 25 checks, among them equivalence, timing,
-clocks, electrical, routing, antenna, grid, DRC and LVS. It failed on the gate simulation, whose
-every test stops at the first output pixel with ``tuser`` low, on the synthesized netlist as on the
-final one, and on power and drop, whose workload fails in the same way. It ran with ``--record``
-and wrote the partition's row of ``signoff.csv``. The verdict lines and failed items are in
-``signoff_dmsc_part.txt``. The top's layout has no sign-off. Its early run on the clock tree
-database (``signoff_dmsc_top_early.txt``) passed the constraint checks.
+The sign-off of route 3 (``signoff_part``) passed 25 checks. It failed on the gate simulation,
+power and drop, because route 3 was built from RTL before the fixes of
+``rtl_fix_gate_simulation``. Its figures were not recorded.
 
-The RTL changed again after route 3 (the pipeline and partition gates open during reset, and the
-radix-4 recoding vectors are wider). Route 4 rebuilds the partition from synthesis on
-that RTL. Its first attempt read the RTL before the last of these changes and was stopped in
-detailed routing; the second (24,344 cells from synthesis) was still running when these tables
-were written, and its later stages are not in them.
+Route 4 was stopped in detailed routing. Route 5 rebuilt the partition from synthesis of the
+frozen RTL (d90f856), 24,344 cells, to GDS and views, and its sign-off (``signoff_part_5``, record
+``dmsc_part_route_5.rst``) passed every check but one clock pin's slew at the typical corner,
+150.66 ps against 150. Gate simulation, power and drop now pass. The verdict lines are in
+``signoff_dmsc_part.txt``.
 
-The records ``dmsc_part_cts_1``, ``dmsc_part_route_1``, ``dmsc_part_route_2``,
-``dmsc_part_route_3`` and ``dmsc_top_route_1`` beside this file give the causes and fixes. The
-pictures ``dmsc_part_route.png`` (route 3 after the ECO) and ``dmsc_top_route.png`` (route 1
+The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
+``dmsc_part_route_5`` and ``dmsc_top_route_1`` beside this file give the causes and fixes. The
+pictures ``dmsc_part_route.png`` (route 5 after the ECO) and ``dmsc_top_route.png`` (route 1
 after the tree, with the congested tiles of global routing) are drawn by ``flow/layout_image.py``.

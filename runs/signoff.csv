@@ -1,0 +1,17 @@
+name,figure,value
+dmsc_part,bench_cycles,112627
+dmsc_part,bench_frame_overhead_cycles,90752
+dmsc_part,bench_idle_from_ns,1.26082e+06
+dmsc_part,bench_idle_to_ns,1.28368e+06
+dmsc_part,bench_load_from_ns,871951
+dmsc_part,bench_load_to_ns,1.25738e+06
+dmsc_part,bench_pixels_per_cycle,1
+dmsc_part,cell_area_um2,563487
+dmsc_part,core_area_um2,2.01414e+06
+dmsc_part,die_area_um2,2.04275e+06
+dmsc_part,hold_slack_ns,0.034818
+dmsc_part,period_ns,11.428
+dmsc_part,power_mw,38.2971
+dmsc_part,setup_slack_ns,0.328448
+dmsc_part,synth_cells,24344
+dmsc_part,wire_length_um,1.58494e+06

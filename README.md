@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856. The routed partition was built from the RTL of commit 5d4ac0e, which still had the two faults fixed since (see runs/rtl_fix_gate_simulation.rst), so its gate simulation fails and it must be rebuilt before sign-off.
+Figures name the run that made them. "Frozen RTL" is commit d90f856. The routed partition `dmsc_part_route_5` was built from the frozen RTL with the flow of commit 64b68d5, and its sign-off run is `signoff_part_5` (runs/dmsc_part_route_5.rst).
 
 | target | limit | measured | run, RTL commit |
 |---|---|---|---|
@@ -22,10 +22,12 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856. The routed 
 | gate simulation, synthesized netlists | all runs from 3 random starts and all ones | 10 of 10 on each level | `signoff --only gatesim`, d90f856 |
 | partition cells (NUM_DIVIDERS 4) | estimate 18,000 | 24,163 logic cells | flow synthesis, d90f856 |
 | top's own cells | estimate 12,000 | 12,001 logic cells | flow synthesis, d90f856 |
-| partition setup slack, slow corner, extracted | 0 ns | +0.967 ns | sign-off of `dmsc_part_route_3`, 5d4ac0e |
-| partition hold slack, fast corner | 0 ns | +0.021 ns | sign-off of `dmsc_part_route_3`, 5d4ac0e |
-| partition DRC and LVS | clean | 0 markers, LVS clean | sign-off of `dmsc_part_route_3`, 5d4ac0e |
-| partition clock slew at typical | 150 ps | 87 ps | sign-off of `dmsc_part_route_3`, 5d4ac0e |
+| partition setup slack, slow corner, extracted | 0 ns | +0.328 ns | `signoff_part_5`, d90f856 |
+| partition hold slack, fast corner | 0 ns | +0.035 ns | `signoff_part_5`, d90f856 |
+| partition DRC and LVS | clean | 0 markers, LVS clean | `signoff_part_5`, d90f856 |
+| partition gate simulation, power, static drop | all runs pass, 1% drop | pass, 38.3 mW, 0.035% | `signoff_part_5`, d90f856 |
+| four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check on synthesized netlists, d90f856 |
+| partition clock slew at typical | 150 ps | 150.66 ps at one of 3,578 pins | `signoff_part_5`, d90f856 |
 | partition utilization | 52% | 52.6% at placement | `dmsc_part_place_4` |
 | top utilization | 50% | 48.0% at placement | `dmsc_top_place_3` |
 | outline aspect | near 3:2 | 1.45 (4080.48 x 2823.66 um) | `dmsc_top_place_3` |
@@ -33,21 +35,23 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856. The routed 
 | idle power | 15% of full load | not measured (an estimate of 2.7% from RTL activity only) | own check, not run to the end |
 | estimated against extracted delay, 200 worst paths | 5% | 57 of 200 paths over 5% | own check on `dmsc_part_route_3` |
 | stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_3` |
-| static IR drop | 1% partition, 2% top | not measured (power check failed with the gate simulation) | |
+| static IR drop | 1% partition, 2% top | partition 0.035%, top not measured | `signoff_part_5`, d90f856 |
 
 ## Status
 
 Closed:
 - Specification, interface notes, review table (R1 to R17), reference model, full-size RTL of both levels and the self-checking bench, with mutants and coverage in CI.
 - Constraints by mode and level, the flow library through placement on both levels, the CI floorplan and flow checks, each seen to fail on its bad input.
-- The partition's back end to GDS and views, and a full sign-off run of it (25 checks passed).
+- The partition's back end to GDS and views from the frozen RTL, and a full sign-off run of it (`signoff_part_5`) that passes every check but one clock pin's slew, with its figures in runs/signoff.csv.
+- The four-state simulation passes on the frozen RTL's netlists.
 - RTL freeze is declared at commit d90f856. A later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
 Open (each with its figure in signoff/pending):
-- The routed partition and the top's back end were built from RTL before the freeze and must be rebuilt from d90f856. A route of the frozen RTL reached detailed routing with WNS +0.420 ns and no router marker (runs/dmsc_part_route_frozen.rst).
+- The partition misses the clock slew limit at one pin by 0.66 ps at the typical corner.
+- The top's back end was built on views of a partition from RTL before the freeze and must be rerun on the views of `dmsc_part_route_5`.
 - The top does not route: global routing overflows by 104,475 over the middle and east line buffers and the partitions' edges (runs/dmsc_top_route_1.rst), which needs a floorplan change. Its clock tree balances the four partition clock pins within 2 ps at the slow corner, but its own registers spread over 3.03 ns.
 - The top's sign-off, flat timing across the hierarchy, idle power and IR drop have not run on a current layout.
-- The correlation target fails on the partition (57 of 200 paths over 5%).
+- The correlation target failed on route 3 (57 of 200 paths over 5%) and was not rerun on route 5, nor was idle power.
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS, and the top is at 48% utilization with an aspect of 1.45.
 
 The design is not signed off.
