@@ -16,6 +16,7 @@
     "rtl/dmsc_part.sv",
     "rtl/dmsc_seq.sv",
     "rtl/dmsc_gain.sv",
+    "rtl/dmsc_guide_lane.sv",
     "rtl/dmsc_linebuf.sv",
     "rtl/dmsc_guide.sv",
     "rtl/dmsc_bcast.sv",

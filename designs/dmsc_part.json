@@ -33,6 +33,7 @@
       "rtl/dmsc_sram_1024x64.sv",
       "rtl/dmsc_seq.sv",
       "rtl/dmsc_gain.sv",
+      "rtl/dmsc_guide_lane.sv",
       "rtl/dmsc_linebuf.sv",
       "rtl/dmsc_guide.sv",
       "rtl/dmsc_bcast.sv",

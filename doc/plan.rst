@@ -234,6 +234,7 @@ It leaves the partition on ``px_data`` exactly ``LATENCY`` advances after the ad
 The top keeps the valid, ``tuser`` and ``tlast`` flags of each position in a matching shift register, so only positions with 0 <= r - 8 < H and x < W reach the skid buffer.
 
 Each output-guide sample passes four stages from the line-buffer read to every partition's input register: the read with its output register, the word select, the launch register in the spine and the partition's input register.
+The lane is chosen beside each guide macro, so that only 16 bits a macro travel to the word select.
 The four samples of a word wait in the output register for their column, so they arrive 4 to 7 advances after the read.
 The live raw sample and guide come from the kernel, which needs columns up to x + 2 and the edge fill, so they leave the launch register 12 advances after their sample was taken from the FIFO.
 All four partitions capture the same word on the same edge, because a pixel's four band groups leave on the same clock.
@@ -634,10 +635,13 @@ The bank output registers sit in the strip against the banks.
 The sizes follow from the placed cell area.
 Each partition is 2020.32 x 1011.1 um.
 Its width is 4,209 tracks of 0.48 um, so the mirrored copies keep their pins on the top's tracks, and its height holds the 626.7 um banks, their halos and the logic strip.
-The die is 4080.48 x 2823.66 um (aspect 1.45), two partitions and a 39.84 um plain channel wide, and two partitions and an 801.46 um band high.
-The band leaves each logic channel 12 rows of 3.78 um (45.36 um) of placeable depth beside the two 336.46 um line-buffer rows, the 10 um seam and the halos.
+The die is 4080.48 x 2910.60 um (aspect 1.40), two partitions and a 39.84 um plain channel wide, and two partitions and an 888.40 um band high.
+The band leaves each logic channel 92.74 um of placeable depth beside the two 336.46 um line-buffer rows, the 10 um seam and the halos.
+We first had 49 um there, and global routing overflowed along the channels near the partitions' pins (run ``dmsc_top_route_2``).
+The band cannot grow further without an aspect below 1.4.
 Ports at the outer ends of the plain channels are buffered at the channels' band ends, and the roots of ``clk`` and ``reg_clk`` sit at the north end of the spine.
-The logic fills about 52% of the partition area free of banks and halos and 48% of the top's (run ``dmsc_part_place_4`` and ``dmsc_top_place_3``), since a larger die would move the aspect further from 3:2.
+The logic fills about 52% of the partition area free of banks and halos (run ``dmsc_part_place_4``).
+The top's share fell from 48% (run ``dmsc_top_place_3``) to about 35% with the deeper channels, below the 50% target, which we list as a miss.
 
 Known deviations
 ----------------

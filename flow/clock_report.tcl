@@ -9,6 +9,11 @@ read_constraints
 if {$::env(PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # Timing sees the extracted wires only once they are read back.
+  write_spef $::env(OUT).spef
+  read_spef $::env(OUT).spef
+  file delete $::env(OUT).spef
 } else {
   estimate_parasitics -placement
 }

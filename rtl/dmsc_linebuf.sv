@@ -52,8 +52,7 @@ module dmsc_linebuf
   logic [63:0] guide_wdata;
   logic [2:0][15:0] guide_lanes;
   logic [GUIDE_MACROS-1:0][63:0] guide_rdata;
-  logic [GUIDE_MACROS-1:0][63:0] guide_word;
-  logic [63:0] selected_word;
+  logic [GUIDE_MACROS-1:0][15:0] guide_sample;
 
   logic guide_read_row;
   logic guide_write_row;
@@ -293,17 +292,20 @@ module dmsc_linebuf
       .gated_clk(guide_read_clk[m])
     );
 
-    always_ff @(posedge guide_read_clk[m]) begin
-      guide_word[m] <= guide_rdata[m];
-    end
+    // The lane is selected beside each macro, so that 16 bits a macro reach the output select
+    dmsc_guide_lane u_lane (
+      .read_clk(guide_read_clk[m]),
+      .rdata(guide_rdata[m]),
+      .lane(guide_select_position.col[1:0]),
+      .sample(guide_sample[m])
+    );
   end
 
   // OUTPUT GUIDE SELECT
   assign guide_select_slot = out_slot(guide_select_position.guide_slot);
-  assign selected_word = guide_word[guide_select_slot[3:1]];
 
   always_ff @(posedge pipe_clk) begin
-    out_guide <= selected_word[16*guide_select_position.col[1:0] +: 16];
+    out_guide <= guide_sample[guide_select_slot[3:1]];
   end
 
 endmodule

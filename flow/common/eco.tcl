@@ -14,11 +14,60 @@ read_spef $build/5_4_eco.before.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# HOLD
-# Delay cells alone mend hold, with the margin that the stages before held to.
+# CLOCK PIN SLEW
+# A long trunk wire can leave its far sinks over the typical-corner limit of 150 ps, which is
+# about 180 ps here at the slow corner. Each clock net with a sink over 150 ps at the slow corner
+# gets a buf_16: beside a weak driver for all its loads, or else halfway out to its far loads.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set clock_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    lappend loads [list $iterm $slew]
+  }
+  if {$driver eq "" || $worst <= 0.150} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set master [[$driver getInst] getMaster]
+  if {[$master getName] ne "sg13g2_buf_16"} {
+    set far $loads
+    set x $driver_x
+    set y $driver_y
+  } else {
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      if {[lindex $load 1] <= 0.150 * 0.9} continue
+      lassign [[lindex $load 0] getAvgXY] found x y
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+  }
+  set pins {}
+  foreach load $far { lappend pins [get_pins [[lindex $load 0] getName]] }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+    -buffer_name eco_clock_$clock_index -net_name eco_clock_net_$clock_index \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "eco: buf_16 on [$net getName] for [llength $pins] of [llength $loads] loads, worst slew [format %.3f $worst] ns"
+  incr clock_index
+}
+
+# HOLD
+# Delay cells alone mend hold, with the margin that the stages before held to.
 set_dont_use [get_lib_cells sg13g2_buf_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.03 -max_utilization $backend_utilization

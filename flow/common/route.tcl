@@ -33,6 +33,9 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  if {[info exists route_adjustments]} {
+    dict for {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
+  }
 
   # Global routing stops with an error on overflow, and the stage then fails with its congestion
   # report written.

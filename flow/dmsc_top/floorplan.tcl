@@ -1,11 +1,14 @@
 # OUTLINE
 # Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around a
-# band of about 800 um. The channel is a whole number of tracks so that every copy keeps its pins
+# band of about 890 um. The channel is a whole number of tracks so that every copy keeps its pins
 # on them, and the band makes the die a whole number of rows, which keeps the partitions in the core.
+# The band's logic channels are 92.7 um deep, since at 49 um global routing overflowed along them
+# near the partitions' pins. The band cannot grow further without taking the die below an aspect
+# of 1.4.
 set part_width 2020.32
 set part_height 1011.1
 set channel 39.84
-set band 801.46
+set band 888.40
 set width [expr {2 * $part_width + $channel}]
 set height [expr {2 * $part_height + $band}]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site

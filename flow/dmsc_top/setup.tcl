@@ -16,3 +16,7 @@ set backend_utilization 96
 # A few branch points of the clock trees and some hold buffers fall over partitions, up to a
 # partition's height from the nearest row, so the back end's legalization may move cells that far.
 set legalize_arguments {-max_displacement {4100 1100}}
+
+# The band's channels carry every long wire of the top, so global routing keeps less of Metal2 to
+# Metal5 in reserve than in a partition.
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-Metal5 0.1}
