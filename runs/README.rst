@@ -373,6 +373,38 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - 0
      - 563,487
+   * - ``dmsc_part_route_6``
+     - global route
+     - +0.291
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - 562,660
+   * - ``dmsc_part_route_6``
+     - detailed route and ECO
+     - +0.477
+     - 0
+     - +0.028
+     - 0
+     - 0 markers
+     - 563,643
+   * - ``dmsc_part_route_6``, sign-off ``signoff_part_6``
+     - sign-off, extracted
+     - +0.413
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 563,643
+   * - ``dmsc_top_route_2``
+     - clock tree
+     - +0.466
+     - 0
+     - +0.017
+     - not run
+     - not run
+     - 535,366
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It

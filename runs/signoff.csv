@@ -6,12 +6,15 @@ dmsc_part,bench_idle_to_ns,1.28368e+06
 dmsc_part,bench_load_from_ns,871951
 dmsc_part,bench_load_to_ns,1.25738e+06
 dmsc_part,bench_pixels_per_cycle,1
-dmsc_part,cell_area_um2,563487
+dmsc_part,cell_area_um2,563643
 dmsc_part,core_area_um2,2.01414e+06
 dmsc_part,die_area_um2,2.04275e+06
-dmsc_part,hold_slack_ns,0.034818
+dmsc_part,excepted_endpoints,0
+dmsc_part,exceptions,4
+dmsc_part,hold_slack_ns,0.032985
 dmsc_part,period_ns,11.428
-dmsc_part,power_mw,38.2971
-dmsc_part,setup_slack_ns,0.328448
+dmsc_part,power_mw,38.307
+dmsc_part,setup_slack_ns,0.412732
 dmsc_part,synth_cells,24344
-dmsc_part,wire_length_um,1.58494e+06
+dmsc_part,timed_endpoints,14874
+dmsc_part,wire_length_um,1.5849e+06

@@ -49,6 +49,10 @@ load_ff = 10
 # Written by flow/power_sources.tcl from the top's power grid: both ends of each TopMetal2 strap
 [power]
 sources.VDD = [
+  ["TopMetal2", 5.00, 2895.00],
+  ["TopMetal2", 4075.48, 2895.00],
+  ["TopMetal2", 5.00, 2845.00],
+  ["TopMetal2", 4075.48, 2845.00],
   ["TopMetal2", 5.00, 2795.00],
   ["TopMetal2", 4075.48, 2795.00],
   ["TopMetal2", 5.00, 2745.00],
@@ -163,6 +167,10 @@ sources.VDD = [
   ["TopMetal2", 4075.48, 45.00],
 ]
 sources.VSS = [
+  ["TopMetal2", 5.00, 2870.00],
+  ["TopMetal2", 4075.48, 2870.00],
+  ["TopMetal2", 5.00, 2820.00],
+  ["TopMetal2", 4075.48, 2820.00],
   ["TopMetal2", 5.00, 2770.00],
   ["TopMetal2", 4075.48, 2770.00],
   ["TopMetal2", 5.00, 2720.00],
