@@ -421,7 +421,18 @@ frozen RTL (d90f856), 24,344 cells, to GDS and views, and its sign-off (``signof
 150.66 ps against 150. Gate simulation, power and drop now pass. The verdict lines are in
 ``signoff_dmsc_part.txt``.
 
+Route 6 repeated route 5 from global routing with the clock slew repair in the ECO stage
+(record ``dmsc_part_route_6.rst``). Its sign-off ``signoff_part_6`` failed only on the pending row
+that no longer had a miss to hold and on the record, and ``signoff_part_6r`` only on three figures
+missing from the record. The verdict lines of the next full run are in ``signoff_dmsc_part.txt``.
+
+The top's route 2 deepened the band and moved the guide lane select beside each line buffer
+(record ``dmsc_top_route_2.rst``). Its clock tree met setup and hold on estimated wires, and its
+global route was still iterating when the session's runs stopped; a trial route of the same tree
+left 410 overflow.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5`` and ``dmsc_top_route_1`` beside this file give the causes and fixes. The
-pictures ``dmsc_part_route.png`` (route 5 after the ECO) and ``dmsc_top_route.png`` (route 1
-after the tree, with the congested tiles of global routing) are drawn by ``flow/layout_image.py``.
+``dmsc_part_route_5``, ``dmsc_part_route_6``, ``dmsc_top_route_1`` and ``dmsc_top_route_2`` beside
+this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
+``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 2 after the tree, with the
+tiles that the trial global route left over) are drawn by ``flow/layout_image.py``.

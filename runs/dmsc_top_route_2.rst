@@ -79,3 +79,53 @@ Cost
 The wider band lowers the top's standard-cell utilization. The trial with both fixes read 34.6%
 on its repaired placement, against 50% in the specification and at least 42% in the floorplan
 check, which now fails on it.
+
+Back end on the routed partition's views
+----------------------------------------
+
+Synthesis of the top at commit 812fd8b gave 12,302 cells (12,240 logic cells, 4,475 flops, 42
+clock gates). Placement, the clock tree and its repairs took six minutes at 8 threads:
+
+.. code-block:: text
+
+   partition branch: 8 buffers, pins at 2.031 ns, launch registers at 4.196 ns, insertion 2.202 ns, capture 4.233 ns
+   stage 4_cts: level dmsc_top stage 4_cts setup_wns_ns 0.466 setup_tns_ns 0.000 hold_wns_ns 0.017 hold_tns_ns 0.000 cells 22487 cell_area_um2 535365.9
+
+The four partitions capture 37 ps after the mean of the broadcast launch registers at the slow
+corner and within 4 ps of each other. The clock report of the placed tree still fails on the
+top's own registers. It reads ``u_csr/reg_set[255]_reg`` 1.515 ns before the mean at the slow
+corner, because it holds the ``reg_clk`` registers to the mean of all registers of both clocks,
+and a clock pin in ``u_linebuf`` at 545 ps of slew at the typical corner on estimated wires. Neither
+was looked into further. The ECO stage's slew repair would act on the second once routed.
+
+Global routing of the stage, with 527 boundary diodes, ran three rounds of 50 extra iterations.
+After each round the router took the non-default rule off one clock net and started again:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_3_net29_regs
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_linebuf\/guide_read_clk\[2\]
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_csr\/g_gain\[10\].gain_clk
+
+It had not finished when the runs of this session were stopped, so there is no routed database,
+GDS or sign-off run of the top. A session beside it routed the same clock tree with the
+non-default rules taken off all 181 clock nets, no boundary diodes and 50 extra iterations
+(``-allow_congestion``), in 42 minutes:
+
+.. code-block:: text
+
+   Metal3          346232        188055           54.31%             2 /  0 / 61
+   Metal5          704251        233985           33.22%             2 /  1 / 319
+   Total          1659556        623251           37.56%             7 /  3 / 410
+
+The 410 left are tiles over by one or two tracks, scattered along both logic channels and over
+the line buffers' edges near them, as ``dmsc_top_route.png`` shows in magenta over the placed
+top after the tree (drawn by ``flow/layout_image.py`` from that session's congestion report).
+The partitions' pin rows are clear.
+
+Not done
+--------
+
+- No detailed routing, ECO, fill, GDS or sign-off of the top.
+- The partition branch was balanced at the slow corner only.
+- Whether the narrower band would route with the lane select is not known.
