@@ -30,8 +30,8 @@ Findings R15 to R17 come from a second reading of the plan and the requirements.
    * - R3
      - A band of 770 um held two 336.46 um line-buffer rows, two 40 um channels and halos needing 793 um, which left 28 um of placeable depth per channel for the output registers, tie cells, hold cells and the output bus. 40 um channels beside stacked SRAMs are known to fail global route.
      - serious
-     - A band of 800 um derived from the macro heights, channels of at least 45 um placeable depth, plain channels left out of the utilization measure.
-     - CI floorplan check of channel depth, halos and utilization; top global route with no overflow in the band (planned).
+     - A band of 800 um derived from the macro heights, channels of at least 45 um placeable depth, plain channels left out of the utilization measure. Channels of 49 um still overflowed in global routing, so the band is now 888.40 um with 92.7 um channels, and the guide lanes are selected beside the line buffers (``dmsc_top_route_2``).
+     - CI floorplan check of channel depth, halos and utilization. The top's global route is not yet clean: a trial of ``dmsc_top_route_2`` left 410 overflow (open).
    * - R4
      - With NUM_DIVIDERS of 2 or 3, dividers taken in turn by tile column get a task every 8 or 12 clocks while a 16-clock quotient is still running. The lockstep pipeline cannot stall, so quotients are lost.
      - serious for N below 4
@@ -71,12 +71,12 @@ Findings R15 to R17 come from a second reading of the plan and the requirements.
      - The band centre lies in macro halos, so neither the clock root nor the broadcast launch registers could be placed there. The nearest sites were 340 to 390 um off centre, with crossings over line buffers where no repeater fits.
      - minor
      - A spine of at least 60 um between the second and third line buffers of each row holds the clock root, the launch registers and the north-south wiring on Metal2 and Metal4.
-     - Clock skew report at the four partition clock pins and broadcast hold at the fast corner (planned, after the top's clock tree).
+     - Clock report of ``dmsc_top_route_2`` after the tree: the four partition clock pins within 4 ps, capture 37 ps after the launch registers' mean at the slow corner. Broadcast hold on extracted wires waits for the routed top (open).
    * - R12
      - An outline of 3900 x 2770 um has an aspect of 1.41, not near 3:2, and the band fix made it worse.
      - minor
-     - Partitions of about 2020 x 955 um and a die of about 4081 x 2710 um (1.51).
-     - CI floorplan check of the aspect ratio.
+     - Partitions of about 2020 x 955 um and a die of about 4081 x 2710 um (1.51). The partitions became 1011.1 um tall and the band 888.40 um for routing, so the die is now 4080.48 x 2910.60 um (1.40) and this finding holds again (open).
+     - CI floorplan check of the aspect ratio, which accepts 1.4 to 1.6.
    * - R13
      - A partition width of 1930 um is not a multiple of the 0.48 um track pitch, so the mirrored copies put their pin-edge pins off the top's tracks.
      - minor
