@@ -424,7 +424,8 @@ frozen RTL (d90f856), 24,344 cells, to GDS and views, and its sign-off (``signof
 Route 6 repeated route 5 from global routing with the clock slew repair in the ECO stage
 (record ``dmsc_part_route_6.rst``). Its sign-off ``signoff_part_6`` failed only on the pending row
 that no longer had a miss to hold and on the record, and ``signoff_part_6r`` only on three figures
-missing from the record. The verdict lines of the next full run are in ``signoff_dmsc_part.txt``.
+missing from the record. The next full run, ``signoff_part_6f``, ended in SIGNOFF PASS; its verdict
+lines are in ``signoff_dmsc_part.txt``.
 
 The top's route 2 deepened the band and moved the guide lane select beside each line buffer
 (record ``dmsc_top_route_2.rst``). Its clock tree met setup and hold on estimated wires, and its

@@ -72,7 +72,9 @@ Results
 
 The sign-off run ``signoff_part_6`` passed 27 checks. ``clocks`` failed only because the pending
 row for the slew miss no longer had anything to hold, and ``record`` was open until the figures
-of this run were recorded. The row is removed.
+of this run were recorded. The row is removed. A second run, ``signoff_part_6r``, failed only on
+three figures of the constraint checks that the record lacked, and after they were recorded the
+full run ``signoff_part_6f`` ended in SIGNOFF PASS with 29 checks passed.
 
 Correlation was measured on this route. Of the 200 worst setup paths, 52 differ by more than 5%
 between placement estimate and extraction (largest 39.7% on a 0.58 ns scan-data path, mean 3.43%).

@@ -10,51 +10,54 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856. The routed partition `dmsc_part_route_5` was built from the frozen RTL with the flow of commit 64b68d5, and its sign-off run is `signoff_part_5` (runs/dmsc_part_route_5.rst).
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst).
 
-| target | limit | measured | run, RTL commit |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| pixels per clock across a line | 1.0 | 1.0 | bench `workload`, d90f856 |
-| frames per second at 2048 x 1088 | 35 | 37.7 (90,752 clocks of overhead a frame) | bench `workload`, d90f856 |
-| bench runs on the RTL | all pass | 10 of 10, in 30 s | `signoff --only bench`, d90f856 |
-| line and branch coverage | 90% | 100% and 100% with two exclusions (99.8% and 99.1% without) | `signoff --only coverage`, d90f856 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, d90f856 |
-| gate simulation, synthesized netlists | all runs from 3 random starts and all ones | 10 of 10 on each level | `signoff --only gatesim`, d90f856 |
+| pixels per clock across a line | 1.0 | 1.0 | bench `workload`, 812fd8b |
+| frames per second at 2048 x 1088 | 35 | 37.7 (90,752 clocks of overhead a frame) | bench `workload`, 812fd8b |
+| bench runs on the RTL | all pass | 10 of 10 | `signoff_part_6`, 812fd8b |
+| line and branch coverage | 90% | partition 99.5% and 99.3%; top 100% and 100% with two exclusions | `signoff_part_6` and `signoff --only coverage` on the top, 812fd8b |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 30 of 30, 16 of 20; top 27 of 30, 18 of 20 | `signoff_part_6` and `signoff --only mutants` on the top, 812fd8b |
+| gate simulation, partition netlists | all runs pass | 20 of 20 items | `signoff_part_6`, 812fd8b |
 | partition cells (NUM_DIVIDERS 4) | estimate 18,000 | 24,163 logic cells | flow synthesis, d90f856 |
-| top's own cells | estimate 12,000 | 12,001 logic cells | flow synthesis, d90f856 |
-| partition setup slack, slow corner, extracted | 0 ns | +0.328 ns | `signoff_part_5`, d90f856 |
-| partition hold slack, fast corner | 0 ns | +0.035 ns | `signoff_part_5`, d90f856 |
-| partition DRC and LVS | clean | 0 markers, LVS clean | `signoff_part_5`, d90f856 |
-| partition gate simulation, power, static drop | all runs pass, 1% drop | pass, 38.3 mW, 0.035% | `signoff_part_5`, d90f856 |
-| four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check on synthesized netlists, d90f856 |
-| partition clock slew at typical | 150 ps | 150.66 ps at one of 3,578 pins | `signoff_part_5`, d90f856 |
+| top's own cells | estimate 12,000 | 12,240 logic cells | flow synthesis, 812fd8b |
+| partition setup slack, slow corner, extracted | 0 ns | +0.413 ns | `signoff_part_6`, 812fd8b |
+| partition hold slack, fast corner | 0 ns | +0.033 ns | `signoff_part_6`, 812fd8b |
+| partition clock slew at typical | 150 ps | 103.1 ps | `signoff_part_6`, 812fd8b |
+| partition DRC and LVS | clean | 0 violations, LVS clean | `signoff_part_6`, 812fd8b |
+| partition power and static drop | 1% drop | 38.3 mW, 0.035% | `signoff_part_6`, 812fd8b |
+| four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check on synthesized netlists, 812fd8b |
+| scan shift through every chain | all chains | 4 partition and 20 top chains pass | own check on placed netlists, 812fd8b |
 | partition utilization | 52% | 52.6% at placement | `dmsc_part_place_4` |
-| top utilization | 50% | 48.0% at placement | `dmsc_top_place_3` |
-| outline aspect | near 3:2 | 1.45 (4080.48 x 2823.66 um) | `dmsc_top_place_3` |
-| placed slow-corner WNS | -0.57 ns or better | partition +1.281 ns, top +0.952 ns | `dmsc_part_place_4`, `dmsc_top_place_3` |
-| idle power | 15% of full load | not measured (an estimate of 2.7% from RTL activity only) | own check, not run to the end |
-| estimated against extracted delay, 200 worst paths | 5% | 57 of 200 paths over 5% | own check on `dmsc_part_route_3` |
-| stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_3` |
-| static IR drop | 1% partition, 2% top | partition 0.035%, top not measured | `signoff_part_5`, d90f856 |
+| top utilization | 50% | 33.9% at placement | `dmsc_top_route_2`, 812fd8b |
+| outline aspect | near 3:2 | 1.40 (4080.48 x 2910.60 um) | `dmsc_top_route_2`, 812fd8b |
+| top setup and hold after the clock tree, estimated | 0 ns | +0.466 ns, +0.017 ns | `dmsc_top_route_2`, 812fd8b |
+| idle power | 15% of full load | not measured: the check cannot read the netlists' activity | own check, 812fd8b |
+| estimated against extracted delay, 200 worst paths | 5% | 52 of 200 paths over 5% (mean 3.43%) | own check on `dmsc_part_route_6` |
+| stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
+| static IR drop | 1% partition, 2% top | partition 0.035%, top not measured | `signoff_part_6` |
 
 ## Status
 
 Closed:
 - Specification, interface notes, review table (R1 to R17), reference model, full-size RTL of both levels and the self-checking bench, with mutants and coverage in CI.
 - Constraints by mode and level, the flow library through placement on both levels, the CI floorplan and flow checks, each seen to fail on its bad input.
-- The partition's back end to GDS and views from the frozen RTL, and a full sign-off run of it (`signoff_part_5`) that passes every check but one clock pin's slew, with its figures in runs/signoff.csv.
-- The four-state simulation passes on the frozen RTL's netlists.
-- RTL freeze is declared at commit d90f856. A later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
+- The partition `dmsc_part` is signed off: its full sign-off run `signoff_part_6f` on `dmsc_part_route_6` ends in SIGNOFF PASS (29 checks passed, runs/signoff_dmsc_part.txt). The run before it, `signoff_part_6r`, failed only on three figures missing from runs/signoff.csv, which were then recorded.
+- Scan shift through the chains of both levels, the four-state simulation and the stage margin pass.
+- RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
-- The partition misses the clock slew limit at one pin by 0.66 ps at the typical corner.
-- The top's back end was built on views of a partition from RTL before the freeze and must be rerun on the views of `dmsc_part_route_5`.
-- The top does not route: global routing overflows by 104,475 over the middle and east line buffers and the partitions' edges (runs/dmsc_top_route_1.rst), which needs a floorplan change. Its clock tree balances the four partition clock pins within 2 ps at the slow corner, but its own registers spread over 3.03 ns.
-- The top's sign-off, flat timing across the hierarchy, idle power and IR drop have not run on a current layout.
-- The correlation target failed on route 3 (57 of 200 paths over 5%) and was not rerun on route 5, nor was idle power.
-- The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS, and the top is at 48% utilization with an aspect of 1.45.
+- The top does not route yet. With the band deepened to 888.40 um and the lane select, a trial global route left 410 overflow (104,475 in route 1), and the stage's own global route had not finished (runs/dmsc_top_route_2.rst). So the top has no GDS, no sign-off run, no flat timing and no IR drop figure.
+- The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
+- The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
+- The top's clock report fails. It holds the registers of both clocks to one mean, so the `reg_clk` registers read 1.5 ns early at the slow corner, and one gated clock pin has 545 ps of estimated slew.
+- The correlation target fails on route 6 (52 of 200 paths over 5%, on short port and scan paths).
+- The idle power check cannot run, because OpenSTA refuses the flat net names in the netlists' activity.
+- The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
+- One mutant of the top's draw, guide macro 3's read gate held open, survives and is not analysed (tb/runs.rst).
 
-The design is not signed off.
+The partition is signed off; the top, and so the design, is not.
 
 ## Layout of the repository
 
@@ -84,4 +87,4 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff |
 
-`.ci/run` installs what the checks import and calls `make ci`. From an empty build folder `make ci` took 28 minutes on this machine, more than the 20 aimed at, because the top's placement reads the views of the routed partition, so CI builds the partition's back end too.
+`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the views of the routed partition, so CI builds the partition's back end too. That took 45 minutes at 8 threads from an empty build folder in this session, so `make ci` takes over an hour, more than the 20 minutes aimed at; the whole of `make ci` was not timed again.
