@@ -98,16 +98,18 @@ corner, because it holds the ``reg_clk`` registers to the mean of all registers 
 and a clock pin in ``u_linebuf`` at 545 ps of slew at the typical corner on estimated wires. Neither
 was looked into further. The ECO stage's slew repair would act on the second once routed.
 
-Global routing of the stage, with 527 boundary diodes, ran three rounds of 50 extra iterations.
-After each round the router took the non-default rule off one clock net and started again:
+Global routing of the stage, with 527 boundary diodes, ran three rounds of 50 extra iterations
+and had begun a fourth. After each round the router took the non-default rule off one clock net
+and started again:
 
 .. code-block:: text
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_3_net29_regs
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_linebuf\/guide_read_clk\[2\]
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_csr\/g_gain\[10\].gain_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_linebuf\/raw_word_clk
 
-It had not finished when the runs of this session were stopped, so there is no routed database,
+It was stopped in the fourth round, after nearly three hours, so there is no routed database,
 GDS or sign-off run of the top. A session beside it routed the same clock tree with the
 non-default rules taken off all 181 clock nets, no boundary diodes and 50 extra iterations
 (``-allow_congestion``), in 42 minutes:
