@@ -69,9 +69,9 @@ the row of tiles that holds their pins. The router runs the wires of the broadca
 partition's pins to the other's along that row, whose tiles are mostly inside the abstract.
 The extra iterations moved them into the channel.
 
-A trial of the lane select and the reserve on the frozen 801.46 um band was stopped after
-38 minutes in the repair stage, before global routing, so whether the narrower band routes is
-not known.
+A trial of the lane select and the reserve on the frozen 801.46 um band never left the repair
+stage: it was still running there after three and a half hours and was stopped, so whether the
+narrower band routes is not known.
 
 Cost
 ----
