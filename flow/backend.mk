@@ -113,7 +113,8 @@ $(BUILD)/$(1)/$(2).clock.txt: $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(2).
 endef
 $(foreach level,dmsc_part dmsc_top,$(foreach stage,4_cts 6_final,$(eval $(call clock_report,$(level),$(stage)))))
 
-# The clock report must fail on a skewed tree with a slow clock pin.
+# The clock report must fail on a skewed tree with a slow clock pin, on a pin off its own clock's
+# mean and on a pin of no clock or of two, and pass two clocks that each keep to their own mean.
 test-clock-report:
 	mkdir -p $(BUILD)/cases
 	! $(PYTHON) flow/clock_report.py --period 11.428 tests/cases/flow/clock_skewed.tsv > $(BUILD)/cases/clock_skewed.log
@@ -124,3 +125,15 @@ test-clock-report:
 		> $(BUILD)/cases/partition_pins_skewed.log
 	grep -q "FAIL fast: block clock pins spread over 0.900 ns" $(BUILD)/cases/partition_pins_skewed.log
 	@echo "PASS partition_pins_skewed.tsv: the clock report failed as it should"
+	! $(PYTHON) flow/clock_report.py --period 11.428 tests/cases/flow/clock_domain_skewed.tsv \
+		> $(BUILD)/cases/clock_domain_skewed.log
+	grep -q "FAIL slow: u_csr/r3_reg/CLK arrives +0.600 ns from the reg_clk mean" $(BUILD)/cases/clock_domain_skewed.log
+	@echo "PASS clock_domain_skewed.tsv: the clock report failed as it should"
+	! $(PYTHON) flow/clock_report.py --period 11.428 tests/cases/flow/clock_unclocked.tsv > $(BUILD)/cases/clock_unclocked.log
+	grep -q "FAIL slow: clock pins reached by no clock: 1, u_test/q_reg/CLK" $(BUILD)/cases/clock_unclocked.log
+	grep -q "FAIL slow: clock pins reached by more than one clock: 1, u_cdc/q_reg/CLK" $(BUILD)/cases/clock_unclocked.log
+	@echo "PASS clock_unclocked.tsv: the clock report failed as it should"
+	$(PYTHON) flow/clock_report.py --period 11.428 tests/cases/flow/clock_domains.tsv > $(BUILD)/cases/clock_domains.log \
+		|| (cat $(BUILD)/cases/clock_domains.log; exit 1)
+	grep -Eq "^slow +reg_clk +3 +1 +0.850 " $(BUILD)/cases/clock_domains.log
+	@echo "PASS clock_domains.tsv: two clocks of different means passed as they should"

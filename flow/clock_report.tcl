@@ -31,14 +31,20 @@ foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_cou
 
 # CLOCK PINS
 set out [open $::env(OUT) w]
-puts $out "corner\tpin\tkind\tport_path\tarrival_ns\tslew_ns"
+puts $out "corner\tpin\tclock\tkind\tport_path\tarrival_ns\tslew_ns"
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]
   set cell [get_full_name $inst]
   set kind [expr {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] ? "macro" : "register"}]
   set arrival [get_property $pin arrival_max_rise]
   set slew [get_property $pin slew_max_rise]
-  puts $out "$::env(CORNER)\t[get_full_name $pin]\t$kind\t[dict exists $on_port_path $cell]\t$arrival\t$slew"
+
+  # A pin reached by several clocks lists them all, and one reached by none reads "-", so that the
+  # report can fail on it.
+  set clocks {}
+  foreach clock [get_property $pin clocks] { lappend clocks [get_property $clock name] }
+  set clocks [expr {[llength $clocks] ? [join [lsort $clocks] ,] : "-"}]
+  puts $out "$::env(CORNER)\t[get_full_name $pin]\t$clocks\t$kind\t[dict exists $on_port_path $cell]\t$arrival\t$slew"
 }
 close $out
 puts "clock pins written to $::env(OUT)"
