@@ -44,11 +44,17 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 
 # CLK: SCAN PORTS
 # The tester is detached in this mode, so the scan ports only need a budget that the chains' end
-# flops meet. A reg_clk chain's output falls under the crossing bound below.
-set_input_delay {*}$outside -max 4.0 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+# flops meet. Chains 0 to 18 run on clk.
+set scan_in {}
+set scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend scan_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 4.0 $scan_in
+set_input_delay {*}$outside -min 0.0 $scan_in
+set_output_delay {*}$outside -max 4.0 $scan_out
+set_output_delay {*}$outside -min 0.0 $scan_out
 
 # REG_CLK: REGISTER PORT
 set register_side [at_mean_arrival reg_clk]
@@ -58,6 +64,14 @@ set_input_delay {*}$register_side -max 18.0 $csr_in
 set_input_delay {*}$register_side -min 0.0 $csr_in
 set_output_delay {*}$register_side -max 18.0 $csr_out
 set_output_delay {*}$register_side -min 0.0 $csr_out
+
+# REG_CLK: SCAN CHAIN
+# Chain 19 holds the register domain's flops, so its ports count from reg_clk. Against clk they
+# would fall under the crossing bound, with no hold check at the chain's head and tail.
+set_input_delay {*}$register_side -max 4.0 [get_ports scan_in[19]]
+set_input_delay {*}$register_side -min 0.0 [get_ports scan_in[19]]
+set_output_delay {*}$register_side -max 4.0 [get_ports scan_out[19]]
+set_output_delay {*}$register_side -min 0.0 [get_ports scan_out[19]]
 
 # RESETS
 # Both resets assert asynchronously and reach only their reset synchronizers, so they get a bound

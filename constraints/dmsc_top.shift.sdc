@@ -33,10 +33,16 @@ set_max_fanout 8 [current_design]
 # The tester applies scan_in and strobes scan_out a quarter period (10 ns) from the clock edge,
 # which leaves most of the shift cycle for the wires to the partitions' chains.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 10.0 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 10.0 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+set scan_in {}
+set scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend scan_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 10.0 $scan_in
+set_input_delay {*}$outside -min 0.0 $scan_in
+set_output_delay {*}$outside -max 10.0 $scan_out
+set_output_delay {*}$outside -min 0.0 $scan_out
 
 # CLK: FUNCTIONAL PORTS
 # The tester holds them during shift. They keep their functional budgets.
@@ -55,6 +61,14 @@ set_input_delay {*}$register_side -max 18.0 $csr_in
 set_input_delay {*}$register_side -min 0.0 $csr_in
 set_output_delay {*}$register_side -max 18.0 $csr_out
 set_output_delay {*}$register_side -min 0.0 $csr_out
+
+# REG_CLK: SCAN CHAIN
+# Chain 19 holds the register domain's flops, so its ports count from reg_clk. Against clk they
+# would fall under the crossing bound, with no hold check at the chain's head and tail.
+set_input_delay {*}$register_side -max 10.0 [get_ports scan_in[19]]
+set_input_delay {*}$register_side -min 0.0 [get_ports scan_in[19]]
+set_output_delay {*}$register_side -max 10.0 [get_ports scan_out[19]]
+set_output_delay {*}$register_side -min 0.0 [get_ports scan_out[19]]
 
 # RESETS
 # Both resets assert asynchronously. In shift mode they reach the flops directly past the bypassed

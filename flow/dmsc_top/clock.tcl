@@ -29,9 +29,11 @@ foreach part $parts {
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds 8 sinks at most. Trunks
 # get a buffer every 200 um.
+# The trees get no non-default rule: in the band's channels global routing took the rule off one
+# clock net at a time and restarted, and never finished.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 200 -repair_clock_nets
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 detailed_placement {*}$legalize_arguments
 
 # PARTITION BRANCH
@@ -124,3 +126,209 @@ build_branch $length
 lassign [branch_timing] arrival launch
 puts [format "partition branch: %d buffers, pins at %.3f ns, launch registers at %.3f ns, insertion %.3f ns, capture %.3f ns" \
   $length $arrival $launch $insertion [expr {$arrival + $insertion}]]
+
+# LATE PORT REGISTERS
+# The tree of the ungated clock keeps its branch points in the spine, so a port register at an end
+# of the band hangs on a leaf up to 1.6 mm away and arrives up to 0.7 ns after the mean of the clk
+# registers. Each such leaf gives its late port registers a buffer chain of their own along the
+# nearer logic channel, started higher up the same branch so that they arrive near the mean.
+proc on_port_path {} {
+  set cells {}
+  set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set cells [get_full_name [get_cells -of_objects [$end pin]]] 1
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set cells [get_full_name [get_cells -of_objects [[[$end path] start_path] pin]]] 1
+  }
+  return $cells
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Buffers go every 300 um along a path down or up to the nearer channel, along it, and out to the
+# loads. A chain within the spine or a band end runs straight.
+proc chain_points {from to channel_y} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {abs($x1 - $x0) < 200.0} {
+    set corners [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+  } else {
+    set corners [list [list $x0 $y0] [list $x0 $channel_y] [list $x1 $channel_y] [list $x1 $y1]]
+  }
+  set points {}
+  set carried 0.0
+  for {set i 0} {$i < [llength $corners] - 1} {incr i} {
+    lassign [lindex $corners $i] ax ay
+    lassign [lindex $corners [expr {$i + 1}]] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set position [expr {300.0 - $carried}]
+    while {$position < $length} {
+      set fraction [expr {$position / $length}]
+      lappend points [list [expr {$ax + ($bx - $ax) * $fraction}] [expr {$ay + ($by - $ay) * $fraction}]]
+      set position [expr {$position + 300.0}]
+    }
+    set carried [expr {$length - ($position - 300.0)}]
+  }
+  lappend points [list $x1 $y1]
+  return $points
+}
+
+proc tap_pin {net} {
+  return [get_pins [[[$net getFirstOutput] getInst] getName]/X]
+}
+
+proc tap_points {net to channel_y} {
+  global dbu
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  return [chain_points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $to $channel_y]
+}
+
+proc path_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] ax ay
+    lassign [lindex $points $i] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  return [expr {max($length, 1.0)}]
+}
+
+proc build_chain {name tap_net points pins} {
+  global block master dbu
+  set net $tap_net
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    incr index
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc remove_chain {name leaf_net pins} {
+  global block
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ${name}_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# The buffers above a leaf, nearest first, up to the first cell that is not a buffer.
+proc ancestors {net} {
+  set found {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend found $net
+    set net [[$inst findITerm A] getNet]
+  }
+  return [lrange $found 1 end]
+}
+
+set macro_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "dmsc_part"} {
+    lappend macro_y [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  }
+}
+set macro_y [lsort -real $macro_y]
+set south_channel [expr {[lindex $macro_y 0] - 50.0}]
+set north_channel [expr {[lindex $macro_y end] + 50.0}]
+
+branch_timing
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match u_part* [get_full_name $pin]]} { lappend clock_pins $pin }
+}
+set mean [mean_arrival $clock_pins]
+set port_cells [on_port_path]
+set late {}
+foreach pin $clock_pins {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $port_cells $cell]} continue
+  if {[get_property $pin arrival_max_rise] - $mean <= 0.25} continue
+  dict lappend late [[sta::sta_to_db_pin $pin] getNet] $pin
+}
+set chain_index 0
+dict for {leaf_net pins} $late {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set to [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+  set channel_y [expr {abs([lindex $to 1] - $south_channel) < abs([lindex $to 1] - $north_channel) ? $south_channel : $north_channel}]
+  set before [mean_arrival $pins]
+  set candidates [ancestors $leaf_net]
+  set name late_clock_$chain_index
+
+  # The first trial starts one level up and measures the chain's delay per micron. The second
+  # starts at the ancestor that this rate puts nearest the mean, and is kept if it comes nearer.
+  set trials [list [lindex $candidates 0]]
+  set results {}
+  for {set trial 0} {$trial < 2} {incr trial} {
+    set tap [lindex $trials $trial]
+    set points [tap_points $tap $to $channel_y]
+    build_chain $name $tap $points $pins
+    branch_timing
+    set arrival [mean_arrival $pins]
+    lappend results [expr {abs($arrival - $mean)}]
+    if {$trial == 1} break
+    set tap_arrival [get_property [tap_pin $tap] arrival_max_rise]
+    set rate [expr {($arrival - $tap_arrival) / [path_length $points]}]
+    set best $tap
+    set best_error [expr {abs($arrival - $mean)}]
+    foreach net $candidates {
+      set predicted [expr {[get_property [tap_pin $net] arrival_max_rise] + $rate * [path_length [tap_points $net $to $channel_y]]}]
+      if {abs($predicted - $mean) < $best_error} { set best $net; set best_error [expr {abs($predicted - $mean)}] }
+    }
+    if {$best eq $tap} break
+    lappend trials $best
+    remove_chain $name $leaf_net $pins
+  }
+  set kept [expr {[lindex $results end] <= [lindex $results 0] ? [llength $results] - 1 : 0}]
+  if {[lindex $results $kept] >= $before - $mean} {
+    remove_chain $name $leaf_net $pins
+    branch_timing
+    puts [format "late port registers: %d on %s stay at %.3f ns, since no chain brought them nearer the mean" \
+      [llength $pins] [$leaf_net getName] $before]
+    incr chain_index
+    continue
+  }
+  if {$kept != [llength $results] - 1} {
+    remove_chain $name $leaf_net $pins
+    set tap [lindex $trials $kept]
+    build_chain $name $tap [tap_points $tap $to $channel_y] $pins
+    branch_timing
+    set arrival [mean_arrival $pins]
+  }
+  puts [format "late port registers: %d on %s from %.3f to %.3f ns against a mean of %.3f ns, tapped at %s" \
+    [llength $pins] [$leaf_net getName] $before $arrival $mean [$tap getName]]
+  incr chain_index
+}

@@ -4,7 +4,7 @@ set extra_libs [list $views/dmsc_part_$corner.lib]
 set extra_lefs [list $views/dmsc_part.lef]
 set scan_chains 4
 set scan_domains {clk 3 reg_clk 1}
-set place_density 0.55
+set place_density 0.45
 
 # Repair counts the partitions and line buffers in, 89% of the core. 94% stops it at about 56% of
 # the free area.
@@ -17,6 +17,6 @@ set backend_utilization 96
 # partition's height from the nearest row, so the back end's legalization may move cells that far.
 set legalize_arguments {-max_displacement {4100 1100}}
 
-# The band's channels carry every long wire of the top, so global routing keeps less of Metal2 to
-# Metal5 in reserve than in a partition.
-set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-Metal5 0.1}
+# The band's channels carry every long wire of the top, and only Metal3 and Metal5 run along them,
+# so global routing keeps far less in reserve than in a partition.
+set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.05 Metal5 0.0}
