@@ -8,8 +8,9 @@ CELL_MODELS := $(STDCELL_MODELS)/sg13g2_udp.v $(STDCELL_MODELS)/sg13g2_stdcell.v
 	$(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks flat-netlists check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing \
-	test-own-checks test-check-scan test-check-xprop test-check-correlation test-check-margin test-check-flat-timing
+.PHONY: own-checks flat-netlists power-inputs check-scan check-xprop check-power-idle check-correlation check-margin \
+	check-flat-timing test-own-checks test-check-scan test-check-xprop test-check-power-idle test-check-correlation \
+	test-check-margin test-check-flat-timing
 
 own-checks: check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing
 
@@ -42,7 +43,11 @@ check-xprop:
 # Cells come from the typical Liberty through Yosys, the clock gate from its own model, and the
 # SRAMs from the kit. With tracing on, Verilator 5.046 stops on the bench with an internal error
 # in V3Localize unless its gate optimisation is off.
-POWER_DIR := $(VERIFY)/power
+# The placed databases are copied before the netlists are written, and the power sessions read the
+# copies. A flow run that replaces a database during the check would otherwise leave the simulated
+# netlist and the annotated one apart.
+POWER_DIR ?= $(VERIFY)/power
+POWER_BAD_DIR ?= $(VERIFY)/bad_power
 POWER_TOP_ODB ?= $(BUILD)/dmsc_top/3_place.odb
 POWER_PART_ODB ?= $(BUILD)/dmsc_part/3_place.odb
 VERILATOR ?= verilator
@@ -50,22 +55,30 @@ TYPICAL_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
 POWER_MODELS := tests/checks/sg13g2_slgcp_1.sv $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 verilate = $(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+power_model = $(verilate) -fno-gate --trace-saif --top-module power_harness -Mdir $(1)/netlist tests/checks/power_harness.sv \
+	tb/dmsc_tb.sv $(POWER_DIR)/dmsc_top.v $(2) $(POWER_DIR)/cells.v $(POWER_MODELS) \
+	> $(1)/netlist_build.log 2>&1 || (tail -5 $(1)/netlist_build.log; exit 1)
+power_check = env BUILD=$(BUILD) $(PYTHON) tests/checks/check_power_idle.py --rtl-model $(POWER_DIR)/rtl/Vdmsc_tb \
+	--top-odb $(POWER_DIR)/dmsc_top.odb --part-odb $(POWER_DIR)/dmsc_part.odb --top-sdc $(SDC_dmsc_top) \
+	--part-sdc $(SDC_dmsc_part) --period-ns 11.428 --jobs $(THREADS)
 
-check-power-idle:
+power-inputs:
 	$(call need_file,$(POWER_TOP_ODB),CHECK-POWER-IDLE)
 	$(call need_file,$(POWER_PART_ODB),CHECK-POWER-IDLE)
 	mkdir -p $(POWER_DIR)
 	$(verilate) -O3 --top-module dmsc_tb -Mdir $(POWER_DIR)/rtl tb/dmsc_tb.sv $(call rtl_files,dmsc_top) $(POWER_MODELS) \
 		> $(POWER_DIR)/rtl_build.log 2>&1 || (tail -5 $(POWER_DIR)/rtl_build.log; exit 1)
-	test $(POWER_DIR)/dmsc_top.v -nt $(POWER_TOP_ODB) || $(call write_netlist,$(POWER_TOP_ODB),$(POWER_DIR)/dmsc_top.v,)
-	test $(POWER_DIR)/dmsc_part.v -nt $(POWER_PART_ODB) || $(call write_netlist,$(POWER_PART_ODB),$(POWER_DIR)/dmsc_part.v,)
+	test $(POWER_DIR)/dmsc_top.odb -nt $(POWER_TOP_ODB) || cp $(POWER_TOP_ODB) $(POWER_DIR)/dmsc_top.odb
+	test $(POWER_DIR)/dmsc_part.odb -nt $(POWER_PART_ODB) || cp $(POWER_PART_ODB) $(POWER_DIR)/dmsc_part.odb
+	test $(POWER_DIR)/dmsc_top.v -nt $(POWER_DIR)/dmsc_top.odb \
+		|| $(call write_netlist,$(POWER_DIR)/dmsc_top.odb,$(POWER_DIR)/dmsc_top.v,)
+	test $(POWER_DIR)/dmsc_part.v -nt $(POWER_DIR)/dmsc_part.odb \
+		|| $(call write_netlist,$(POWER_DIR)/dmsc_part.odb,$(POWER_DIR)/dmsc_part.v,)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(TYPICAL_CELLS); write_verilog -noattr $(POWER_DIR)/cells.v"
-	$(verilate) -fno-gate --trace-saif --top-module power_harness -Mdir $(POWER_DIR)/netlist tests/checks/power_harness.sv \
-		tb/dmsc_tb.sv $(POWER_DIR)/dmsc_top.v $(POWER_DIR)/dmsc_part.v $(POWER_DIR)/cells.v $(POWER_MODELS) \
-		> $(POWER_DIR)/netlist_build.log 2>&1 || (tail -5 $(POWER_DIR)/netlist_build.log; exit 1)
-	env BUILD=$(BUILD) $(PYTHON) tests/checks/check_power_idle.py --rtl-model $(POWER_DIR)/rtl/Vdmsc_tb \
-		--netlist-model $(POWER_DIR)/netlist/Vpower_harness --top-odb $(POWER_TOP_ODB) --part-odb $(POWER_PART_ODB) \
-		--top-sdc $(SDC_dmsc_top) --part-sdc $(SDC_dmsc_part) --period-ns 11.428 --work $(POWER_DIR) --jobs $(THREADS)
+
+check-power-idle: power-inputs
+	$(call power_model,$(POWER_DIR),$(POWER_DIR)/dmsc_part.v)
+	$(power_check) --netlist-model $(POWER_DIR)/netlist/Vpower_harness --work $(POWER_DIR)
 
 # ROUTED DATABASES AND SIGN-OFF PARASITICS
 PART_CTS_ODB ?= $(BUILD)/dmsc_part/4_cts.odb
@@ -111,7 +124,8 @@ check-flat-timing: flat-netlists
 # FAILURES ON BAD INPUTS
 expect_failure = $(PYTHON) tests/checks/expect_failure.py
 
-test-own-checks: test-check-scan test-check-xprop test-check-correlation test-check-margin test-check-flat-timing
+test-own-checks: test-check-scan test-check-xprop test-check-power-idle test-check-correlation test-check-margin \
+	test-check-flat-timing
 
 test-check-scan:
 	$(call need_file,$(BUILD)/dmsc_part/3_place.odb,TEST-CHECK-SCAN)
@@ -123,6 +137,13 @@ test-check-scan:
 test-check-xprop:
 	$(expect_failure) 'XPROP UNKNOWN .* m_axis_tvalid x' -- \
 		$(xprop_check) --work $(VERIFY)/bad_xprop --edit tests/cases/checks/xprop_merge_reset.sed
+
+test-check-power-idle: power-inputs
+	mkdir -p $(POWER_BAD_DIR)
+	$(call write_netlist,$(POWER_DIR)/dmsc_part.odb,$(POWER_BAD_DIR)/dmsc_part.v,tests/cases/checks/power_root_gate_open.tcl)
+	$(call power_model,$(POWER_BAD_DIR),$(POWER_BAD_DIR)/dmsc_part.v)
+	$(expect_failure) 'CHECK-POWER-IDLE FAIL idle power is [0-9.]+% of full load' -- \
+		$(power_check) --netlist-model $(POWER_BAD_DIR)/netlist/Vpower_harness --work $(POWER_BAD_DIR)
 
 test-check-correlation:
 	$(expect_failure) 'CHECK-CORRELATION FAIL [0-9]+ of [0-9]+ paths differ' -- \

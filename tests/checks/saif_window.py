@@ -3,6 +3,15 @@ import sys
 
 NET = re.compile(r"^(\s*\()(\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)(.*)$")
 
+# OpenSTA's SAIF reader takes no "/" inside a name, escaped or not, and the placed netlists are
+# flat with "/" in their names. The separator is written as "$" here, and the power session
+# renames its instances the same way.
+SEPARATOR = "$"
+
+
+def flat_name(name):
+    return name.replace("\\/", "/").replace("/", SEPARATOR)
+
 
 class SaifError(Exception):
     pass
@@ -40,12 +49,13 @@ def cut(source, target, path, from_time, to_time):
                                  f"(TIMESCALE {timescale[0]}{timescale[1]})\n(DURATION {duration})\n")
                 continue
             if stripped.startswith("(INSTANCE "):
-                stack.append(stripped.split()[1])
+                instance = stripped.split()[1]
+                stack.append(instance)
                 if depth_inside is None and stack == names:
                     depth_inside = len(stack)
                     output.write(f" (INSTANCE {names[-1]}\n")
                 elif depth_inside is not None:
-                    output.write(line)
+                    output.write(line.replace(instance, flat_name(instance), 1))
                 continue
             if stripped == "(NET":
                 stack.append("(NET")
@@ -67,6 +77,7 @@ def cut(source, target, path, from_time, to_time):
                 if not match:
                     raise SaifError(f"unparsed line: {stripped[:80]}")
                 prefix, name, _, high, floating, unknown, rest = match.groups()
+                name = flat_name(name)
                 low = duration - int(high) - int(floating) - int(unknown)
                 if low < 0:
                     raise SaifError(f"net {name} is high longer than the window")
