@@ -130,6 +130,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow-checks
+	$(MAKE) test-clock-report
 	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/3_place.odb
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_top

@@ -587,6 +587,7 @@ The partitions' insertion delay, root gate plus internal tree, is balanced in th
 
 Scan is full.
 Each partition has four chains, the top three ``clk`` chains and one ``reg_clk`` chain, 20 chains in all, each in one clock domain.
+Chains 0 to 15 run through the partitions, 16 to 18 through the top's ``clk`` flops, and 19 through its ``reg_clk`` flops, so the ports of chain 19 are timed against ``reg_clk`` and the others against ``clk``.
 In ``test_mode`` the reset synchronizers are bypassed and the clock gates are opened by ``scan_en``.
 No chain ends on a synchronizer's first stage.
 The SRAM wrappers force the memory enable low while ``scan_en`` is high.

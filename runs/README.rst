@@ -405,6 +405,22 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - not run
      - 535,366
+   * - ``dmsc_top_route_3``
+     - clock tree
+     - +1.626
+     - 0
+     - +0.004
+     - not run
+     - not run
+     - 549,948
+   * - ``dmsc_top_route_3``
+     - global route (stopped on setup)
+     - -6.419
+     - -147.4
+     - -0.274
+     - 0
+     - not run
+     - 574,978
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -432,8 +448,14 @@ The top's route 2 deepened the band and moved the guide lane select beside each 
 global route was still iterating when the session's runs stopped; a trial route of the same tree
 left 410 overflow.
 
+The top's route 3 (record ``dmsc_top_route_3.rst``, flow of commit d3cd7bb) built its clock tree
+without non-default rules, placed at a density of 0.45 and kept a smaller routing reserve, and its
+global route had no overflow. Hold repair on the routed wires then moved delay cells into the
+spine, the incremental route took some nets round a band end, and setup failed by 6.419 ns, so
+the stage stopped before detailed routing.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5``, ``dmsc_part_route_6``, ``dmsc_top_route_1`` and ``dmsc_top_route_2`` beside
+``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_3`` beside
 this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
 ``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 2 after the tree, with the
 tiles that the trial global route left over) are drawn by ``flow/layout_image.py``.

@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst).
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The top's latest run, `dmsc_top_route_3`, used the flow of commit d3cd7bb on the same partition views (runs/dmsc_top_route_3.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -30,10 +30,13 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's R
 | four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check on synthesized netlists, 812fd8b |
 | scan shift through every chain | all chains | 4 partition and 20 top chains pass | own check on placed netlists, 812fd8b |
 | partition utilization | 52% | 52.6% at placement | `dmsc_part_place_4` |
-| top utilization | 50% | 33.9% at placement | `dmsc_top_route_2`, 812fd8b |
-| outline aspect | near 3:2 | 1.40 (4080.48 x 2910.60 um) | `dmsc_top_route_2`, 812fd8b |
-| top setup and hold after the clock tree, estimated | 0 ns | +0.466 ns, +0.017 ns | `dmsc_top_route_2`, 812fd8b |
-| idle power | 15% of full load | not measured: the check cannot read the netlists' activity | own check, 812fd8b |
+| top utilization | 50% | 33.9% at placement | `dmsc_top_route_3`, d3cd7bb |
+| outline aspect | near 3:2 | 1.40 (4080.48 x 2910.60 um) | `dmsc_top_route_3`, d3cd7bb |
+| top setup and hold after the clock tree, estimated | 0 ns | +1.626 ns, +0.004 ns | `dmsc_top_route_3`, d3cd7bb |
+| top port registers from their clock's mean, placed tree, estimated | 0.50 ns | 0.225 ns (`clk`), 0.125 ns (`reg_clk`) at the slow corner | own clock report, `dmsc_top_route_3`, d3cd7bb |
+| top global route overflow | 0 | 0 | `dmsc_top_route_3`, d3cd7bb |
+| top setup after global route and hold repair | 0 ns | -6.419 ns, stage stopped | `dmsc_top_route_3`, d3cd7bb |
+| idle power, standard cells | 15% of full load | 2.18% (2.07 mW idle, 95.11 mW load, estimate: typical corner, placement parasitics) | own check at 450e26e on the placed levels of `dmsc_part_route_6` and `dmsc_top_route_3` |
 | estimated against extracted delay, 200 worst paths | 5% | 52 of 200 paths over 5% (mean 3.43%) | own check on `dmsc_part_route_6` |
 | stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
 | static IR drop | 1% partition, 2% top | partition 0.035%, top not measured | `signoff_part_6` |
@@ -44,18 +47,17 @@ Closed:
 - Specification, interface notes, review table (R1 to R17), reference model, full-size RTL of both levels and the self-checking bench, with mutants and coverage in CI.
 - Constraints by mode and level, the flow library through placement on both levels, the CI floorplan and flow checks, each seen to fail on its bad input.
 - The partition `dmsc_part` is signed off: its full sign-off run `signoff_part_6f` on `dmsc_part_route_6` ends in SIGNOFF PASS (29 checks passed, runs/signoff_dmsc_part.txt). The run before it, `signoff_part_6r`, failed only on three figures missing from runs/signoff.csv, which were then recorded.
-- Scan shift through the chains of both levels, the four-state simulation and the stage margin pass.
+- Scan shift through the chains of both levels, the four-state simulation, the stage margin and the idle power check pass.
+- Every surviving mutant of both draws is analysed in tb/runs.rst.
 - RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
-- The top does not route yet. With the band deepened to 888.40 um and the lane select, a trial global route left 410 overflow (104,475 in route 1), and the stage's own global route had not finished (runs/dmsc_top_route_2.rst). So the top has no GDS, no sign-off run, no flat timing and no IR drop figure.
+- The top does not route yet. Route 3 reached a global route with no overflow, but hold repair on the routed wires moved delay cells into the spine, some nets were rerouted round a band end, and setup failed by 6.419 ns, so detailed routing was not started (runs/dmsc_top_route_3.rst). Nets that cross the band between the two logic channels detour round the line buffers, which the placement estimate does not see. So the top has no GDS, no sign-off run, no flat timing and no IR drop figure.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
-- The top's clock report fails. It holds the registers of both clocks to one mean, so the `reg_clk` registers read 1.5 ns early at the slow corner, and one gated clock pin has 545 ps of estimated slew.
+- The top's clock report of the placed tree fails on estimated clock slew, 663 ps at one gated clock pin in `u_gain` and 157 ps at one `reg_clk` pin. Each clock's port registers are now within 0.23 ns of its own mean.
 - The correlation target fails on route 6 (52 of 200 paths over 5%, on short port and scan paths).
-- The idle power check cannot run, because OpenSTA refuses the flat net names in the netlists' activity.
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
-- One mutant of the top's draw, guide macro 3's read gate held open, survives and is not analysed (tb/runs.rst).
 
 The partition is signed off; the top, and so the design, is not.
 
