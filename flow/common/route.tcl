@@ -54,6 +54,16 @@ if {$step eq "global"} {
   repair_hold
   route_incremental
   estimate_parasitics -global_routing
+
+  # SETUP AFTER HOLD
+  # A delay cell that legalization moves far from its net, as into the top's spine, can make the
+  # incremental route lengthen that net by millimetres. A level that sets setup_after_hold
+  # repairs setup once more.
+  if {[info exists setup_after_hold] && $setup_after_hold} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::backend_utilization
+    route_incremental
+    estimate_parasitics -global_routing
+  }
   report_stage 5_1_grt [list overflow 0 boundary_diodes $diodes]
   write_stage 5_1_grt
 

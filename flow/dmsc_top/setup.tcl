@@ -20,3 +20,7 @@ set legalize_arguments {-max_displacement {4100 1100}}
 # The band's channels carry every long wire of the top, and only Metal3 and Metal5 run along them,
 # so global routing keeps far less in reserve than in a partition.
 set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.05 Metal5 0.0}
+
+# Hold repair on global routes legalized delay cells into the spine, and the incremental route
+# then took some of their nets round a band end, so setup is repaired again after it.
+set setup_after_hold 1
