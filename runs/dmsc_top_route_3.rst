@@ -97,14 +97,25 @@ Two ways of putting the delay cells in before the stage's own route were tried a
 
 Neither is in the flow. The flow at commit d3cd7bb ends in the error above.
 
+A third trial ran the stage as it stands and repaired setup once more after hold repair. That
+mended the 57 failing endpoints with 3 resizes and 2 buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 57 endpoints with setup violations.
+       final |       0 |       3 |        2 |      0 |     3 |    +0.0% |    0.077 |      -41.8 |        0.0 |      0 | u_seq/s_axis_tready_reg/D
+   worst slack max 0.08
+   worst slack min -0.27
+
+Commit ec14d6c adds that step for levels that set ``setup_after_hold``, which only the top does.
+The partition's stages do not run it, so they were not rerun and its signed-off database stands.
+
 Next
 ----
 
 - Keep the cells of each line-buffer row's wrappers and lane selects in the channel that its pins
   face, so that fewer nets cross the band, and find why global routing leaves TopMetal1 over the
   line buffers mostly unused.
-- Repair setup again after hold repair on the top, which needs a step after hold repair in the
-  common global route script and so a rerun of the partition's back end.
 
 Clock report of the placed tree
 -------------------------------
