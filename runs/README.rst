@@ -421,6 +421,22 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - not run
      - 574,978
+   * - ``dmsc_top_route_4``
+     - global route
+     - +0.077
+     - 0
+     - -0.274
+     - 0
+     - not run
+     - 575,038
+   * - ``dmsc_top_route_4``
+     - detailed route (stopped)
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 452 after iteration 9
+     - not reported
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -454,8 +470,12 @@ global route had no overflow. Hold repair on the routed wires then moved delay c
 spine, the incremental route took some nets round a band end, and setup failed by 6.419 ns, so
 the stage stopped before detailed routing.
 
+Route 4 (record ``dmsc_top_route_4.rst``, commit ec14d6c) repaired setup again after hold repair,
+passed global routing at +0.077 ns and reached detailed routing, which was stopped with 452
+violations left after nine iterations when the session's runs ended.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_3`` beside
+``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_4`` beside
 this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
 ``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 2 after the tree, with the
 tiles that the trial global route left over) are drawn by ``flow/layout_image.py``.
