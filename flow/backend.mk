@@ -36,6 +36,9 @@ backend_script_5_2_antenna := antenna
 backend_script_5_3_route := route
 backend_script_5_4_eco := eco
 backend_script_6_final := fill
+# Files that a stage's script sources besides the common ones.
+backend_sources_route := flow/common/detailed.tcl
+backend_sources_eco := flow/common/detailed.tcl
 backend_step_5_1_grt := global
 backend_step_5_3_route := detailed
 
@@ -49,7 +52,7 @@ $(BUILD)/dmsc_part/6_final.clock.json: $(BUILD)/dmsc_part/6_final.clock.txt
 define backend_stage
 $(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(backend_prev_$(2)) $(TECH) $(VIEWS_$(1)) $(BACKEND_INPUTS_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/common/open.tcl flow/common/corners.tcl \
-		flow/common/$(backend_script_$(2)).tcl $(wildcard flow/$(1)/*.tcl) $(SDC_$(1)) STEP=$(backend_step_$(2))
+		flow/common/$(backend_script_$(2)).tcl $(backend_sources_$(backend_script_$(2))) $(wildcard flow/$(1)/*.tcl) $(SDC_$(1)) STEP=$(backend_step_$(2))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	STEP=$(backend_step_$(2)) $$(call backend_run,$(1),$(2),flow/common/$(backend_script_$(2)).tcl,$(SDC_$(1)))

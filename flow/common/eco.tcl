@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/detailed.tcl
 open_stage $build/5_3_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -20,6 +21,8 @@ report_worst_slack -min
 # gets a buf_16: beside a weak driver for all its loads, or else halfway out to its far loads.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set clock_index 0
@@ -89,42 +92,71 @@ foreach end [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count
   puts "eco: delay cell at $name, hold slack [format %.3f [get_property $pin slack_min]] ns"
   incr index
 }
+
+# CHANGED CELLS
+# New cells, and cells whose master changed, are the ECO's. A level that reroutes only the changed
+# nets keeps every other cell where it is while the new ones are legalized.
+proc eco_changed_insts {block masters_before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+set reroute_all [expr {![info exists eco_reroute] || $eco_reroute eq "all"}]
+set locked {}
+if {!$reroute_all} {
+  set changed_names [dict create]
+  foreach inst [eco_changed_insts $block $masters_before] { dict set changed_names [$inst getName] 1 }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement {*}$legalize_arguments
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "eco: $added cells added"
+set changed [eco_changed_insts $block $masters_before]
+puts "eco: $added cells added, [llength $changed] cells new or changed"
 
 # ROUTE AGAIN
-# The router stops on its own pin patches at the ports and bank pins when it meets them again
-# (DRT-1010, a non-orthogonal wire), so every signal wire is destroyed and the design is routed
-# afresh along the kept guides. A routed database that needs no change is written as it is.
+# In a partition the router stops on its own pin patches at the ports and bank pins when it meets
+# them again (DRT-1010, a non-orthogonal wire), so every signal wire is destroyed and the design is
+# routed afresh along the kept guides. A level that sets eco_reroute to changed destroys only the
+# wires of nets on new or changed cells. A routed database that needs no change is written as it is.
 global_route -end_incremental -congestion_report_file $build/5_4_eco.congestion.rpt
-if {$added} {
-  foreach net [$block getNets] {
+if {[llength $changed]} {
+  if {$reroute_all} {
+    set nets [$block getNets]
+  } else {
+    set changed_nets [dict create]
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set changed_nets [$net getName] $net }
+      }
+    }
+    set nets [dict values $changed_nets]
+  }
+  set destroyed 0
+  foreach net $nets {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  set route_arguments [list -output_drc $build/5_4_eco.drc.rpt -output_maze $build/5_4_eco.maze.log \
-    -drc_report_iter_step 10 -verbose 1]
+  puts "eco: wires of $destroyed nets destroyed"
+  set route_arguments [detailed_route_arguments 5_4_eco]
   detailed_route {*}$route_arguments
-
-  # ANTENNAS AFTER ROUTING
-  unset_dont_use sg13g2_antennanp
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_arguments
-    incr round
-  }
+  repair_routed_antennas $route_arguments
 }
 set antenna_nets [check_antennas -report_file $build/5_4_eco.antenna.rpt]
-set markers 0
-set drc_report [expr {$added ? "$build/5_4_eco.drc.rpt" : "$build/5_3_route.drc.rpt"}]
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
-  close $report
-}
+set markers [count_router_markers [expr {[llength $changed] ? "$build/5_4_eco.drc.rpt" : "$build/5_3_route.drc.rpt"}]]
 
 # The extraction below drops the router's patches, so the database is written first.
 write_stage 5_4_eco

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/detailed.tcl
 set step $::env(STEP)
 set ::clock_tree_built 1
 
@@ -76,27 +77,12 @@ if {$step eq "global"} {
 if {$step eq "detailed"} {
   open_stage $build/5_2_antenna.odb
   read_constraints
-  set route_arguments [list -output_drc $build/5_3_route.drc.rpt -output_maze $build/5_3_route.maze.log \
-    -drc_report_iter_step 10 -verbose 1]
+  set route_arguments [detailed_route_arguments 5_3_route]
   detailed_route {*}$route_arguments
-
-  # ANTENNAS AFTER ROUTING
-  unset_dont_use sg13g2_antennanp
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_arguments
-    incr round
-  }
+  repair_routed_antennas $route_arguments
   set antenna_nets [check_antennas -report_file $build/5_3_route.antenna.rpt]
 
-  # ROUTER MARKERS
-  set markers 0
-  if {[file exists $build/5_3_route.drc.rpt]} {
-    set report [open $build/5_3_route.drc.rpt]
-    foreach line [split [read $report] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
-    close $report
-  }
+  set markers [count_router_markers $build/5_3_route.drc.rpt]
 
   # The extraction below drops the router's patches, so the database is written first.
   write_stage 5_3_route

@@ -24,3 +24,13 @@ set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.05 Metal5 0.0}
 # Hold repair on global routes legalized delay cells into the spine, and the incremental route
 # then took some of their nets round a band end, so setup is repaired again after it.
 set setup_after_hold 1
+
+# The router's last iterations at the top take a quarter of an hour each on a few hundred markers,
+# mostly on one thread. It stops after iteration 12 and writes its markers at every iteration, so
+# that where they lie can be read; the markers left count against the stage.
+set route_end_iteration 12
+set route_report_step 1
+
+# The ECO reroutes only the nets of its new and changed cells: rerouting the whole top takes over
+# an hour.
+set eco_reroute changed

@@ -1,0 +1,35 @@
+# Detailed routing, shared by the route and ECO stages.
+
+# The router writes its markers every ten iterations, or as often as the level's route_report_step
+# says. A level that sets route_end_iteration stops the router there and keeps the markers left,
+# which the stage's report counts.
+proc detailed_route_arguments {stage} {
+  set step 10
+  if {[info exists ::route_report_step]} { set step $::route_report_step }
+  set arguments [list -output_drc $::build/$stage.drc.rpt -output_maze $::build/$stage.maze.log \
+    -drc_report_iter_step $step -verbose 1]
+  if {[info exists ::route_end_iteration]} { lappend arguments -droute_end_iter $::route_end_iteration }
+  return $arguments
+}
+
+# Antenna repair on routed wires: diodes, then the router again, up to three rounds.
+proc repair_routed_antennas {route_arguments} {
+  unset_dont_use sg13g2_antennanp
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_arguments
+    incr round
+  }
+}
+
+# Router markers in the router's report. The router writes the report even when it is clean, so a
+# missing report stops the stage.
+proc count_router_markers {path} {
+  if {![file exists $path]} { error "no router report $path" }
+  set markers 0
+  set report [open $path]
+  foreach line [split [read $report] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
+  close $report
+  return $markers
+}
