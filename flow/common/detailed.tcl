@@ -1,14 +1,15 @@
 # Detailed routing, shared by the route and ECO stages.
 
 # The router writes its markers every ten iterations, or as often as the level's route_report_step
-# says. A level that sets route_end_iteration stops the router there and keeps the markers left,
-# which the stage's report counts.
+# says. A level that sets route_end_iteration (eco_end_iteration in the ECO) stops the router there
+# and keeps the markers left, which the stage's report counts.
 proc detailed_route_arguments {stage} {
   set step 10
   if {[info exists ::route_report_step]} { set step $::route_report_step }
   set arguments [list -output_drc $::build/$stage.drc.rpt -output_maze $::build/$stage.maze.log \
     -drc_report_iter_step $step -verbose 1]
-  if {[info exists ::route_end_iteration]} { lappend arguments -droute_end_iter $::route_end_iteration }
+  set end [expr {$stage eq "5_4_eco" ? "::eco_end_iteration" : "::route_end_iteration"}]
+  if {[info exists $end]} { lappend arguments -droute_end_iter [set $end] }
   return $arguments
 }
 

@@ -32,5 +32,7 @@ set route_end_iteration 12
 set route_report_step 1
 
 # The ECO reroutes only the nets of its new and changed cells: rerouting the whole top takes over
-# an hour.
+# an hour. Its router stops after iteration 6, since the markers that the route stage leaves are
+# not the ECO's to mend.
 set eco_reroute changed
+set eco_end_iteration 6
