@@ -94,8 +94,7 @@ foreach end [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count
 }
 
 # CHANGED CELLS
-# New cells, and cells whose master changed, are the ECO's. A level that reroutes only the changed
-# nets keeps every other cell where it is while the new ones are legalized.
+# New cells, and cells whose master changed, are the ECO's.
 proc eco_changed_insts {block masters_before} {
   set changed {}
   foreach inst [$block getInsts] {
@@ -106,46 +105,22 @@ proc eco_changed_insts {block masters_before} {
   }
   return $changed
 }
-set reroute_all [expr {![info exists eco_reroute] || $eco_reroute eq "all"}]
-set locked {}
-if {!$reroute_all} {
-  set changed_names [dict create]
-  foreach inst [eco_changed_insts $block $masters_before] { dict set changed_names [$inst getName] 1 }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
 detailed_placement {*}$legalize_arguments
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 set changed [eco_changed_insts $block $masters_before]
 puts "eco: $added cells added, [llength $changed] cells new or changed"
 
 # ROUTE AGAIN
-# In a partition the router stops on its own pin patches at the ports and bank pins when it meets
-# them again (DRT-1010, a non-orthogonal wire), so every signal wire is destroyed and the design is
-# routed afresh along the kept guides. A level that sets eco_reroute to changed destroys only the
-# wires of nets on new or changed cells. A routed database that needs no change is written as it is.
+# The router stops on its own pin patches when it reads them back from a saved database (DRT-1010,
+# a non-orthogonal wire): in the partition at the ports and bank pins, and at the top on nets that
+# the ECO did not touch, when only the changed nets' wires were destroyed. So every signal wire is
+# destroyed and the design is routed afresh along the kept guides. A routed database that needs no
+# change is written as it is.
 global_route -end_incremental -congestion_report_file $build/5_4_eco.congestion.rpt
 if {[llength $changed]} {
-  if {$reroute_all} {
-    set nets [$block getNets]
-  } else {
-    set changed_nets [dict create]
-    foreach inst $changed {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} { dict set changed_nets [$net getName] $net }
-      }
-    }
-    set nets [dict values $changed_nets]
-  }
   set destroyed 0
-  foreach net $nets {
+  foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr destroyed

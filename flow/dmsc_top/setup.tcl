@@ -31,8 +31,5 @@ set setup_after_hold 1
 set route_end_iteration 12
 set route_report_step 1
 
-# The ECO reroutes only the nets of its new and changed cells: rerouting the whole top takes over
-# an hour. Its router stops after iteration 6, since the markers that the route stage leaves are
-# not the ECO's to mend.
-set eco_reroute changed
-set eco_end_iteration 6
+# The ECO reroutes the whole top, and its router stops after iteration 12 as well.
+set eco_end_iteration 12
