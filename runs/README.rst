@@ -437,6 +437,14 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - 452 after iteration 9
      - not reported
+   * - ``dmsc_top_route_5``
+     - detailed route, three antenna rounds, extracted
+     - -3.748
+     - -9.255
+     - -0.536
+     - 1 net
+     - 663 after iteration 12
+     - 576,796
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -474,8 +482,16 @@ Route 4 (record ``dmsc_top_route_4.rst``, commit ec14d6c) repaired setup again a
 passed global routing at +0.077 ns and reached detailed routing, which was stopped with 452
 violations left after nine iterations when the session's runs ended.
 
+Route 5 (record ``dmsc_top_route_5.rst``, commit f31f475) continued route 4's database and
+stopped the router after iteration 12. Nearly every marker left lay in one corner of the east edge,
+where the pin placer had crowded the 260 output pins into 84 um. Three rounds of antenna repair
+each added markers there (184, 356, 527, 663). Setup read -3.748 ns on extracted wires. The ECO,
+rerouting only the changed nets, stopped on DRT-1010. A trial that spread the output pins over the
+east edge had no overflow at global route with a Metal3 reserve of 0.05, and stopped in hold
+repair on one delay cell that could not be legalized.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_4`` beside
+``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_5`` beside
 this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
 ``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 2 after the tree, with the
 tiles that the trial global route left over) are drawn by ``flow/layout_image.py``.

@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The top's runs `dmsc_top_route_3` and `dmsc_top_route_4` used the flows of commits d3cd7bb and ec14d6c on the same partition views (runs/dmsc_top_route_3.rst, runs/dmsc_top_route_4.rst).
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The top's runs `dmsc_top_route_3`, `dmsc_top_route_4` and `dmsc_top_route_5` used the flows of commits d3cd7bb, ec14d6c and f31f475 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_5.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,7 +36,8 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's R
 | top port registers from their clock's mean, placed tree, estimated | 0.50 ns | 0.225 ns (`clk`), 0.125 ns (`reg_clk`) at the slow corner | own clock report, `dmsc_top_route_3`, d3cd7bb |
 | top global route overflow | 0 | 0 | `dmsc_top_route_3`, d3cd7bb |
 | top setup after global route and hold repair | 0 ns | -6.419 ns, stage stopped; +0.077 ns with setup repaired again (hold -0.274 ns, left to the ECO) | `dmsc_top_route_3`, d3cd7bb; `dmsc_top_route_4`, ec14d6c |
-| top detailed route | no violation | 452 violations after 9 iterations, stopped | `dmsc_top_route_4`, ec14d6c |
+| top detailed route | no violation | 452 violations after 9 iterations, stopped; 663 markers after iteration 12 and three antenna rounds, nearly all in the crowded output-pin corner | `dmsc_top_route_4`, ec14d6c; `dmsc_top_route_5`, f31f475 |
+| top setup and hold after detailed route, extracted | 0 ns | -3.748 ns, -0.536 ns (before the ECO) | `dmsc_top_route_5`, f31f475 |
 | idle power, standard cells | 15% of full load | 2.18% (2.07 mW idle, 95.11 mW load, estimate: typical corner, placement parasitics) | own check at 450e26e on the placed levels of `dmsc_part_route_6` and `dmsc_top_route_3` |
 | estimated against extracted delay, 200 worst paths | 5% | 52 of 200 paths over 5% (mean 3.43%) | own check on `dmsc_part_route_6` |
 | stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
@@ -53,7 +54,7 @@ Closed:
 - RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
-- The top does not route yet. Route 3 reached a global route with no overflow, but hold repair on the routed wires moved delay cells into the spine, some nets were rerouted round a band end, and setup failed by 6.419 ns (runs/dmsc_top_route_3.rst). Route 4 repaired setup again after hold repair, passed global routing at +0.077 ns and reached detailed routing, which still had 452 violations after nine iterations when it was stopped (runs/dmsc_top_route_4.rst). Nets that cross the band between the two logic channels detour round the line buffers, which the placement estimate does not see. So the top has no GDS, no sign-off run, no flat timing and no IR drop figure.
+- The top does not route yet. Route 3 reached a global route with no overflow, but hold repair on the routed wires moved delay cells into the spine, some nets were rerouted round a band end, and setup failed by 6.419 ns (runs/dmsc_top_route_3.rst). Route 4 repaired setup again after hold repair, passed global routing at +0.077 ns and reached detailed routing, which still had 452 violations after nine iterations when it was stopped (runs/dmsc_top_route_4.rst). Route 5 finished the route stage with the router stopped at iteration 12: 663 markers, nearly all where the pin placer crowded the 260 output pins into 84 um of the east edge, setup -3.748 ns and hold -0.536 ns extracted; its ECO, rerouting only changed nets, stopped on DRT-1010, so the ECO now reroutes the whole top again (runs/dmsc_top_route_5.rst). A trial with the output pins spread over the east edge routed globally without overflow and stopped in hold repair on one delay cell that could not be legalized. Nets that cross the band between the two logic channels detour round the line buffers, which the placement estimate does not see. So the top has no GDS, no sign-off run, no flat timing and no IR drop figure.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
 - The top's clock report of the placed tree fails on estimated clock slew, 663 ps at one gated clock pin in `u_gain` and 157 ps at one `reg_clk` pin. Each clock's port registers are now within 0.23 ns of its own mean.
