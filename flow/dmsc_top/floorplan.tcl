@@ -99,7 +99,24 @@ set centre [expr {$width / 2.0}]
 set band_low [expr {$part_height + 20}]
 set band_high [expr {$north - 20}]
 set_io_pin_constraint -region left:$band_low-$band_high -pin_names [pins_matching {s_axis_*}]
-set_io_pin_constraint -region right:$band_low-$band_high -pin_names [pins_matching {m_axis_*}]
+
+# The 260 output pins are spread evenly over the band's east edge, on Metal3 tracks, the north
+# partitions' bands (bits 0 to 127) in the north half and the handshake in the middle. Left to the
+# pin placer they crowded into 84 um, and the merge's port registers with them: in route 5 that
+# corner held 577 of the router's 930 markers after its fourth pass.
+set outputs {}
+for {set bit 0} {$bit < 128} {incr bit} { lappend outputs "m_axis_tdata\[$bit\]" }
+lappend outputs m_axis_tvalid m_axis_tready m_axis_tuser m_axis_tlast
+for {set bit 128} {$bit < 256} {incr bit} { lappend outputs "m_axis_tdata\[$bit\]" }
+if {[lsort [pins_matching {m_axis_*}]] ne [lsort $outputs]} { error "the output port list differs from the RTL's" }
+set pitch [expr {($band_high - $band_low) / [llength $outputs]}]
+set y_track 0.42
+foreach name $outputs {
+  set index [lsearch -exact $outputs $name]
+  set y [expr {$band_high - ($index + 0.5) * $pitch}]
+  set y [expr {round($y / $y_track) * $y_track}]
+  place_pin -pin_name $name -layer Metal3 -location [list [expr {$width - 0.36}] $y] -pin_size {0.72 0.2}
+}
 set_io_pin_constraint -region top:[expr {$centre - 6}]-[expr {$centre + 6}] -pin_names [pins_matching {clk rst_n reg_clk reg_rst_n}]
 set_io_pin_constraint -region top:[expr {$part_width + 1}]-[expr {$east - 1}] -pin_names [pins_matching {csr_*}]
 set_io_pin_constraint -region bottom:[expr {$part_width + 1}]-[expr {$east - 1}] -pin_names [pins_matching {test_mode scan_en scan_in* scan_out*}]
