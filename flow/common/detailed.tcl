@@ -13,11 +13,14 @@ proc detailed_route_arguments {stage} {
   return $arguments
 }
 
-# Antenna repair on routed wires: diodes, then the router again, up to three rounds.
+# Antenna repair on routed wires: diodes, then the router again, up to three rounds or as many as
+# the level's antenna_rounds says.
 proc repair_routed_antennas {route_arguments} {
+  set rounds 3
+  if {[info exists ::antenna_rounds]} { set rounds $::antenna_rounds }
   unset_dont_use sg13g2_antennanp
   set round 0
-  while {[check_antennas] && $round < 3} {
+  while {[check_antennas] && $round < $rounds} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     detailed_route {*}$route_arguments
     incr round

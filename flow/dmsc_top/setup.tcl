@@ -18,8 +18,10 @@ set backend_utilization 96
 set legalize_arguments {-max_displacement {4100 1100}}
 
 # The band's channels carry every long wire of the top, and only Metal3 and Metal5 run along them,
-# so global routing keeps far less in reserve than in a partition.
-set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.05 Metal5 0.0}
+# so global routing keeps far less in reserve than in a partition. With the output pins spread over
+# the band's east edge, a reserve of 0.1 on Metal3 left an overflow of 34 in the south logic
+# channel along the south partitions' pin edges, one track over in each gcell; 0.05 left none.
+set route_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.05 Metal5 0.0}
 
 # Hold repair on global routes legalized delay cells into the spine, and the incremental route
 # then took some of their nets round a band end, so setup is repaired again after it.
@@ -33,3 +35,8 @@ set route_report_step 1
 
 # The ECO reroutes the whole top, and its router stops after iteration 12 as well.
 set eco_end_iteration 12
+
+# Each round of antenna repair at the top put its diodes into crowded spots, and the router's
+# markers grew from 184 to 356, 527 and 663 over the three rounds of route 5, for 66, 11 and 2 nets.
+# The top takes one round.
+set antenna_rounds 1
