@@ -26,6 +26,36 @@ foreach part $parts {
   [$part findITerm clk] disconnect
 }
 
+# CLOCK GATES
+# Each clock gate drives the root buffer of its own tree, which the tree builder puts at the centre
+# of the gate's sinks, and the gate cell has the weakest drive. Placement left some gates far from
+# that centre: in a trial of this floorplan, the global routes of u_cfg_cdc/active_clk loaded its
+# gate with 0.18 pF, and at the fast corner its registers were clocked 1.7 ns after those of
+# u_cfg_cdc/pending_clk, 1.1 ns of hold on the scan path between them. Each gate goes to the
+# centre of its sinks' box, and legalization after the tree takes it to the nearest free site.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set box {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    if {$box eq ""} { set box [list $x $y $x $y] }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  if {$box eq ""} continue
+  lassign $box x0 y0 x1 y1
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {($x0 + $x1) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  $inst setLocation $x $y
+  puts [format "clock gate %s: %d sinks, moved %.1f um to the centre of its sinks" [$inst getName] \
+    [expr {[llength [$net getITerms]] - 1}] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+}
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds 8 sinks at most. Trunks
 # get a buffer every 200 um.
