@@ -25,6 +25,16 @@ if {$step eq "global"} {
 
   source $::env(FLOW_DIR)/$level/diodes.tcl
   puts "boundary diodes $diodes"
+
+  # A level with plain channels keeps the repairs below off the nets of the channels' buffers
+  # (channels.tcl). The marks are cleared before the database is written.
+  set kept_nets {}
+  if {[file exists $::env(FLOW_DIR)/$level/channels.tcl]} {
+    source $::env(FLOW_DIR)/$level/channels.tcl
+    set kept_nets [channel_nets]
+    foreach net $kept_nets { $net setDoNotTouch 1 }
+    puts "nets of channel buffers kept from repair: [llength $kept_nets]"
+  }
   detailed_placement {*}$::legalize_arguments
   global_connect
 
@@ -65,6 +75,7 @@ if {$step eq "global"} {
     route_incremental
     estimate_parasitics -global_routing
   }
+  foreach net $kept_nets { $net setDoNotTouch 0 }
   report_stage 5_1_grt [list overflow 0 boundary_diodes $diodes]
   write_stage 5_1_grt
 

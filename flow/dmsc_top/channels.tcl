@@ -165,3 +165,24 @@ proc place_channel_cells {} {
     puts "cells fixed in the channel at ([expr {[$channel xMin] / 1000.0}], [expr {[$channel yMin] / 1000.0}]): $count"
   }
 }
+
+# Nets with a pin on a channel's buffers. Timing repair on global routes legalizes each new cell
+# within 500 sites and 100 rows of where it puts it, and only the channel's own buffers may go in a
+# channel. In a trial of this floorplan, hold repair put a delay cell on the net from the port
+# csr_wdata[15] to its channel buffer, halfway up the north channel, and stopped when it could not
+# legalize it (DPL-0036). The back end keeps repair off these nets.
+proc channel_nets {} {
+  set nets {}
+  foreach entry [plain_channels] {
+    lassign $entry channel group name
+    if {$group eq "NULL"} { error "channels: $name has no group" }
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
