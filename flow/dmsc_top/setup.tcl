@@ -38,5 +38,8 @@ set eco_end_iteration 12
 
 # Each round of antenna repair at the top put its diodes into crowded spots, and the router's
 # markers grew from 184 to 356, 527 and 663 over the three rounds of route 5, for 66, 11 and 2 nets.
-# The top takes one round.
-set antenna_rounds 1
+# In route 6 the one round left stopped the stage: the legalization inside repair_antennas could
+# not place 4 of its 326 diodes (DPL-0036), and the routed database was lost. The top repairs no
+# antennas on routed wires; the diodes of global routing stay, and check_antennas counts the nets
+# left against the stage.
+set antenna_rounds 0
