@@ -128,8 +128,12 @@ proc buffer_channel_ports {} {
       if {$slot eq ""} { error "channels: no free site for the buffer of $port_name" }
       set buffer_name channel_[string map {[ _ ] {}} $port_name]
       if {[$term getIoType] eq "OUTPUT"} {
+        # The net inside takes a name of its own and the port keeps its name on its new net: a net
+        # inside with the port's name became the port in the written netlist, tied to the port's
+        # real driver by an assign, and the sign-off read a loop and two drivers on each such port.
         set inst [odb::dbInst_create $block $master $buffer_name]
-        set port_net [odb::dbNet_create $block ${buffer_name}_out]
+        $net rename ${buffer_name}_in
+        set port_net [odb::dbNet_create $block $port_name]
         $term disconnect
         $term connect $port_net
         [$inst findITerm X] connect $port_net
