@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the kit's layer map, with the cells' and macros' own layouts."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -27,18 +28,48 @@ def main():
     args = parser.parse_args()
 
     # DEF WITH ABSOLUTE LEF PATHS
-    # A technology file's LEF paths count from the DEF's folder, and a missed LEF loses the vias
-    # with only a warning, so the LEFs are named here in full.
+    # The reader takes LEF paths from the DEF's folder, and a missed LEF costs only a warning: the
+    # vias are lost, or a block becomes a macro of no size and is placed wrongly when mirrored.
+    # So the LEFs are named here in full.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = args.map
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"gds.py: no cell {args.top} in {args.def_file}")
+
+    # BLOCK PLACEMENT
+    # A block whose LEF the reader missed has no size, and mirrored it lands off its place: with the
+    # partition's LEF named relative to the working folder, a partition at (0, 0) with FS came out
+    # below the die. Such an instance is placed again so that its outline's lower left corner is
+    # its DEF location, and every block must then be where the DEF puts it.
+    blocks = placed_blocks(args.def_file, args.lef)
+    for name, boxes in blocks.items():
+        cell = layout.cell(name)
+        if cell is None:
+            sys.exit(f"gds.py: no cell {name} for the block instances of {args.def_file}")
+        width, height = boxes["size"]
+        wanted = sorted(boxes["at"])
+        found = []
+        for inst in top.each_inst():
+            if inst.cell_index != cell.cell_index():
+                continue
+            trans = inst.dcplx_trans
+            placed = trans * db.DBox(0.0, 0.0, width, height)
+            if (round(placed.left, 3), round(placed.bottom, 3)) not in wanted:
+                turn = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(), 0.0, 0.0)
+                outline = turn * db.DBox(0.0, 0.0, width, height)
+                shift = db.DVector(trans.disp.x - outline.left, trans.disp.y - outline.bottom)
+                inst.dcplx_trans = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(), shift)
+                placed = inst.dcplx_trans * db.DBox(0.0, 0.0, width, height)
+            found.append((round(placed.left, 3), round(placed.bottom, 3)))
+        if sorted(found) != wanted:
+            sys.exit(f"gds.py: {name} placed at {sorted(found)}, the DEF says {wanted}")
+        print(f"gds.py: {len(found)} {name} blocks at their DEF places")
 
     # CELL LAYOUTS
     for cell in layout.each_cell():
@@ -76,6 +107,33 @@ def main():
         sys.exit(f"gds.py: {errors} empty cells, {vias} via cells")
     out.write(args.out)
     print(f"gds.py: wrote {args.out}")
+
+
+def placed_blocks(def_file, lefs):
+    """The CLASS BLOCK macros of the LEFs, with their size and the DEF locations of their instances."""
+    sizes = {}
+    for path in lefs:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            if re.search(r"^\s*CLASS BLOCK\b", body, re.M):
+                size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
+                if size is None:
+                    sys.exit(f"gds.py: block {name} in {path} has no SIZE")
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    text = open(def_file).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if units is None:
+        sys.exit(f"gds.py: no UNITS in {def_file}")
+    scale = float(units.group(1))
+    blocks = {}
+    for master, x, y, orient in re.findall(r"^\s*- \S+ (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        if master not in sizes:
+            continue
+        if orient not in ("N", "S", "FN", "FS"):
+            sys.exit(f"gds.py: block {master} with orientation {orient}, which this script does not place")
+        entry = blocks.setdefault(master, {"size": sizes[master], "at": []})
+        entry["at"].append((round(int(x) / scale, 3), round(int(y) / scale, 3)))
+    return blocks
 
 
 if __name__ == "__main__":
