@@ -445,6 +445,30 @@ The top's route 1 read the views of the partition's route 3.
      - 1 net
      - 663 after iteration 12
      - 576,796
+   * - ``dmsc_top_route_6``
+     - detailed route, extracted
+     - +0.288
+     - 0
+     - -0.266
+     - 0
+     - 112 after iteration 12
+     - 557,944
+   * - ``dmsc_top_route_6``
+     - ECO, extracted
+     - -0.575
+     - -0.575
+     - -0.224
+     - 0
+     - 20 after iteration 12
+     - 563,692
+   * - ``dmsc_top_route_6``, sign-off ``signoff_top_6``
+     - sign-off without DRC, extracted
+     - -1.160
+     - see record
+     - -0.164 (fast)
+     - 0
+     - see record
+     - 563,692
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -490,8 +514,14 @@ rerouting only the changed nets, stopped on DRT-1010. A trial that spread the ou
 east edge had no overflow at global route with a Metal3 reserve of 0.05, and stopped in hold
 repair on one delay cell that could not be legalized.
 
+Route 6 (record ``dmsc_top_route_6.rst``, flow of commits a358e82 to d586921) spread the output
+pins over the east edge, moved each clock gate to the centre of its sinks, and kept repair at
+global routing off the plain channels' nets. Global routing had no overflow, the route stage
+left 112 markers and the ECO 20, in one patch where broadcast nets cross a south line buffer's
+Metal4 supply stripes. Its sign-off run without DRC, ``signoff_top_6``, found the top's
+output-port netlist fault and the GDS's misplaced partitions, both now fixed in the flow.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_5`` beside
+``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_6`` beside
 this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
-``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 2 after the tree, with the
-tiles that the trial global route left over) are drawn by ``flow/layout_image.py``.
+``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 6 after the ECO) are drawn by ``flow/layout_image.py``.

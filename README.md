@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The top's runs `dmsc_top_route_3`, `dmsc_top_route_4` and `dmsc_top_route_5` used the flows of commits d3cd7bb, ec14d6c and f31f475 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_5.rst).
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The top's runs `dmsc_top_route_3` to `dmsc_top_route_6` used the flows of commits d3cd7bb, ec14d6c, f31f475 and a358e82 to d586921 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_6.rst); the top's sign-off run `signoff_top_6` read route 6's GDS streamed again by the script of commit 3a0b477, with the settings of that commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -32,12 +32,15 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's R
 | partition utilization | 52% | 52.6% at placement | `dmsc_part_place_4` |
 | top utilization | 50% | 33.9% at placement | `dmsc_top_route_3`, d3cd7bb |
 | outline aspect | near 3:2 | 1.40 (4080.48 x 2910.60 um) | `dmsc_top_route_3`, d3cd7bb |
-| top setup and hold after the clock tree, estimated | 0 ns | +1.626 ns, +0.004 ns | `dmsc_top_route_3`, d3cd7bb |
-| top port registers from their clock's mean, placed tree, estimated | 0.50 ns | 0.225 ns (`clk`), 0.125 ns (`reg_clk`) at the slow corner | own clock report, `dmsc_top_route_3`, d3cd7bb |
-| top global route overflow | 0 | 0 | `dmsc_top_route_3`, d3cd7bb |
-| top setup after global route and hold repair | 0 ns | -6.419 ns, stage stopped; +0.077 ns with setup repaired again (hold -0.274 ns, left to the ECO) | `dmsc_top_route_3`, d3cd7bb; `dmsc_top_route_4`, ec14d6c |
-| top detailed route | no violation | 452 violations after 9 iterations, stopped; 663 markers after iteration 12 and three antenna rounds, nearly all in the crowded output-pin corner | `dmsc_top_route_4`, ec14d6c; `dmsc_top_route_5`, f31f475 |
-| top setup and hold after detailed route, extracted | 0 ns | -3.748 ns, -0.536 ns (before the ECO) | `dmsc_top_route_5`, f31f475 |
+| top setup and hold after the clock tree, estimated | 0 ns | +0.630 ns, -0.000 ns | `dmsc_top_route_6`, a358e82 to 03a3837 |
+| top port registers from their clock's mean, placed tree, estimated | 0.50 ns | 0.283 ns (`clk`), 0.152 ns (`reg_clk`) at the slow corner | own clock report, `dmsc_top_route_6`, a358e82 to 03a3837 |
+| top global route overflow | 0 | 0 | `dmsc_top_route_6`, a358e82 to 03a3837 |
+| top setup and hold after global route and repair | 0 ns | +1.014 ns, -0.198 ns (left to the ECO) | `dmsc_top_route_6`, a358e82 to 03a3837 |
+| top detailed route | no violation | 20 markers after the ECO's iteration 12 (112 after the route stage's), 92 antenna nets | `dmsc_top_route_6`, d586921 |
+| top setup and hold after the ECO, extracted by the flow | 0 ns | -0.575 ns, -0.224 ns | `dmsc_top_route_6`, d586921 |
+| top setup and hold at sign-off, extracted | 0 ns | -1.160 ns (slow), -0.164 ns (fast) | `signoff_top_6` on `dmsc_top_route_6`, 3a0b477 |
+| flat timing across the hierarchy | 0 ns | setup -1.389 ns (slow), hold -0.219 ns (fast) | own check on `signoff_top_6` and `signoff_part_6f` |
+| top partition clock pins, final tree | capture with the broadcast | pins 1.666 to 1.722 ns, capture 3.868 to 3.924 ns against a clk register mean of 4.232 ns (slow) | own clock report, `dmsc_top_route_6`, d586921 |
 | idle power, standard cells | 15% of full load | 2.18% (2.07 mW idle, 95.11 mW load, estimate: typical corner, placement parasitics) | own check at 450e26e on the placed levels of `dmsc_part_route_6` and `dmsc_top_route_3` |
 | estimated against extracted delay, 200 worst paths | 5% | 52 of 200 paths over 5% (mean 3.43%) | own check on `dmsc_part_route_6` |
 | stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
@@ -54,7 +57,8 @@ Closed:
 - RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
-- The top does not route yet. Route 3 reached a global route with no overflow, but hold repair on the routed wires moved delay cells into the spine, some nets were rerouted round a band end, and setup failed by 6.419 ns (runs/dmsc_top_route_3.rst). Route 4 repaired setup again after hold repair, passed global routing at +0.077 ns and reached detailed routing, which still had 452 violations after nine iterations when it was stopped (runs/dmsc_top_route_4.rst). Route 5 finished the route stage with the router stopped at iteration 12: 663 markers, nearly all where the pin placer crowded the 260 output pins into 84 um of the east edge, setup -3.748 ns and hold -0.536 ns extracted; its ECO, rerouting only changed nets, stopped on DRT-1010, so the ECO now reroutes the whole top again (runs/dmsc_top_route_5.rst). A trial with the output pins spread over the east edge routed globally without overflow and stopped in hold repair on one delay cell that could not be legalized. Nets that cross the band between the two logic channels detour round the line buffers, which the placement estimate does not see. So the top has no GDS, no sign-off run, no flat timing and no IR drop figure.
+- The top is routed but not signed off. Route 6 (runs/dmsc_top_route_6.rst, flow of commits a358e82 to d586921) spread the output pins over the east edge, moved each clock gate to the centre of its sinks and kept repair off the plain channels' nets. It reached GDS with 20 router markers after the ECO, setup -0.575 ns and hold -0.224 ns on the stage's extraction, and 92 antenna nets. Its sign-off run `signoff_top_6` (all checks but DRC) fails; the misses are in signoff/pending with their figures. Two faults it found are fixed in the flow but not yet in a routed top: the written netlist tied each of 49 buffered output ports to its inside net by an assign (loops, two drivers, and no gate simulation, power or equivalence on the final netlist; commit 29097c7), and the GDS placed the three mirrored partitions wrongly (commit 3a0b477, GDS streamed again). Flat timing across the hierarchy reads setup -1.389 ns and hold -0.219 ns. The last markers lie where broadcast nets cross a south line buffer's Metal4 supply stripes; their cause is not found.
+- No DRC of the top's final GDS has ended: the deck on the route stage's GDS was still running after two hours.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
 - The top's clock report of the placed tree fails on estimated clock slew, 663 ps at one gated clock pin in `u_gain` and 157 ps at one `reg_clk` pin. Each clock's port registers are now within 0.23 ns of its own mean.
