@@ -191,4 +191,19 @@ script and the GDS script unchanged, as if it were the ECO's, and ran the same c
 ``signoff_top_6`` (4 jobs), with DRC in a run of its own. This is not the flow's result. Its run
 found the netlist and GDS faults above, and the slack check read setup -0.236 ns and hold
 -0.196 ns at the fast corner before the ECO. Its lock check had nothing to compare in that copy.
-Its DRC ran on the first GDS, with the partitions misplaced.
+Its DRC ran on the first GDS, with the partitions misplaced; it had passed the deck's well and front-end parts after an hour and was still running after two hours, when it was stopped with the session's runs. No DRC ran on the final GDS.
+
+Not done
+--------
+
+- DRC of the final GDS, and the strict antenna deck on it.
+- A top rebuilt with the output-port fix (commit 29097c7), which the equivalence, RTL, gate
+  simulation, power and drop checks wait for.
+- The cause of the shorts where broadcast nets cross the south line buffer's supply stripes, and
+  of the VSS shorts at the port pins on the die's north and south edges.
+- The setup path ``u_seq/in_frame_reg`` to ``u_seq/s_axis_tready_reg`` through the frame-size
+  select of ``u_cfg_cdc`` (-1.160 ns at sign-off, -1.389 ns flat), the enable slew of the moved
+  clock gates (5.065 ns at ``u_cfg_cdc/u_pending_gate``), and the hold misses at the fast corner.
+- The input stamps of the top's stages were written again by hand before the second route stage;
+  the later flow changes (commits 29097c7 and 3a0b477) change the inputs of every top stage, so
+  the next build reruns the top from its floorplan.

@@ -53,15 +53,17 @@ Closed:
 - Constraints by mode and level, the flow library through placement on both levels, the CI floorplan and flow checks, each seen to fail on its bad input.
 - The partition `dmsc_part` is signed off: its full sign-off run `signoff_part_6f` on `dmsc_part_route_6` ends in SIGNOFF PASS (29 checks passed, runs/signoff_dmsc_part.txt). The run before it, `signoff_part_6r`, failed only on three figures missing from runs/signoff.csv, which were then recorded.
 - Scan shift through the chains of both levels, the four-state simulation, the stage margin and the idle power check pass.
+- Both levels have a routed database and GDS. The top's sign-off command has run on route 6 with every check but DRC, in both modes and at all three corners (`signoff_top_6`, runs/signoff_dmsc_top.txt), and flat timing across the hierarchy has run on it; the top's clock-domain crossings are listed and its check passes.
 - Every surviving mutant of both draws is analysed in tb/runs.rst.
 - RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
 - The top is routed but not signed off. Route 6 (runs/dmsc_top_route_6.rst, flow of commits a358e82 to d586921) spread the output pins over the east edge, moved each clock gate to the centre of its sinks and kept repair off the plain channels' nets. It reached GDS with 20 router markers after the ECO, setup -0.575 ns and hold -0.224 ns on the stage's extraction, and 92 antenna nets. Its sign-off run `signoff_top_6` (all checks but DRC) fails; the misses are in signoff/pending with their figures. Two faults it found are fixed in the flow but not yet in a routed top: the written netlist tied each of 49 buffered output ports to its inside net by an assign (loops, two drivers, and no gate simulation, power or equivalence on the final netlist; commit 29097c7), and the GDS placed the three mirrored partitions wrongly (commit 3a0b477, GDS streamed again). Flat timing across the hierarchy reads setup -1.389 ns and hold -0.219 ns. The last markers lie where broadcast nets cross a south line buffer's Metal4 supply stripes; their cause is not found.
-- No DRC of the top's final GDS has ended: the deck on the route stage's GDS was still running after two hours.
+- No DRC of the top's final GDS was run: a DRC run on a trial GDS of the route stage had not ended after two hours and was stopped.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
-- The top's clock report of the placed tree fails on estimated clock slew, 663 ps at one gated clock pin in `u_gain` and 157 ps at one `reg_clk` pin. Each clock's port registers are now within 0.23 ns of its own mean.
+- The top's clock report fails: on the placed tree of route 6 on estimated clock slew (673 ps at `u_cfg_cdc/_271_/CLK` at typical), and on the final tree on slew and on one port register 0.501 ns from the `clk` mean at the fast corner. The sign-off clocks check reads 0.833 ns on `u_seq/fifo[1][3]_reg` at the slow corner.
+- The strict antenna deck was not run on the top's GDS.
 - The correlation target fails on route 6 (52 of 200 paths over 5%, on short port and scan paths).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
@@ -95,4 +97,4 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff |
 
-`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the views of the routed partition, so CI builds the partition's back end too. That took 45 minutes at 8 threads from an empty build folder in this session, so `make ci` takes over an hour, more than the 20 minutes aimed at; the whole of `make ci` was not timed again.
+`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the views of the routed partition, so CI builds the partition's back end too. That took 45 minutes at 8 threads from an empty build folder, and CI's run of commit fee9cec took 53 minutes, more than the 20 minutes aimed at.
