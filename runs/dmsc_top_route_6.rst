@@ -191,7 +191,7 @@ script and the GDS script unchanged, as if it were the ECO's, and ran the same c
 ``signoff_top_6`` (4 jobs), with DRC in a run of its own. This is not the flow's result. Its run
 found the netlist and GDS faults above, and the slack check read setup -0.236 ns and hold
 -0.196 ns at the fast corner before the ECO. Its lock check had nothing to compare in that copy.
-Its DRC ran on the first GDS, with the partitions misplaced; it had passed the deck's well and front-end parts after an hour and was still running after two hours, when it was stopped with the session's runs. No DRC ran on the final GDS.
+Its DRC ran on the first GDS, with the partitions misplaced; it had finished the deck's well and front-end parts after an hour and was still running after two hours, when it was stopped with the session's runs. No DRC ran on the final GDS.
 
 Not done
 --------
