@@ -120,5 +120,21 @@ foreach name $outputs {
 set_io_pin_constraint -region top:[expr {$centre - 6}]-[expr {$centre + 6}] -pin_names [pins_matching {clk rst_n reg_clk reg_rst_n}]
 set_io_pin_constraint -region top:[expr {$part_width + 1}]-[expr {$east - 1}] -pin_names [pins_matching {csr_*}]
 set_io_pin_constraint -region bottom:[expr {$part_width + 1}]-[expr {$east - 1}] -pin_names [pins_matching {test_mode scan_en scan_in* scan_out*}]
+
+# The core grid's TopMetal1 straps cross the plain channels with a via stack on every rail, those
+# of the edge rows too, where they shorted Metal2 pins at the die's north and south edges in route 6.
+# Pins keep 0.5 um clear of every strap.
+set strap_width [dict get $core_straps width]
+set strap_pitch [dict get $core_straps pitch]
+set excluded {}
+for {set x [expr {[dict get $core_straps offset] - $strap_width / 2}]} {$x < $east} {set x [expr {$x + $strap_pitch}]} {
+  foreach left [list $x [expr {$x + $strap_width + [dict get $core_straps spacing]}]] {
+    set low [expr {$left - 0.5}]
+    set high [expr {$left + $strap_width + 0.5}]
+    if {$high < $part_width || $low > $east} continue
+    lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+  }
+}
+puts "pins kept off the straps: $excluded"
 place_pins -hor_layers [dict get $levels $level pins_horizontal] -ver_layers [dict get $levels $level pins_vertical] \
-  -min_distance 1 -min_distance_in_tracks
+  -min_distance 1 -min_distance_in_tracks {*}$excluded

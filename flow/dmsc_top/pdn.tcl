@@ -3,7 +3,8 @@
 # ends at the west and east edges are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 50.0 -offset 25.0 -spacing 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $core_straps width] -pitch [dict get $core_straps pitch] \
+  -offset [dict get $core_straps offset] -spacing [dict get $core_straps spacing]
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 20.0 -spacing 15.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -6,6 +6,11 @@ set scan_chains 4
 set scan_domains {clk 3 reg_clk 1}
 set place_density 0.45
 
+# TopMetal1 straps of the core grid, a VDD and a VSS strap every pitch.
+# Their via stacks reach the rails of the die's edge rows, so the floorplan keeps the pins of the
+# north and south channels clear of them.
+set core_straps {width 5.0 pitch 50.0 offset 25.0 spacing 20.0}
+
 # Repair counts the partitions and line buffers in, 89% of the core. 94% stops it at about 56% of
 # the free area.
 set max_utilization 94
