@@ -149,8 +149,10 @@ proc buffer_channel_ports {} {
   }
 }
 
-# Port buffers and the repeaters of repair that lie in a channel are fixed on the nearest free sites,
-# since legalization keeps out of the channels. Legalization moves any other cell out.
+# Port buffers and the repeaters of repair that lie in a channel, even in part, are fixed on the
+# nearest free sites, since legalization keeps out of the channels. Legalization moves any other
+# cell out. The port buffer of csr_ack, 2 um from the channel's edge, had its centre on that edge
+# and could be legalized nowhere (DPL-0036).
 proc place_channel_cells {} {
   set block [ord::get_db_block]
   foreach entry [plain_channels] {
@@ -159,8 +161,7 @@ proc place_channel_cells {} {
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "FIRM" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
       set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$x < [$channel xMin] || $x >= [$channel xMax] || [$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax]} continue
+      if {[$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax] || [$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax]} continue
       set slot [lindex [channel_slots $channel [[$inst getMaster] getWidth] [$box xMin] [$box yMin]] 0]
       if {$slot eq ""} { error "channels: no free site for [$inst getName]" }
       fix_in_slot $inst $slot $group
