@@ -25,6 +25,13 @@ set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
+
+# DESIGN RULES
+# A level that sets eco_repair_design mends slew and capacitance on the extracted wires as well,
+# where the estimate of global routing left pins over their limits.
+if {[info exists eco_repair_design] && $eco_repair_design} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 set clock_index 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue

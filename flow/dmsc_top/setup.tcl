@@ -38,6 +38,10 @@ set setup_after_hold 1
 set route_end_iteration 12
 set route_report_step 1
 
+# Sign-off of route 6 read 90 pins over their slew limit and 41 over capacitance on the extracted
+# wires, where global routing's estimate had none left, so the ECO repairs design rules too.
+set eco_repair_design 1
+
 # The ECO reroutes the whole top, and its router stops after iteration 12 as well.
 set eco_end_iteration 12
 
