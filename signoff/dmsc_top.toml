@@ -11,6 +11,11 @@ synth = "build/dmsc_top/1_synth.v"
 odb = "build/dmsc_top/6_final.odb"
 gds = "build/dmsc_top/6_final.gds"
 
+# The kit's main rules only, as a release of over 10,000 cells runs them. With the extra rules a
+# trial run on the top's GDS had not ended after two hours.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmsc_top.func.sdc"]
