@@ -26,7 +26,10 @@ set legalize_arguments {-max_displacement {4100 1100}}
 # so global routing keeps far less in reserve than in a partition. With the output pins spread over
 # the band's east edge, a reserve of 0.1 on Metal3 left an overflow of 34 in the south logic
 # channel along the south partitions' pin edges, one track over in each gcell; 0.05 left none.
-set route_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.05 Metal5 0.0}
+#
+# Route 7's placement left 4 overflow on Metal5 in the south logic channel's west end after 50
+# extra iterations, with 0.05 on Metal3. Metal3 now keeps no reserve.
+set route_adjustments {Metal2 0.4 Metal3 0.0 Metal4 0.05 Metal5 0.0}
 
 # Hold repair on global routes legalized delay cells into the spine, and the incremental route
 # then took some of their nets round a band end, so setup is repaired again after it.
@@ -41,6 +44,13 @@ set route_report_step 1
 # Sign-off of route 6 read 90 pins over their slew limit and 41 over capacitance on the extracted
 # wires, where global routing's estimate had none left, so the ECO repairs design rules too.
 set eco_repair_design 1
+
+# Route 6's last router markers were shorts on Metal4 inside the third south line buffer, up to
+# 146 um from its pin edge, between the buffer's supply stripes. A trial with a Metal4 keep-out
+# over the buffers gave the same global routes, so global routing puts no Metal4 there and the
+# detailed router went there on its own. Only TopMetal1 crosses a line buffer, and the ECO's router
+# is barred from its Metal4.
+set eco_macro_obstructions {RM_IHPSG13_1P_1024x64_c2_bm_bist {Metal4}}
 
 # The ECO reroutes the whole top, and its router stops after iteration 12 as well.
 set eco_end_iteration 12
