@@ -26,6 +26,16 @@ foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 
+# A level with plain channels keeps the repairs below off the nets of the channels' buffers, as
+# at global route (channels.tcl).
+set kept_nets {}
+if {[file exists $::env(FLOW_DIR)/$level/channels.tcl]} {
+  source $::env(FLOW_DIR)/$level/channels.tcl
+  set kept_nets [channel_nets]
+  foreach net $kept_nets { $net setDoNotTouch 1 }
+  puts "eco: nets of channel buffers kept from repair: [llength $kept_nets]"
+}
+
 # DESIGN RULES
 # A level that sets eco_repair_design mends slew and capacitance on the extracted wires as well,
 # where the estimate of global routing left pins over their limits.
@@ -83,6 +93,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.03 -max_utilization $backend_utilization
 unset_dont_use [get_lib_cells sg13g2_buf_*]
 set_dont_use $dont_use
+foreach net $kept_nets { $net setDoNotTouch 0 }
 
 # ENDPOINTS THAT REPAIR LEAVES
 # Repair leaves a few endpoints under the margin (RSZ-0064), and this session of two corners reads
