@@ -50,7 +50,9 @@ if {$step eq "global"} {
 
   # Global routing stops with an error on overflow, and the stage then fails with its congestion
   # report written.
-  global_route -congestion_report_file $build/5_1_grt.congestion.rpt -congestion_iterations 50 -verbose
+  set critical_nets {}
+  if {[info exists route_critical_nets]} { set critical_nets [list -critical_nets_percentage $route_critical_nets] }
+  global_route -congestion_report_file $build/5_1_grt.congestion.rpt -congestion_iterations 50 -verbose {*}$critical_nets
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min

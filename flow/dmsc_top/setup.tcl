@@ -26,10 +26,15 @@ set legalize_arguments {-max_displacement {4100 1100}}
 # so global routing keeps far less in reserve than in a partition. With the output pins spread over
 # the band's east edge, a reserve of 0.1 on Metal3 left an overflow of 34 in the south logic
 # channel along the south partitions' pin edges, one track over in each gcell; 0.05 left none.
-#
-# Route 7's placement left 4 overflow on Metal5 in the south logic channel's west end after 50
-# extra iterations, with 0.05 on Metal3. Metal3 now keeps no reserve.
+# Since route 7, Metal3 keeps no reserve, as in the trial of the critical nets below.
 set route_adjustments {Metal2 0.4 Metal3 0.0 Metal4 0.05 Metal5 0.0}
+
+# With timing loaded, global routing routes a share of the most critical nets first, by default.
+# On route 7's placement that left TopMetal1 at 2.5% use and the wire length at 5.24 m, and an
+# overflow of 4 (Metal3 reserve 0.05) or 2 (none) after 50 extra iterations. With no critical nets
+# and no boundary diodes, the same database routed in 16 iterations without overflow, at 4.35 m
+# and with TopMetal1 at 23%.
+set route_critical_nets 0
 
 # Hold repair on global routes legalized delay cells into the spine, and the incremental route
 # then took some of their nets round a band end, so setup is repaired again after it.
