@@ -36,6 +36,7 @@ if {$step eq "global"} {
     puts "nets of channel buffers kept from repair: [llength $kept_nets]"
   }
   detailed_placement {*}$::legalize_arguments
+  if {[info exists mirror_after_legalize] && $mirror_after_legalize} { optimize_mirroring }
   global_connect
 
   # ROUTING RESOURCES

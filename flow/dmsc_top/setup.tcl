@@ -30,11 +30,16 @@ set legalize_arguments {-max_displacement {4100 1100}}
 set route_adjustments {Metal2 0.4 Metal3 0.0 Metal4 0.05 Metal5 0.0}
 
 # With timing loaded, global routing routes a share of the most critical nets first, by default.
-# On route 7's placement that left TopMetal1 at 2.5% use and the wire length at 5.24 m, and an
-# overflow of 4 (Metal3 reserve 0.05) or 2 (none) after 50 extra iterations. With no critical nets
-# and no boundary diodes, the same database routed in 16 iterations without overflow, at 4.35 m
-# and with TopMetal1 at 23%.
+# In trials on route 7's clock-tree database, without the legalization below, the default was still
+# iterating after 33 extra iterations when it was stopped, and no critical nets routed in 16
+# without overflow (4.35 m of wire, TopMetal1 at 23% use).
 set route_critical_nets 0
+
+# Legalization after the boundary diodes set 10,256 cells back to their rows' orientation, undoing
+# the mirroring of the clock tree stage. Global routing then overflowed after 50 extra iterations in
+# three attempts (5.24 to 5.26 m of wire, TopMetal1 at 2% use). Mirrored again, the same database
+# routed in 15 without overflow, at 4.36 m.
+set mirror_after_legalize 1
 
 # Hold repair on global routes legalized delay cells into the spine, and the incremental route
 # then took some of their nets round a band end, so setup is repaired again after it.
