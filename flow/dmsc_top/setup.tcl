@@ -52,7 +52,7 @@ set route_end_iteration 12
 set route_report_step 1
 
 # Sign-off of route 6 read 90 pins over their slew limit and 41 over capacitance on the extracted
-# wires, where global routing's estimate had none left, so the ECO repairs design rules too.
+# wires, so the ECO repairs design rules on them too.
 set eco_repair_design 1
 
 # Route 6's last router markers were shorts on Metal4 inside the third south line buffer, up to
