@@ -71,7 +71,7 @@ Findings R15 to R17 come from a second reading of the plan and the requirements.
      - The band centre lies in macro halos, so neither the clock root nor the broadcast launch registers could be placed there. The nearest sites were 340 to 390 um off centre, with crossings over line buffers where no repeater fits.
      - minor
      - A spine of at least 60 um between the second and third line buffers of each row holds the clock root, the launch registers and the north-south wiring on Metal2 and Metal4.
-     - Clock report of ``dmsc_top_route_3`` after the tree: the four partition clock pins within 3 ps, capture 19 ps after the launch registers' mean at the slow corner. Clock report of ``dmsc_top_route_6`` after the ECO: the four pins within 56 ps, the partitions capturing 0.31 to 0.36 ns before the mean of the top's ``clk`` registers at the slow corner. Its sign-off ``signoff_top_6`` misses hold at the fast corner on 21 endpoints (worst -0.164 ns); none of the 15 worst in its report ends on a partition pin, but with hold unmet the finding stays open. Route 3 also showed that nets crossing the band outside the spine detour round the line buffers once routed, and route 6 left its last router markers where broadcast nets cross a line buffer.
+     - Clock report of ``dmsc_top_route_3`` after the tree: the four partition clock pins within 3 ps, capture 19 ps after the launch registers' mean at the slow corner. Clock report of ``dmsc_top_route_6`` after the ECO: the four pins within 56 ps, the partitions capturing 0.31 to 0.36 ns before the mean of the top's ``clk`` registers at the slow corner. Its sign-off ``signoff_top_6`` misses hold at the fast corner on 21 endpoints (worst -0.164 ns); none of the 15 worst in its report ends on a partition pin, but with hold unmet the finding stays open. Clock report of ``dmsc_top_route_7`` after the ECO: the four pins within 44 ps, the partitions capturing 0.38 to 0.42 ns before the mean of the top's ``clk`` registers at the slow corner; its sign-off ``signoff_top_7`` misses hold at the fast corner on 25 endpoints (worst -0.090 ns), so the finding stays open. Route 3 also showed that nets crossing the band outside the spine detour round the line buffers once routed, and routes 6 and 7 left their last router markers where nets cross the band to a line buffer of the other row.
    * - R12
      - An outline of 3900 x 2770 um has an aspect of 1.41, not near 3:2, and the band fix made it worse.
      - minor

@@ -469,6 +469,46 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - see record
      - 563,692
+   * - ``dmsc_top_route_7``
+     - global route, three attempts
+     - not reported
+     - not reported
+     - not reported
+     - 4, 2, 1
+     - not run
+     - not reported
+   * - ``dmsc_top_route_7``
+     - global route
+     - +0.420
+     - 0
+     - -0.293
+     - 0
+     - not run
+     - 563,544
+   * - ``dmsc_top_route_7``
+     - detailed route, extracted
+     - -0.662
+     - -0.662
+     - -0.483
+     - 0
+     - 88 after iteration 12
+     - 564,257
+   * - ``dmsc_top_route_7``
+     - ECO, extracted
+     - -0.286
+     - -0.286
+     - -0.135
+     - 0
+     - 110 after iteration 12
+     - 570,475
+   * - ``dmsc_top_route_7``, sign-off ``signoff_top_7``
+     - sign-off, extracted
+     - -0.839
+     - see record
+     - -0.090 (fast)
+     - 0
+     - 10 (DRC)
+     - 570,475
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -521,7 +561,18 @@ left 112 markers and the ECO 20, in one patch where broadcast nets cross a south
 Metal4 supply stripes. Its sign-off run without DRC, ``signoff_top_6``, found the top's
 output-port netlist fault and the GDS's misplaced partitions, both now fixed in the flow.
 
+Route 7 (record ``dmsc_top_route_7.rst``, flow of commits 29097c7 to 8b23012) ran on a new
+machine, after the partition had been built again from its files to the same figures and signed
+off again (``signoff_part_6n``, SIGNOFF PASS). Its netlist has no ``assign`` left and its channel
+pins keep clear of the supply straps. Global routing overflowed three times until the cells were
+mirrored again after the boundary diodes' legalization. The route stage left 88 markers and the
+ECO, with Metal4 barred over the line buffers, 110, now in the spine; their nets cross the band
+because placement puts a north line buffer's wrapper logic in the south channel. Its sign-off
+``signoff_top_7`` passes structure, equivalence, the RTL check, gate simulation, power and drop,
+and fails on slack, routing, LVS, antennas, electrical rules and one clock pin's slew; its DRC
+finds 10 markers where the router left its own.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_6`` beside
+``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_7`` beside
 this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
-``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 6 after the ECO) are drawn by ``flow/layout_image.py``.
+``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 7 after the ECO) are drawn by ``flow/layout_image.py``.

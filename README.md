@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The top's runs `dmsc_top_route_3` to `dmsc_top_route_6` used the flows of commits d3cd7bb, ec14d6c, f31f475 and a358e82 to d586921 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_6.rst); the top's sign-off run `signoff_top_6` read route 6's GDS streamed again by the script of commit 3a0b477, with the settings of that commit.
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The partition was built again from its files on a new machine and came out to the same figures; its sign-off run there, `signoff_part_6n`, also ends in SIGNOFF PASS. The top's runs `dmsc_top_route_3` to `dmsc_top_route_7` used the flows of commits d3cd7bb, ec14d6c, f31f475, a358e82 to d586921, and 29097c7 to 8b23012 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_7.rst). The top's sign-off runs `signoff_top_7r` (RTL checks) and `signoff_top_7` (every other check but DRC) read route 7 with the settings of commit 01c4276.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -28,23 +28,24 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's R
 | partition DRC and LVS | clean | 0 violations, LVS clean | `signoff_part_6`, 812fd8b |
 | partition power and static drop | 1% drop | 38.3 mW, 0.035% | `signoff_part_6`, 812fd8b |
 | four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check on synthesized netlists, 812fd8b |
-| scan shift through every chain | all chains | 4 partition and 20 top chains pass | own check on placed netlists, 812fd8b |
+| scan shift through every chain | all chains | 4 partition and 20 top chains pass | own check on placed netlists, 812fd8b; top again on `dmsc_top_route_7` |
 | partition utilization | 52% | 52.6% at placement | `dmsc_part_place_4` |
 | top utilization | 50% | 33.9% at placement | `dmsc_top_route_3`, d3cd7bb |
 | outline aspect | near 3:2 | 1.40 (4080.48 x 2910.60 um) | `dmsc_top_route_3`, d3cd7bb |
-| top setup and hold after the clock tree, estimated | 0 ns | +0.630 ns, -0.000 ns | `dmsc_top_route_6`, a358e82 to 03a3837 |
-| top port registers from their clock's mean, placed tree, estimated | 0.50 ns | 0.283 ns (`clk`), 0.152 ns (`reg_clk`) at the slow corner | own clock report, `dmsc_top_route_6`, a358e82 to 03a3837 |
-| top global route overflow | 0 | 0 | `dmsc_top_route_6`, a358e82 to 03a3837 |
-| top setup and hold after global route and repair | 0 ns | +1.014 ns, -0.198 ns (left to the ECO) | `dmsc_top_route_6`, a358e82 to 03a3837 |
-| top detailed route | no violation | 20 markers after the ECO's iteration 12 (112 after the route stage's), 92 antenna nets | `dmsc_top_route_6`, d586921 |
-| top setup and hold after the ECO, extracted by the flow | 0 ns | -0.575 ns, -0.224 ns | `dmsc_top_route_6`, d586921 |
-| top setup and hold at sign-off, extracted | 0 ns | -1.160 ns (slow), -0.164 ns (fast) | `signoff_top_6` on `dmsc_top_route_6`, 3a0b477 |
-| flat timing across the hierarchy | 0 ns | setup -1.389 ns (slow), hold -0.219 ns (fast) | own check on `signoff_top_6` and `signoff_part_6f` |
-| top partition clock pins, final tree | capture with the broadcast | pins 1.666 to 1.722 ns, capture 3.868 to 3.924 ns against a clk register mean of 4.232 ns (slow) | own clock report, `dmsc_top_route_6`, d586921 |
+| top setup and hold after the clock tree, estimated | 0 ns | +1.123 ns, -0.045 ns | `dmsc_top_route_7`, 29097c7 to 8b23012 |
+| top port registers from their clock's mean, final tree | 0.50 ns | 1.052 ns (`clk`, `u_core_reset/first_stage_reg`), 0.161 ns (`reg_clk`) at the slow corner; sign-off's clocks check passes the port registers | own clock report, `dmsc_top_route_7`, 29097c7 to 8b23012 |
+| top global route overflow | 0 | 0 (4.36 m of wire) | `dmsc_top_route_7`, 29097c7 to 8b23012 |
+| top setup and hold after global route and repair | 0 ns | +0.420 ns, -0.293 ns (left to the ECO) | `dmsc_top_route_7`, 29097c7 to 8b23012 |
+| top detailed route | no violation | 110 markers after the ECO's iteration 12 (88 after the route stage's), 109 antenna nets | `dmsc_top_route_7`, 29097c7 to 8b23012 |
+| top setup and hold after the ECO, extracted by the flow | 0 ns | -0.286 ns, -0.135 ns | `dmsc_top_route_7`, 29097c7 to 8b23012 |
+| top setup and hold at sign-off, extracted | 0 ns | -0.839 ns (slow), -0.090 ns (fast) | `signoff_top_7` on `dmsc_top_route_7`, 01c4276 |
+| top power on the workload, and static drop | 2% drop | 198.3 mW at typical (161.6 mW in macros and partitions), VSS 1.946%, VDD 0.171% | `signoff_top_7` on `dmsc_top_route_7`, 01c4276 |
+| flat timing across the hierarchy | 0 ns | setup -1.074 ns (slow), hold -0.123 ns (both corners) | own check on `signoff_top_7` and `signoff_part_6n` |
+| top partition clock pins, final tree | capture with the broadcast | pins 1.577 to 1.621 ns, capture 3.779 to 3.823 ns against a clk register mean of 4.198 ns (slow) | own clock report, `dmsc_top_route_7`, 29097c7 to 8b23012 |
 | idle power, standard cells | 15% of full load | 2.18% (2.07 mW idle, 95.11 mW load, estimate: typical corner, placement parasitics) | own check at 450e26e on the placed levels of `dmsc_part_route_6` and `dmsc_top_route_3` |
 | estimated against extracted delay, 200 worst paths | 5% | 52 of 200 paths over 5% (mean 3.43%) | own check on `dmsc_part_route_6` |
 | stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
-| static IR drop | 1% partition, 2% top | partition 0.035%, top not measured | `signoff_part_6` |
+| static IR drop | 1% partition, 2% top | partition 0.035%, top 1.946% (VSS) | `signoff_part_6`, `signoff_top_7` |
 
 ## Status
 
@@ -53,17 +54,16 @@ Closed:
 - Constraints by mode and level, the flow library through placement on both levels, the CI floorplan and flow checks, each seen to fail on its bad input.
 - The partition `dmsc_part` is signed off: its full sign-off run `signoff_part_6f` on `dmsc_part_route_6` ends in SIGNOFF PASS (29 checks passed, runs/signoff_dmsc_part.txt). The run before it, `signoff_part_6r`, failed only on three figures missing from runs/signoff.csv, which were then recorded.
 - Scan shift through the chains of both levels, the four-state simulation, the stage margin and the idle power check pass.
-- Both levels have a routed database and GDS. The top's sign-off command has run on route 6 with every check but DRC, in both modes and at all three corners (`signoff_top_6`, runs/signoff_dmsc_top.txt), and flat timing across the hierarchy has run on it; the top's clock-domain crossings are listed and its check passes.
+- Both levels have a routed database and GDS. The top's sign-off command has run on route 7 in three parts, the RTL checks (`signoff_top_7r`), every other check but DRC in both modes and at all three corners (`signoff_top_7`), and DRC on its own (runs/signoff_dmsc_top.txt), and flat timing across the hierarchy has run on it. Structure, equivalence, the RTL check, gate simulation, power, static drop, crossings, grid, macros, placement and levels pass on the top.
 - Every surviving mutant of both draws is analysed in tb/runs.rst.
 - RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
-- The top is routed but not signed off. Route 6 (runs/dmsc_top_route_6.rst, flow of commits a358e82 to d586921) spread the output pins over the east edge, moved each clock gate to the centre of its sinks and kept repair off the plain channels' nets. It reached GDS with 20 router markers after the ECO, setup -0.575 ns and hold -0.224 ns on the stage's extraction, and 92 antenna nets. Its sign-off run `signoff_top_6` (all checks but DRC) fails; the misses are in signoff/pending with their figures. Two faults it found are fixed in the flow but not yet in a routed top: the written netlist tied each of 49 buffered output ports to its inside net by an assign (loops, two drivers, and no gate simulation, power or equivalence on the final netlist; commit 29097c7), and the GDS placed the three mirrored partitions wrongly (commit 3a0b477, GDS streamed again). Flat timing across the hierarchy reads setup -1.389 ns and hold -0.219 ns. The last markers lie where broadcast nets cross a south line buffer's Metal4 supply stripes; their cause is not found.
-- No DRC of the top's final GDS was run: a DRC run on a trial GDS of the route stage had not ended after two hours and was stopped.
+- The top is routed but not signed off. Route 7 (runs/dmsc_top_route_7.rst, flow of commits 29097c7 to 8b23012) fixed the written netlist's output ports, kept the channel pins off the supply straps, and got global routing through again once the cells were mirrored after the boundary diodes' legalization. It reached GDS with 110 router markers after the ECO, setup -0.286 ns and hold -0.135 ns on the stage's extraction, and 109 antenna nets. Its sign-off run `signoff_top_7` fails on setup (-0.839 ns, one endpoint from `u_seq/in_frame_reg` to `s_axis_tready`), hold (-0.090 ns at the fast corner, 25 endpoints), routing (66 shorts), LVS (11 shorts), antennas, slew and capacitance at the line buffers' pins and one clock pin's slew (219 ps at typical). Flat timing across the hierarchy reads setup -1.074 ns and hold -0.123 ns. The router's markers lie where nets cross the band to the north guide buffer `g_guide[4]`, whose wrapper logic placement puts in the south channel; a placement region for each wrapper is the next fix.
+- The top's DRC (the kit's main rules, as a release of its size runs them, in 19 minutes) finds 10 markers in four spacing rules (M2.b, M4.b, M5.b, V4.b), all where the router's markers are. The strict antenna deck was not run on the top's GDS.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
-- The top's clock report fails: on the placed tree of route 6 on estimated clock slew (673 ps at `u_cfg_cdc/_271_/CLK` at typical), and on the final tree on slew and on one port register 0.501 ns from the `clk` mean at the fast corner. The sign-off clocks check reads 0.833 ns on `u_seq/fifo[1][3]_reg` at the slow corner.
-- The strict antenna deck was not run on the top's GDS.
+- The top's clock report of route 7's final tree fails on one port register, `u_core_reset/first_stage_reg`, 1.052 ns after the `clk` mean at the slow corner, and on clock pin slew (224 ps at typical). The sign-off clocks check passes the port registers and fails only that slew.
 - The correlation target fails on route 6 (52 of 200 paths over 5%, on short port and scan paths).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
