@@ -244,4 +244,7 @@ Not done
 - Antenna repair on routed wires (109 nets), hold at the fast corner, the setup path from
   ``u_seq/in_frame_reg`` through the frame-size select to ``s_axis_tready``, and the slew at the
   line buffers' data pins behind hold delay cells.
-- The strict antenna deck on the top's GDS.
+- The ratios behind the strict antenna deck's markers. The kit's antenna deck, with a driver that
+  only a higher metal joins counted as no diode, ran on the final GDS in 17 minutes and found
+  1,597 markers of rule Ant.b: 344 each on Metal5, TopMetal1 and TopMetal2, 301 on Metal4, 246 on
+  Metal3 and 18 on Metal2. Which of them lie within a ratio of 220 was not read.

@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The partition was built again from its files on a new machine and came out to the same figures; its sign-off run there, `signoff_part_6n`, also ends in SIGNOFF PASS. The top's runs `dmsc_top_route_3` to `dmsc_top_route_7` used the flows of commits d3cd7bb, ec14d6c, f31f475, a358e82 to d586921, and 29097c7 to 8b23012 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_7.rst). The top's sign-off runs `signoff_top_7r` (RTL checks) and `signoff_top_7` (every other check but DRC) read route 7 with the settings of commit 01c4276.
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The partition was built again from its files on a new machine and came out to the same figures; its sign-off run there, `signoff_part_6n`, also ends in SIGNOFF PASS. The top's runs `dmsc_top_route_3` to `dmsc_top_route_7` used the flows of commits d3cd7bb, ec14d6c, f31f475, a358e82 to d586921, and 29097c7 to 8b23012 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_7.rst). The top's sign-off runs `signoff_top_7r` (RTL checks) and `signoff_top_7` (every other check, DRC in a run of its own) read route 7 with the settings of commit 01c4276.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 - The top is routed but not signed off. Route 7 (runs/dmsc_top_route_7.rst, flow of commits 29097c7 to 8b23012) fixed the written netlist's output ports, kept the channel pins off the supply straps, and got global routing through again once the cells were mirrored after the boundary diodes' legalization. It reached GDS with 110 router markers after the ECO, setup -0.286 ns and hold -0.135 ns on the stage's extraction, and 109 antenna nets. Its sign-off run `signoff_top_7` fails on setup (-0.839 ns, one endpoint from `u_seq/in_frame_reg` to `s_axis_tready`), hold (-0.090 ns at the fast corner, 25 endpoints), routing (66 shorts), LVS (11 shorts), antennas, slew and capacitance at the line buffers' pins and one clock pin's slew (219 ps at typical). Flat timing across the hierarchy reads setup -1.074 ns and hold -0.123 ns. The router's markers lie where nets cross the band to the north guide buffer `g_guide[4]`, whose wrapper logic placement puts in the south channel; a placement region for each wrapper is the next fix.
-- The top's DRC (the kit's main rules, as a release of its size runs them, in 19 minutes) finds 10 markers in four spacing rules (M2.b, M4.b, M5.b, V4.b), all where the router's markers are. The strict antenna deck was not run on the top's GDS.
+- The top's DRC (the kit's main rules, as a release of its size runs them, in 19 minutes) finds 10 markers in four spacing rules (M2.b, M4.b, M5.b, V4.b), all where the router's markers are. The strict copy of the kit's antenna deck (which counts a driver joined only by a higher metal as no diode) finds 1,597 markers of rule Ant.b on route 7's GDS, on Metal2 to TopMetal2; their ratios were not read.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
 - The top's clock report of route 7's final tree fails on one port register, `u_core_reset/first_stage_reg`, 1.052 ns after the `clk` mean at the slow corner, and on clock pin slew (224 ps at typical). The sign-off clocks check passes the port registers and fails only that slew.
