@@ -115,12 +115,20 @@ check-floorplan-top: $(BUILD)/dmsc_top/$(FLOORPLAN_STAGE).odb
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/dmsc_top/floorplan_facts.log 2>&1
 	$(PYTHON) flow/check_floorplan.py dmsc_top $(BUILD)/dmsc_top/floorplan.json
 
-test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb $(BUILD)/dmsc_top/3_1_global_place.odb
-	$(PYTHON) flow/test_flow_checks.py $(BUILD)/dmsc_part $(BUILD)/dmsc_top
+# The top's bad cases need its placement, and with it the partition's back end, so they run apart.
+test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb
+	$(PYTHON) flow/test_flow_checks.py facts $(BUILD)/cases/facts
+	$(PYTHON) flow/test_flow_checks.py dmsc_part $(BUILD)/dmsc_part
+
+.PHONY: test-flow-checks-top
+test-flow-checks-top: $(BUILD)/dmsc_top/3_1_global_place.odb
+	$(PYTHON) flow/test_flow_checks.py dmsc_top $(BUILD)/dmsc_top
 
 # CONTINUOUS INTEGRATION
-# The steps run in this order, and the first failure ends the run. The top is placed, since its
-# placement takes a few minutes, and its early sign-off reads the placed database.
+# The steps run in this order, and the first failure ends the run. The top's placement reads the
+# routed partition's views, so CI places the partition only and gives the top's early sign-off its
+# synthesized netlist. The top's floorplan check and its bad cases on a database are left to
+# check-floorplan-top and test-flow-checks-top, after make dmsc_top.
 SIGNOFF_PART ?= signoff/dmsc_part.toml
 SIGNOFF_TOP ?= signoff/dmsc_top.toml
 
@@ -131,9 +139,9 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow-checks
 	$(MAKE) test-clock-report
-	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/3_place.odb
+	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/1_synth.v
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
-	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_top
+	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/1_synth.v -j $(THREADS) --out $(BUILD)/ci/early_top
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, each judged by the sign-off command. The partition goes first,

@@ -6,7 +6,7 @@ Each finding below was fixed in the plan, and the fix is part of *Honiton-DMSC s
 The last column names the bench run (``dmsc_tb`` with ``+test=NAME``), the RTL assertion or the CI check that covers the case.
 A run or check marked *planned* does not exist yet.
 
-Findings R15 to R17 come from a second reading of the plan and the requirements.
+Findings R15 to R17 come from a second reading of the plan and the requirements, and R18 to R20 from working the top's floorplan at its 50% utilization target through its channels and its utilization measure.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,21 @@ Findings R15 to R17 come from a second reading of the plan and the requirements.
      - serious
      - A valid flag, cleared by ``reg_rst_n`` and set by APPLY, gates the replay. A core reset after a register reset leaves the defaults until the next apply.
      - ``powerup``: ``reg_rst_n`` then ``rst_n`` with no apply, the core runs on its defaults; gate simulation from random starts (sign-off) covers the random power-up state.
+   * - R18
+     - With the band shrunk to the outline of the 50% target and the line buffers still in the middle, about 293 nets pass one cut of the south channel at x = 2085 um, beside the second buffer and under the south-east partition's pin window. They are at least 119 of that partition's inputs, the south-west partition's 64 output bits bound east, the 78-net guide write bus and 32 read lanes. A 40 um channel offers about 236 Metal3 and Metal5 tracks there (124%). Metal5 over a buffer can be reached from the channel only through TopMetal1, and regions per channel or split rows remove crossings, not these nets.
+     - serious
+     - A centre free of macros, about 880 um wide under both pairs of pin windows, holds the top's logic, the launch registers, the merge and the clock root. The line buffers stand in pairs towards the band's ends, with the raw buffers next to the centre. Pixel input and output run on Metal5 over the buffers to pins on Metal5. Each channel then carries about 110 to 130 nets.
+     - Global route of the new floorplan in ``dmsc_top_place_4`` with no overflow before any back end, with the net count at each channel cut in its run record (open: the global route of the new floorplan).
+   * - R19
+     - A 40 um channel holds 10 rows (37.8 um), so the fixed minimum of 45 um placeable depth fails on the new outline.
+     - minor
+     - The minimum depth follows from the channel's net count at its innermost cut, stated in the specification and applied by the floorplan check alike. The die is a whole number of rows.
+     - CI floorplan check, seen to fail on a channel too shallow and on one too crowded for its nets (``top_channel_shallow``, ``top_channel_crowded``) and on a die off the rows (``top_die_off_rows``). On a placed top the check runs in ``make check-floorplan-top``, and its bad case ``band_channel_shallow.tcl`` in ``make test-flow-checks-top``.
+   * - R20
+     - The floorplan check subtracted each line buffer's halo on its own, so the 10 um seams and the 10 um gaps inside each pair of buffers counted twice (46,238 um2 on the placement of ``dmsc_top_route_8b``) and utilization read high. In the partition the banks' halos overlap and reach past the core (27,329 um2).
+     - minor
+     - Free area is the core less the macros, the union of their halos clipped to the core, and the plain channels. The goals are a die of 11,400,000 um2 for the top (at most 739 rows, 50.2% at a placed cell area of 451,200 um2) and 2,045,000 um2 for the partition, which as built fills 50.3% at global placement and 51.2% placed on this measure (``dmsc_part_route_6``).
+     - CI floorplan check on the union, seen to fail on ``top_halos_shared`` and ``partition_halos_shared``, where a sum of halos reads 43.7% and 44.7%, inside the band. The goal ``die_area_um2`` in sign-off.
 
 Budget notes that needed no change
 ----------------------------------

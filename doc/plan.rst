@@ -625,8 +625,8 @@ Floorplan
 ---------
 
 The die is a horizontal band between two rows of partitions.
-The band holds the eight line buffers in two back-to-back rows of four (north row flipped), a logic channel of at least 45 um placeable depth along each side facing the partitions' pin edges, the input end at the west edge and the merge at the east edge.
-A vertical spine of at least 60 um between the second and third line buffers of each row holds the clock root and the broadcast launch registers.
+The band holds the eight line buffers in two back-to-back rows of four (north row flipped), a logic channel along each side facing the partitions' pin edges, the input end at the west edge and the merge at the east edge.
+A vertical spine of at least 60 um between the second and third line buffers of each row holds the clock root and the broadcast launch registers, unless the buffers stand in pairs round a centre free of macros at least 800 um wide, which then holds them.
 Partitions are placed ``u_part0`` R0 (north-west), ``u_part1`` MY (north-east), ``u_part2`` MX (south-west) and ``u_part3`` R180 (south-east), so each has its pin edge on the band and its broadcast and output pins at its end nearest the die's vertical centre line.
 The two 40 um channels between the partitions of a row are plain, with supply straps and repeaters only.
 
@@ -641,8 +641,17 @@ The band leaves each logic channel 92.74 um of placeable depth beside the two 33
 We first had 49 um there, and global routing overflowed along the channels near the partitions' pins (run ``dmsc_top_route_2``).
 The band cannot grow further without an aspect below 1.4.
 Ports at the outer ends of the plain channels are buffered at the channels' band ends, and the roots of ``clk`` and ``reg_clk`` sit at the north end of the spine.
-The logic fills about 52% of the partition area free of banks and halos (run ``dmsc_part_place_4``).
-The top's share fell from 48% (run ``dmsc_top_place_3``) to about 35% with the deeper channels, below the 50% target, which we list as a miss.
+
+Each logic channel lies between a row of line buffers' pin edge halo and the partitions that the row faces, over the row's x-extent.
+Its depth is set by the nets that cross its busiest vertical cut through a line buffer, which is normally the innermost one.
+A net is counted at a cut when it has pins (of cells, macros, partitions or ports) on both sides of it and its pins' bounding box overlaps the channel's height.
+This counts nets that could cross the band elsewhere too, so no further reserve is kept.
+The horizontal tracks of Metal3 and Metal5 at their 0.42 um pitch, across the channel's placeable rows and the 10 um halo, must be at least that count (Metal1 carries the rails).
+A 40 um channel holds 10 rows (37.8 um) and so gives 2 x 113 = 226 tracks.
+On the placement of ``dmsc_top_route_8b`` (flow of a771c15) the busiest cut carries 468 nets in the south channel (x = 2260.8 um) and 428 in the north one (x = 2107.1 um), against 478 tracks in each.
+
+Utilization is the placed cell area over the core less the macros, the union of their halos clipped to the core, and the plain channels, so that a halo shared by two macros counts once.
+Measured this way, the logic fills 51.2% of the partition on the placement of ``dmsc_part_route_6`` (flow of 812fd8b) and 32.7% of the top on that of ``dmsc_top_route_8b``, below the 50% target, which we list as a miss.
 
 Known deviations
 ----------------

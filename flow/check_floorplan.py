@@ -8,6 +8,7 @@ import sys
 
 TRACK = 0.48
 ROW = 3.78
+CENTRE = 800.0
 
 
 def overlap(a, b):
@@ -20,6 +21,23 @@ def area(box):
 
 def grow(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def union_area(boxes, clip):
+    """Area of the union of boxes within clip, on a grid of their edges."""
+    boxes = [[max(box[0], clip[0]), max(box[1], clip[1]), min(box[2], clip[2]), min(box[3], clip[3])] for box in boxes]
+    boxes = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = [(box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right]
+        covered = [False] * (len(ys) - 1)
+        for bottom, top in spans:
+            for index in range(ys.index(bottom), ys.index(top)):
+                covered[index] = True
+        total += (right - left) * sum(ys[index + 1] - ys[index] for index, inside in enumerate(covered) if inside)
+    return total
 
 
 def side(box, die):
@@ -124,11 +142,67 @@ def chains(check, facts, count, through_partitions, synchronizers):
         check.expect(bool(first_stages), "no synchronizer first stage found")
 
 
-def utilization(check, facts, free_area, target, tolerance):
+def utilization(check, facts, taken, target, tolerance):
+    """Cell area over the core less the union of macros, halos and plain channels in it."""
+    free_area = area(facts["core"]) - union_area(taken, facts["core"])
     value = 100.0 * facts["cell_area"] / free_area
     check.expect(abs(value - target) <= tolerance,
                  f"utilization {value:.1f}% outside {target} +/- {tolerance} points")
     return value
+
+
+def macro_free_centre(buffers):
+    """Widest gap between line buffers that neither row reaches into."""
+    spans = sorted([b["box"][0], b["box"][2]] for b in buffers)
+    widest = 0.0
+    reach = spans[0][1] if spans else 0.0
+    for left, right in spans[1:]:
+        widest = max(widest, left - reach)
+        reach = max(reach, right)
+    return widest
+
+
+def logic_channels(check, facts, halo):
+    """Horizontal tracks through each logic channel against the nets across its busiest cut."""
+    # A channel's cross-section is its placeable rows and the buffers' halo, on the horizontal signal
+    # layers. No tracks are held back, since the count already takes in every net whose pins' box
+    # reaches the channel, even where its route may cross the band elsewhere.
+    names = [track["layer"] for track in facts["tracks"]]
+    lowest, highest = (names.index(layer) for layer in (facts["signal_layers"][0], facts["signal_layers"][-1]))
+    layers = [track for track in facts["tracks"][lowest:highest + 1] if track["axis"] == "y" and track["layer"] != "Metal1"]
+    if not layers:
+        check.expect(False, "no horizontal signal layer")
+        return {}
+    channels = facts["channels"]
+    check.expect({channel["side"] for channel in channels} == {"south", "north"},
+                 f"logic channels on sides {sorted(channel['side'] for channel in channels)}, south and north expected")
+
+    def tracks(depth):
+        return sum(int((depth + halo) / track["step"] + 1e-6) for track in layers)
+
+    figures = {}
+    middle = (facts["die"][0] + facts["die"][2]) / 2
+    for channel in channels:
+        box, side = channel["box"], channel["side"]
+        low, high = (box[1], box[3] - halo) if side == "south" else (box[1] + halo, box[3])
+        ys = {row[1] for row in facts["rows"] if row[1] >= low - 1e-6 and row[3] <= high + 1e-6
+              and row[0] < box[2] and row[2] > box[0]}
+        depth = len(ys) * ROW
+        check.expect(bool(channel["cuts"]), f"{side} logic channel has no cuts")
+        if not channel["cuts"]:
+            continue
+        start, end, nets = max(channel["cuts"], key=lambda cut: (cut[2], -abs((cut[0] + cut[1]) / 2 - middle)))
+        rows = 0
+        while tracks(rows * ROW) < nets:
+            rows += 1
+        check.expect(tracks(depth) >= nets,
+                     f"{side} logic channel {depth:.2f} um deep gives {tracks(depth)} tracks to {nets} nets across "
+                     f"x {start:.2f} to {end:.2f}, at least {rows * ROW:.2f} um expected")
+        if nets / tracks(depth) >= figures.get(f"{side}_channel_nets", 0) / figures.get(f"{side}_channel_tracks", 1):
+            figures[f"{side}_channel_nets"] = nets
+            figures[f"{side}_channel_tracks"] = tracks(depth)
+            figures[f"{side}_channel_cut_um"] = (start + end) / 2
+    return figures
 
 
 def partition(check, facts):
@@ -152,14 +226,15 @@ def partition(check, facts):
     check.expect(bool(supply), "no supply pins")
     check.expect(all(pin["layer"] == "TopMetal1" for pin in supply), "supply pins off TopMetal1")
     chains(check, facts, 4, 0, synchronizers=False)
-    free = area(core) - sum(area(grow(bank["box"], 10.0)) for bank in banks)
-    return {"utilization_pct": utilization(check, facts, free, 52.0, 8.0)}
+    halos = [grow(bank["box"], 10.0) for bank in banks]
+    return {"utilization_pct": utilization(check, facts, halos, 52.0, 8.0)}
 
 
 def top(check, facts):
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(1.4 <= width / height <= 1.6, f"aspect {width / height:.2f}, near 1.5 expected")
+    check.expect(on_grid(height, ROW), f"die {height:.2f} um high, not a whole number of {ROW} um rows")
     check.expect(facts["signal_layers"][-1] == "TopMetal1", f"top signals up to {facts['signal_layers'][-1]}")
     # The band's logic channels reach right up to the partitions, which need no halo.
     pins = common(check, facts, {"RM_IHPSG13_1P_1024x64_c2_bm_bist": 10.0, "dmsc_part": 0.0},
@@ -179,21 +254,22 @@ def top(check, facts):
     north = sorted((b for b in buffers if b["box"][1] >= centre_y), key=lambda b: b["box"][0])
     check.expect(all(b["orient"] == "R0" for b in south) and all(b["orient"] == "MX" for b in north),
                  "line buffer rows must be back to back, the north row flipped")
-    for row in (south, north):
-        if len(row) == 4:
-            spine = row[2]["box"][0] - row[1]["box"][2] - 20.0
-            check.expect(spine >= 60.0 - 1e-6, f"spine {spine:.1f} um of placeable width, at least 60 expected")
+    figures = {}
+
+    # Spine, unless the line buffers stand in pairs round a macro-free centre
+    centre_width = macro_free_centre(buffers)
+    if centre_width >= CENTRE:
+        figures["centre_um"] = centre_width
+    else:
+        for row in (south, north):
+            if len(row) == 4:
+                spine = row[2]["box"][0] - row[1]["box"][2] - 20.0
+                check.expect(spine >= 60.0 - 1e-6, f"spine {spine:.1f} um of placeable width, at least 60 expected")
     if south and north:
         seam = min(b["box"][1] for b in north) - max(b["box"][3] for b in south)
         check.expect(seam >= 10.0 - 1e-6, f"seam {seam:.2f} um, at least 10 expected")
-        for name, low, high in (("south", band_low, min(b["box"][1] for b in south) - 10.0),
-                                ("north", max(b["box"][3] for b in north) + 10.0, band_high)):
-            depth = sum(ROW for row in facts["rows"] if row[1] >= low - 1e-6 and row[3] <= high + 1e-6
-                        and row[0] <= die[0] + 1.0 and row[2] >= die[2] - 1.0)
-            rows = [row for row in facts["rows"] if row[1] >= low - 1e-6 and row[3] <= high + 1e-6]
-            ys = sorted({row[1] for row in rows})
-            depth = len(ys) * ROW
-            check.expect(depth >= 45.0, f"{name} logic channel {depth:.2f} um of placeable depth, at least 45 expected")
+    if buffers:
+        figures.update(logic_channels(check, facts, 10.0))
     north_parts = sorted((p for p in parts if p["box"][1] > centre_y), key=lambda p: p["box"][0])
     south_parts = sorted((p for p in parts if p["box"][1] <= centre_y), key=lambda p: p["box"][0])
     channels = []
@@ -222,9 +298,9 @@ def top(check, facts):
     pins_on(check, pins, die, ["s_axis_*"], "left", band_low, band_high)
     pins_on(check, pins, die, ["m_axis_*"], "right", band_low, band_high)
     chains(check, facts, 4, 16, synchronizers=True)
-    free = area(facts["core"]) - sum(area(grow(b["box"], 10.0)) for b in buffers) \
-        - sum(area(p["box"]) for p in parts) - sum(area(c) for c in channels)
-    return {"utilization_pct": utilization(check, facts, free, 50.0, 8.0)}
+    taken = [grow(b["box"], 10.0) for b in buffers] + [p["box"] for p in parts] + channels
+    figures["utilization_pct"] = utilization(check, facts, taken, 50.0, 8.0)
+    return figures
 
 
 def main():
@@ -238,11 +314,12 @@ def main():
     check = Check()
     try:
         figures = partition(check, facts) if sys.argv[1] == "dmsc_part" else top(check, facts)
-    except (KeyError, IndexError, TypeError) as error:
+    except (KeyError, IndexError, TypeError, ValueError) as error:
         sys.exit(f"check_floorplan.py: facts incomplete ({error!r})")
     for fault in check.faults:
         print(f"FAIL {fault}")
-    figures_text = ", ".join(f"{key} {value:.1f}" for key, value in figures.items())
+    figures_text = ", ".join(f"{key} {value}" if isinstance(value, int) else f"{key} {value:.1f}"
+                             for key, value in figures.items())
     print(f"check_floorplan {sys.argv[1]}: {'FAIL' if check.faults else 'PASS'} "
           f"({check.passed} passed, {len(check.faults)} failed; {figures_text})")
     sys.exit(1 if check.faults else 0)

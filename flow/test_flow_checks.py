@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Show each of the flow's own checks failing on a bad input from tests/cases/flow."""
+"""Show each of the flow's own checks failing on a bad input, from a database or from written facts."""
 
+import copy
+import json
 import os
 import subprocess
 import sys
@@ -8,7 +10,6 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 CASES = Path("tests/cases/flow")
-SESSIONS = 4
 
 # level, case file, checker, the text that its failure must show
 FLOW_CASES = [
@@ -25,22 +26,213 @@ FLOW_CASES = [
     ("dmsc_part", "layers_above_metal5.tcl", "floorplan", "partition signals up to TopMetal1"),
     ("dmsc_top", "partition_off_track.tcl", "floorplan", "off the top's"),
     ("dmsc_top", "channel_wide.tcl", "floorplan", "at most 40 expected"),
-    ("dmsc_top", "band_channel_shallow.tcl", "floorplan", "logic channel"),
+    ("dmsc_top", "band_channel_shallow.tcl", "floorplan", "south logic channel 37.80 um deep"),
     ("dmsc_top", "die_square.tcl", "floorplan", "aspect"),
     ("dmsc_top", "logic_in_channel.tcl", "floorplan", "cells other than repeaters in a plain channel"),
     ("dmsc_top", "chain_ends_on_first_stage.tcl", "floorplan", "ends on the synchronizer first stage"),
     ("dmsc_top", "synchronizers_renamed.tcl", "floorplan", "no synchronizer first stage found"),
 ]
 
+# WRITTEN FACTS
+# A top of 739 rows with its line buffers in pairs towards the band's ends, an 880 um centre free
+# of macros and 34.15 um between each row's halo and the partitions.
+BUFFER = (784.48, 336.46)
+TOP_TRACKS = [
+    {"layer": "Metal1", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6651},
+    {"layer": "Metal2", "axis": "x", "origin": 0.48, "step": 0.48, "count": 8500},
+    {"layer": "Metal3", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6651},
+    {"layer": "Metal4", "axis": "x", "origin": 0.48, "step": 0.48, "count": 8500},
+    {"layer": "Metal5", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6651},
+    {"layer": "TopMetal1", "axis": "x", "origin": 1.64, "step": 3.28, "count": 1244},
+    {"layer": "TopMetal2", "axis": "y", "origin": 2.0, "step": 4.0, "count": 698},
+]
 
-def run_case(builds, level, case, checker, text):
-    build = builds[level]
+
+def macro(name, master, orient, x, y, size, status="FIRM"):
+    return {"name": name, "master": master, "orient": orient, "box": [x, y, round(x + size[0], 3), round(y + size[1], 3)],
+            "status": status}
+
+
+def vertical_pin(name, x, y_edge, downward):
+    low = y_edge - 0.72 if downward else y_edge
+    return {"name": name, "use": "SIGNAL", "layer": "Metal2", "box": [x - 0.1, low, x + 0.1, low + 0.72]}
+
+
+def horizontal_pin(name, x_edge, y):
+    return {"name": name, "use": "SIGNAL", "layer": "Metal3", "box": [x_edge, y - 0.1, x_edge + 0.72, y + 0.1]}
+
+
+def pairs_top():
+    width, height, part, parts_north = 4080.48, 2793.42, (2020.32, 1011.1), 1782.32
+    south_y, north_y = 1055.25, 1401.71
+    columns = [21.28, 815.76, 2480.24, 3274.72]
+    macros = [
+        macro("u_part0", "dmsc_part", "R0", 0.0, parts_north, part),
+        macro("u_part1", "dmsc_part", "MY", 2060.16, parts_north, part),
+        macro("u_part2", "dmsc_part", "MX", 0.0, 0.0, part),
+        macro("u_part3", "dmsc_part", "R180", 2060.16, 0.0, part),
+    ]
+    for index, x in enumerate(columns):
+        macros.append(macro(f"u_linebuf/south{index}", "RM_IHPSG13_1P_1024x64_c2_bm_bist", "R0", x, south_y, BUFFER))
+        macros.append(macro(f"u_linebuf/north{index}", "RM_IHPSG13_1P_1024x64_c2_bm_bist", "MX", x, north_y, BUFFER))
+    under = [[21.28, 1600.24], [2480.24, 4059.2]]
+    profile = [40, 70, 95, 124, 118, 80, 45]
+    cuts = [[21.28, 400.0, profile[0]], [400.0, 805.76, profile[1]], [805.76, 1200.0, profile[2]],
+            [1200.0, under[0][1], profile[3]], [under[1][0], 2900.0, profile[4]], [2900.0, 3600.0, profile[5]],
+            [3600.0, under[1][1], profile[6]]]
+    chains = [{"from": f"scan_in[{index}]", "to": f"scan_out[{index}]", "length": 0, "last": "",
+               "through": [f"u_part{index // 4}/scan_out[{index % 4}]"]} for index in range(16)]
+    chains += [{"from": f"scan_in[{index}]", "to": f"scan_out[{index}]", "length": 10, "last": f"u_seq/state{index}_reg",
+                "through": []} for index in range(16, 20)]
+    return {
+        "level": "dmsc_top",
+        "die": [0.0, 0.0, width, height],
+        "core": [0.0, 0.0, width, height],
+        "signal_layers": ["Metal2", "TopMetal1"],
+        "manufacturing_grid": 0.005,
+        "macros": macros,
+        "cells": [[600.0, 1013.04, 602.88, 1016.82, "sg13g2_nand2_1"], [2036.16, 1200.78, 2041.92, 1204.56, "sg13g2_sdfrbpq_1"],
+                  [2030.4, 500.22, 2035.2, 504.0, "sg13g2_buf_4"]],
+        "cell_area": 451200.0,
+        "plain_flops": 0,
+        "scan_flops": 40,
+        "blockages": [],
+        "regions": [{"name": "plain_channel_north", "type": "EXCLUSIVE", "box": [2020.32, parts_north, 2060.16, height]},
+                    {"name": "plain_channel_south", "type": "EXCLUSIVE", "box": [2020.32, 0.0, 2060.16, part[1]]}],
+        "rows": [[0.0, round(3.78 * row, 2), width, round(3.78 * (row + 1), 2)] for row in range(268, 471)],
+        "pins": [horizontal_pin("s_axis_tdata[0]", 0.0, 1400.28), horizontal_pin("m_axis_tdata[0]", width - 0.72, 1500.24),
+                 vertical_pin("clk", 2040.0, height, True), vertical_pin("csr_ack", 2030.4, height, True),
+                 vertical_pin("scan_in[0]", 2049.6, 0.0, False)],
+        "block_pins": [dict(vertical_pin("px_data[0]", x, y, downward), instance=name) for name, x, y, downward in
+                       (("u_part0", 1800.0, parts_north, False), ("u_part1", 2300.16, parts_north, False),
+                        ("u_part2", 1800.0, part[1], True), ("u_part3", 2300.16, part[1], True))],
+        "channels": [{"side": "north", "box": [21.28, 1738.17, 4059.2, parts_north], "cuts": copy.deepcopy(cuts)},
+                     {"side": "south", "box": [21.28, part[1], 4059.2, south_y], "cuts": copy.deepcopy(cuts)}],
+        "tracks": TOP_TRACKS,
+        "chains": chains,
+        "first_stages": ["u_core_reset/first_stage_reg"],
+    }
+
+
+def banks_partition():
+    tracks = [dict(track, count=count) for track, count in zip(TOP_TRACKS, (2407, 4208, 2407, 4208, 2407, 616, 253))]
+    return {
+        "level": "dmsc_part",
+        "die": [0.0, 0.0, 2020.32, 1011.1],
+        "core": [4.8, 3.78, 2015.52, 1005.48],
+        "signal_layers": ["Metal2", "Metal5"],
+        "manufacturing_grid": 0.005,
+        "macros": [macro(f"u_bank/g_bank{index}", "RM_IHPSG13_1P_2048x64_c2_bm_bist", "R0", x, 378.0, (784.48, 626.7),
+                         "LOCKED") for index, x in enumerate((4.8, 799.68))],
+        "cells": [[1700.16, 100.0, 1703.04, 103.78, "sg13g2_nand2_1"]],
+        "cell_area": 512058.2,
+        "plain_flops": 0,
+        "scan_flops": 40,
+        "blockages": [],
+        "regions": [],
+        "rows": [],
+        "pins": [vertical_pin("px_data[0]", 1800.0, 0.0, False),
+                 {"name": "VDD", "use": "POWER", "layer": "TopMetal1", "box": [1952.3, 3.15, 1957.3, 1005.7]},
+                 {"name": "VSS", "use": "GROUND", "layer": "TopMetal1", "box": [1977.3, 3.15, 1982.3, 1005.7]}],
+        "block_pins": [],
+        "channels": [],
+        "tracks": tracks,
+        "chains": [{"from": f"scan_in[{index}]", "to": f"scan_out[{index}]", "length": 10, "last": f"u_stats/sum{index}_reg",
+                    "through": []} for index in range(4)],
+        "first_stages": [],
+    }
+
+
+def set_cell_area(value):
+    def edit(facts):
+        facts["cell_area"] = value
+    return edit
+
+
+def lower_south_row(distance):
+    def edit(facts):
+        for item in facts["macros"]:
+            if "south" in item["name"]:
+                item["box"][1] = round(item["box"][1] - distance, 3)
+                item["box"][3] = round(item["box"][3] - distance, 3)
+        for channel in facts["channels"]:
+            if channel["side"] == "south":
+                channel["box"][3] = round(channel["box"][3] - distance, 3)
+    return edit
+
+
+def crowd_south_channel(nets):
+    def edit(facts):
+        for channel in facts["channels"]:
+            if channel["side"] == "south":
+                channel["cuts"][3][2] = nets
+    return edit
+
+
+def close_centre(gap):
+    def edit(facts):
+        shift = (880.0 - gap) / 2
+        for item in facts["macros"]:
+            if item["master"].startswith("RM_IHPSG13"):
+                step = shift if item["box"][0] < 2040.0 else -shift
+                item["box"][0] = round(item["box"][0] + step, 3)
+                item["box"][2] = round(item["box"][2] + step, 3)
+    return edit
+
+
+def raise_die(distance):
+    def edit(facts):
+        facts["die"][3] = round(facts["die"][3] + distance, 3)
+        facts["core"][3] = facts["die"][3]
+    return edit
+
+
+# name, level, facts, edit, the text that the check's failure must show (none: it must pass)
+FACTS_CASES = [
+    ("top_pairs", "dmsc_top", pairs_top, None, None),
+    ("partition_banks", "dmsc_part", banks_partition, None, None),
+    # Taken one by one, the halos would leave 43.7% here and the partition 44.7%, inside the band.
+    ("top_halos_shared", "dmsc_top", pairs_top, set_cell_area(373100.0), "utilization 41.5% outside 50.0 +/- 8.0"),
+    ("partition_halos_shared", "dmsc_part", banks_partition, set_cell_area(435000.0),
+     "utilization 43.5% outside 52.0 +/- 8.0"),
+    ("top_channel_crowded", "dmsc_top", pairs_top, crowd_south_channel(293),
+     "south logic channel 30.24 um deep gives 190 tracks to 293 nets"),
+    ("top_channel_shallow", "dmsc_top", pairs_top, lower_south_row(22.68),
+     "south logic channel 7.56 um deep gives 82 tracks to 124 nets"),
+    ("top_centre_narrow", "dmsc_top", pairs_top, close_centre(50.0), "spine 30.0 um of placeable width"),
+    ("top_die_off_rows", "dmsc_top", pairs_top, raise_die(1.89), "not a whole number of 3.78 um rows"),
+]
+
+
+def judge(name, result, text):
+    if text is None:
+        if result.returncode == 0 and "PASS" in result.stdout:
+            return True, f"PASS {name}: the check passed as it should"
+        return False, f"FAIL {name}: exit {result.returncode} on a good input\n" + result.stdout[-2000:]
+    shown = text in result.stdout
+    if result.returncode != 0 and shown:
+        return True, f"PASS {name}: the check failed as it should"
+    return False, f"FAIL {name}: exit {result.returncode}, '{text}' {'shown' if shown else 'not shown'}\n" \
+        + result.stdout[-2000:]
+
+
+def run_facts_case(out, name, level, build, edit, text):
+    facts = build()
+    if edit:
+        edit(facts)
+    path = out / f"{name}.json"
+    path.write_text(json.dumps(facts))
+    result = subprocess.run([sys.executable, "flow/check_floorplan.py", level, str(path)],
+                            capture_output=True, text=True, check=False)
+    return judge(name, result, text)
+
+
+def run_flow_case(build, threads, level, case, checker, text):
     out = build / "cases"
     log = out / f"{case}.log"
-    threads = str(max(1, int(os.environ.get("THREADS", "8")) // SESSIONS))
     env = dict(os.environ, LEVEL=level, BUILD_DIR=str(build), SDC=f"constraints/{level}.func.sdc",
                DATABASE=str(build / "3_1_global_place.odb"), FLOW_DIR="flow",
-               TECH_DIR=os.environ.get("TECH_DIR", "build/tech"), THREADS=threads)
+               TECH_DIR=os.environ.get("TECH_DIR", "build/tech"), THREADS=str(threads))
     if case.endswith(".sdc"):
         env["SDC"] = str(CASES / case)
     else:
@@ -55,27 +247,32 @@ def run_case(builds, level, case, checker, text):
         script = "floorplan_facts.tcl"
         command = [sys.executable, "flow/check_floorplan.py", level, str(facts)]
     with open(log, "w") as handle:
-        subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, f"flow/common/{script}"],
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), f"flow/common/{script}"],
                        env=env, stdout=handle, stderr=subprocess.STDOUT, check=False, timeout=1800)
     result = subprocess.run(command, capture_output=True, text=True, check=False)
-    shown = text in result.stdout
-    if result.returncode != 0 and shown:
-        return True, f"PASS {level} {case}: the check failed as it should"
-    return False, f"FAIL {level} {case}: exit {result.returncode}, '{text}' {'shown' if shown else 'not shown'}\n" \
-        + result.stdout[-2000:]
+    return judge(f"{level} {case}", result, text)
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: test_flow_checks.py BUILD_DIR_OF_DMSC_PART BUILD_DIR_OF_DMSC_TOP")
-    builds = {"dmsc_part": Path(sys.argv[1]), "dmsc_top": Path(sys.argv[2])}
-    for build in builds.values():
-        (build / "cases").mkdir(parents=True, exist_ok=True)
-    missing = [case for _, case, _, _ in FLOW_CASES if not (CASES / case).is_file()]
-    if missing:
-        sys.exit(f"test_flow_checks.py: missing cases {missing}")
-    with ThreadPoolExecutor(max_workers=SESSIONS) as pool:
-        results = list(pool.map(lambda case: run_case(builds, *case), FLOW_CASES))
+    if len(sys.argv) != 3 or sys.argv[1] not in ("facts", "dmsc_part", "dmsc_top"):
+        sys.exit("usage: test_flow_checks.py facts WORK_DIR | dmsc_part|dmsc_top BUILD_DIR_OF_THE_LEVEL")
+    kind, folder = sys.argv[1], Path(sys.argv[2])
+    out = folder if kind == "facts" else folder / "cases"
+    out.mkdir(parents=True, exist_ok=True)
+    if kind == "facts":
+        results = [run_facts_case(out, *case) for case in FACTS_CASES]
+    else:
+        cases = [case for case in FLOW_CASES if case[0] == kind]
+        missing = [case for _, case, _, _ in cases if not (CASES / case).is_file()]
+        if missing:
+            sys.exit(f"test_flow_checks.py: missing cases {missing}")
+
+        # Sessions share the thread budget, one thread each at the least.
+        budget = int(os.environ.get("THREADS", "8"))
+        sessions = max(1, min(4, budget))
+        threads = max(1, budget // sessions)
+        with ThreadPoolExecutor(max_workers=sessions) as pool:
+            results = list(pool.map(lambda case: run_flow_case(folder, threads, *case), cases))
     for _, message in results:
         print(message)
     passed = sum(1 for ok, _ in results if ok)

@@ -89,6 +89,114 @@ foreach inst [$block getInsts] {
 }
 lappend items "\"block_pins\": \[[join $block_pins {, }]\]"
 
+# LOGIC CHANNELS
+# Each row of line buffers faces the partitions across a channel, from the row's pin edge (halo
+# included) to their edge and over the row's x-extent. A net is counted at a vertical cut through a
+# buffer of the row when it has pins on both sides of the cut, taken at their centres, and its pins'
+# box reaches into the channel's height. Routes are not known here, so a net that could pass between
+# two buffers or round the band counts too.
+set parts {}
+set buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[string match RM_IHPSG13_* [$master getName]]} { lappend buffers $inst } else { lappend parts $inst }
+}
+
+set rows_of_buffers {}
+if {[llength $parts]} {
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    set pin_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+      incr count
+    }
+    if {$count && $pin_y / $count < ([$box yMin] + [$box yMax]) / 2.0} {
+      dict lappend rows_of_buffers [list south [$box yMin]] $box
+    } else {
+      dict lappend rows_of_buffers [list north [$box yMax]] $box
+    }
+  }
+}
+
+set spans {}
+if {[dict size $rows_of_buffers]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set pin [$term getBBox]
+      lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      lappend ys [$pin yMin] [$pin yMax]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs 0] == [lindex $xs end]} continue
+    lappend spans [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]]
+  }
+}
+
+set core [$block getCoreArea]
+set channels {}
+foreach key [lsort [dict keys $rows_of_buffers]] {
+  lassign $key side edge
+  set boxes [dict get $rows_of_buffers $key]
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set facing [expr {$side eq "south" ? [$core yMin] : [$core yMax]}]
+  foreach part $parts {
+    set box [$part getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    if {$side eq "south" && [$box yMax] <= $edge} { set facing [expr {max($facing, [$box yMax])}] }
+    if {$side eq "north" && [$box yMin] >= $edge} { set facing [expr {min($facing, [$box yMin])}] }
+  }
+  set low [expr {min($edge, $facing)}]
+  set high [expr {max($edge, $facing)}]
+
+  # Net count on each stretch between pin positions, through the buffers' widths only
+  set events {}
+  foreach span $spans {
+    lassign $span west east bottom top
+    if {$top < $low || $bottom > $high} continue
+    lappend events [list $west 1] [list $east -1]
+  }
+  set events [lsort -integer -index 0 $events]
+  set under [lsort -integer -index 0 [lmap box $boxes {list [$box xMin] [$box xMax]}]]
+  set cuts {}
+  set count 0
+  set from [lindex $under 0 0]
+  set index 0
+  while {$from < $right} {
+    while {$index < [llength $events] && [lindex $events $index 0] <= $from} {
+      incr count [lindex $events $index 1]
+      incr index
+    }
+    set to [expr {$index < [llength $events] ? min([lindex $events $index 0], $right) : $right}]
+    foreach span $under {
+      lassign $span start end
+      set start [expr {max($start, $from)}]
+      set end [expr {min($end, $to)}]
+      if {$start >= $end} continue
+      set last [lindex $cuts end]
+      if {[llength $last] && [lindex $last 1] == $start && [lindex $last 2] == $count} {
+        lset cuts end 1 $end
+      } else {
+        lappend cuts [list $start $end $count]
+      }
+    }
+    set from $to
+  }
+  set cuts [lmap cut $cuts {format "\[%s, %s, %d\]" [um [lindex $cut 0]] [um [lindex $cut 1]] [lindex $cut 2]}]
+  lappend channels "{\"side\": \"$side\", \"box\": \[[um $left], [um $low], [um $right], [um $high]\], \"cuts\": \[[join $cuts {, }]\]}"
+}
+lappend items "\"channels\": \[[join $channels {, }]\]"
+
 # ROUTING TRACKS
 # Origin, step and count of each layer's tracks. A grid that is not evenly spaced has step 0.
 set tracks {}
