@@ -175,6 +175,17 @@ Between frames a sample with ``s_axis_tuser`` low is taken and discarded, and th
 A sample with ``s_axis_tuser`` high inside a frame is held until the current frame has been completed with zero samples and padded, and then starts the next frame (SOF_EARLY).
 ``s_axis_tlast`` is checked against the count of W and only sets EOL_ERR when it differs.
 
+A frame occupies the sequencer for (H + 10)(W + 64) advances, its line gaps and padding rows included.
+"Inside a frame" means before the frame's last sample has been taken.
+The first sample of the next frame may be offered as soon as that last sample has been taken.
+It waits in the input FIFO, ``s_axis_tready`` falls once the FIFO holds 4 samples, and the sample starts the next frame when the padding has ended, with no status bit (runs ``workload``, which sends two frames back to back, and ``enable``, which offers a frame during the previous one's padding and reads STATUS as 0 afterwards).
+A sample with ``s_axis_tuser`` low offered after a frame's last sample waits in the FIFO in the same way and is discarded with DROPPED when the padding has ended.
+No bench run offers such a sample before the padding ends, since ``malformed`` sends its stray samples only once the previous frame is complete.
+
+While ``s_axis_tready`` is low for a disabled engine, no sample is taken, so none is dropped.
+A set with enable 0 that lands during a frame leaves ``s_axis_tready`` high until that frame has ended, so up to 4 samples of the next frame enter the FIFO.
+They start that frame once a set with enable 1 is active (run ``enable``).
+
 Pixel output
 ------------
 
@@ -186,6 +197,12 @@ Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata``, ``m_axis_tu
 The engine then stops advancing within the 3 entries of the skid buffer, so no pixel is lost and the values do not change, and ``s_axis_tready`` falls once the input FIFO is full.
 With ``m_axis_tready`` high and a sample available on every clock the output delivers each line of W pixels on W consecutive clocks.
 
+``m_axis_tuser`` and ``m_axis_tlast`` are low in every clock where ``m_axis_tvalid`` is low.
+``m_axis_tdata`` has no defined value then, and in simulation it is unknown until the skid buffer's first write, since the buffer's data has no reset.
+No bench run checks either rule, because the bench reads the output only on taken beats.
+
+An assertion of ``rst_n`` takes ``m_axis_tvalid`` low at once, even while a beat is offered and not taken, and that beat is lost (run ``reset_core``).
+
 Register port
 -------------
 
@@ -194,6 +211,7 @@ The master holds ``csr_req``, ``csr_we``, ``csr_addr`` and ``csr_wdata`` until i
 ``csr_ack`` is high for exactly one cycle per access.
 Reads return ``csr_rdata`` in the ``csr_ack`` cycle.
 An ordinary access raises ``csr_ack`` right after the edge where it starts, so the master sees it at the next rising edge.
+A next access presented at the acknowledging edge starts at the edge after it, so the port serves at most one access every two cycles (every run).
 APPLY and STATUS writes may wait longer, until their transfer to the core is done (see below).
 ``csr_ack`` is low while ``reg_rst_n`` is asserted, and a request held across the release is served once the register domain is out of reset.
 
@@ -257,49 +275,103 @@ Reads of unlisted addresses return 0 and writes to them are ignored.
 
 WIDTH and HEIGHT are stored with bits 1..0 cleared and limited to 16..2048 and 8..2048, so a value outside the range reads back as the nearest limit.
 Unused bits read as 0.
+Write data outside a register's bits is ignored, so a WIDTH or HEIGHT of 4096 or more is taken modulo 4096 before the limit (run ``config_idle``, which sets every unused bit of CTRL and FRAME_SIZE and random unused bits of GAIN).
+APPLY acts on bit 0 and STATUS on bits 2..0 only, and no bench run writes their other bits.
 
 Reading a register returns the register-side set, not the set the core is running on.
 BUSY is high from an apply until its handshake has returned to idle, and while a replay is waiting or in flight.
-A write of 0 to APPLY does nothing and is acknowledged at once.
+A write of 0 to APPLY does nothing and is acknowledged at once (run ``config_idle``).
+A write to STATUS with bits 2..0 all 0 does nothing and is acknowledged at once.
+No bench run covers it.
+
+STATUS is read through a two-stage synchronizer on ``reg_clk``, so a read may see a flag that the core has set or cleared up to four ``reg_clk`` edges late.
+No bench run checks that delay, since ``malformed`` reads STATUS only after each frame has ended.
+
+In the first two ``reg_clk`` cycles after the register domain leaves reset, BUSY reads 1 and STATUS reads 0 whatever their state, because the synchronizers of the core's acknowledge and flags restart from their reset values.
+An APPLY started in those cycles is held until they have passed.
+No bench run covers this, since ``reset_reg`` and ``powerup`` read BUSY and STATUS only many cycles after the release.
 
 Where requests meet
 -------------------
 
+The last column names the bench run that covers each case.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
    * - case
      - outcome
+     - bench run
    * - register write during a transfer
      - lands in the register-side set only; the set in flight is unchanged
+     - ``config_frame`` shows the write reaching the core with the next APPLY; no run observes the set in flight, since the next APPLY replaces it
+   * - register read while a transfer runs, or after a register reset while the core runs on an older set
+     - returns the register-side set, never the pending or active set
+     - ``reset_reg`` reads the defaults after a register reset; no run reads a set register while a transfer runs
    * - APPLY while a transfer is in flight
      - ``csr_ack`` is held until the handshake is idle, then the new set is copied and sent
+     - ``config_frame``
+   * - APPLY while a replay waits or runs after a core reset
+     - held like any APPLY behind a transfer, or sent in place of the replay if it arrives first; the core ends on the newer set
+     - none
    * - APPLY while the core is in reset
      - acknowledged at once; the set is sent when the core leaves reset
+     - ``reset_core``
+   * - APPLY in the first two cycles of the register domain after a register reset
+     - held until the core's acknowledge has been seen low
+     - none
+   * - STATUS write while the core is in reset
+     - acknowledged at once; the core reset has cleared every flag
+     - ``reset_core``
+   * - ``rst_n`` asserted while a STATUS write waits for its handshake
+     - acknowledged at once; the core reset clears every flag
+     - none
+   * - ``reg_rst_n`` asserted while a STATUS write waits for its handshake
+     - the access ends without ``csr_ack``; the flags are cleared if the core had seen the request, and kept otherwise
+     - none
    * - two applies before a frame start
      - the later set replaces the earlier in the pending set; the frame runs on the later one
+     - ``config_frame``
    * - apply landing in the pending set during a frame
      - becomes active when that frame has ended
+     - ``config_frame``, ``enable``
    * - apply landing while no frame is in progress
      - becomes active on the next clock
+     - ``config_frame``, ``config_idle``
    * - pending set landing on the clock of a frame's first sample
      - the frame runs on the new set
-   * - write to STATUS on the clock that an error event arrives
-     - the order is free; the bit may stay set or be cleared
+     - none lands it on exactly that clock; ``config_frame`` covers a set that is pending when the next frame's first sample is taken
+   * - error event in the clock where the core clears that STATUS bit
+     - the bit stays set; the register port cannot place its write on a given ``clk`` edge, so a read after the write may return the bit set or cleared
+     - none
    * - read of STATUS after a write to it
-     - returns the cleared bits as 0, because the write is acknowledged only after the core has cleared them
+     - returns the cleared bits as 0, unless an event has set them again, because the write is acknowledged only after the core has cleared them
+     - ``malformed``
    * - ``m_axis_tready`` low mid-line, in the line gap or during padding
      - the engine stops advancing; no data is lost or changed
+     - ``stalls``
+   * - ``rst_n`` asserted while a beat is offered on ``m_axis``
+     - ``m_axis_tvalid`` falls at once and the beat is lost
+     - ``reset_core``
+   * - ``rst_n`` asserted while a sample is offered on ``s_axis``
+     - ``s_axis_tready`` falls at once and the sample is not taken
+     - ``reset_core``
    * - ``s_axis_tuser`` in the first clock after ``rst_n`` releases
      - the sample is taken once ``s_axis_tready`` rises and starts a frame on the default set
+     - ``reset_core``
    * - ``s_axis_tuser`` in the first clock after ``reg_rst_n`` releases
      - no effect on the pixel path; the frame starts on the active set
-   * - ``csr_req`` in the first cycle after ``reg_rst_n`` releases
-     - served once the register domain is out of reset
+     - ``reset_reg`` holds the register reset across a frame start; no run places the start at the release
+   * - ``csr_req`` held across the release of ``reg_rst_n``
+     - not served in reset; served once the register domain is out of reset
+     - ``reset_reg`` holds a read across the release and presents one in the first cycle after it; no run holds a write
    * - ``rst_n`` asserted during a transfer
      - the transfer is dropped and replayed after the core reset, if the valid flag is set
+     - ``reset_core``
    * - ``reg_rst_n`` asserted during a transfer
      - the core keeps its sets; the transfer is either complete or not captured
+     - ``reset_reg``
 
 Partition ports
 ---------------
@@ -357,3 +429,6 @@ Partition ports
      - scan chains
 
 The broadcast fields and the ``LATENCY`` from a word to its pixel on ``px_data`` are defined in the specification under *Broadcast rows*.
+``px_data`` holds a defined pixel only ``LATENCY`` advances after a word of an output position, and may hold anything in other clocks.
+The partition does not read ``test_mode``, which keeps its test ports equal to the top's.
+The bench sees the partitions only through the top's output beats.
