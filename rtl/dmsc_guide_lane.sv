@@ -12,6 +12,9 @@ module dmsc_guide_lane (
     word <= rdata;
   end
 
-  assign sample = word[16*lane +: 16];
+  // Lane l of bit b is word bit 4b + l (dmsc_linebuf)
+  for (genvar b = 0; b < 16; b++) begin : g_bit
+    assign sample[b] = word[4*b + lane];
+  end
 
 endmodule

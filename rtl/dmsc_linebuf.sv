@@ -21,15 +21,12 @@ module dmsc_linebuf
   localparam int RAW_MACROS = 2;
   localparam int GUIDE_MACROS = 6;
 
-  logic [2:0] raw_lane_clk;
-  logic raw_word_clk;
   logic even_clk;
   logic odd_clk;
   logic [RAW_MACROS-1:0] raw_enable;
   logic raw_write;
   logic [9:0] raw_addr;
-  logic [63:0] raw_wdata;
-  logic [2:0][15:0] raw_lanes;
+  logic [RAW_MACROS-1:0][63:0] raw_wdata;
   logic [RAW_MACROS-1:0][63:0] raw_rdata;
   logic [RAW_MACROS-1:0][63:0] even_word;       // slots 0 and 2
   logic [RAW_MACROS-1:0][63:0] odd_word;        // slots 1 and 3
@@ -43,14 +40,11 @@ module dmsc_linebuf
   logic raw_write_row;
   logic [1:0] raw_write_slot;
 
-  logic [2:0] guide_lane_clk;
-  logic guide_word_clk;
   logic [GUIDE_MACROS-1:0] guide_read_clk;
   logic [GUIDE_MACROS-1:0] guide_enable;
   logic guide_write;
   logic [9:0] guide_addr;
-  logic [63:0] guide_wdata;
-  logic [2:0][15:0] guide_lanes;
+  logic [GUIDE_MACROS-1:0][63:0] guide_wdata;
   logic [GUIDE_MACROS-1:0][63:0] guide_rdata;
   logic [GUIDE_MACROS-1:0][15:0] guide_sample;
 
@@ -58,6 +52,22 @@ module dmsc_linebuf
   logic guide_write_row;
   logic [3:0] guide_read_slot;
   logic [3:0] guide_select_slot;
+
+  // A word holds four 16-bit lanes interleaved, lane l of bit b at word bit 4b + l. The macros'
+  // data pins run in bit order along their edge, so each lane select reads four neighbouring pins.
+  function automatic logic [63:0] interleave(logic [3:0][15:0] lanes);
+    for (int b = 0; b < 16; b++) begin
+      for (int l = 0; l < 4; l++) begin
+        interleave[4*b + l] = lanes[l][b];
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] lane_of(logic [63:0] word, logic [1:0] lane);
+    for (int b = 0; b < 16; b++) begin
+      lane_of[b] = word[4*b + lane];
+    end
+  endfunction
 
   // Guide row r - 8 sits four slots ahead of row r in the twelve-row ring
   function automatic logic [3:0] out_slot(logic [3:0] slot);
@@ -102,29 +112,37 @@ module dmsc_linebuf
   end
 
   // RAW WRITE WORD
-  // Lanes and words take clock gates enabled by their loads, so they need no hold path.
-  for (genvar lane = 0; lane < 3; lane++) begin : g_raw_lane
-    dmsc_clock_gate u_lane_gate (
+  // Each macro has write registers of its own, so that they sit beside its pins and only the
+  // 16-bit sample runs out to each row. They load only in the rows that their macro takes. Lanes
+  // and words take clock gates enabled by their loads, so they need no hold path.
+  for (genvar m = 0; m < RAW_MACROS; m++) begin : g_raw_write
+    logic [2:0] lane_clk;
+    logic word_clk;
+    logic [2:0][15:0] lanes;
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      dmsc_clock_gate u_lane_gate (
+        .clk(pipe_clk),
+        .enable(gained_position.col[1:0] == 2'(lane) && raw_write_slot[1] == 1'(m)),
+        .test_enable(scan_en),
+        .gated_clk(lane_clk[lane])
+      );
+
+      always_ff @(posedge lane_clk[lane]) begin
+        lanes[lane] <= gained;
+      end
+    end
+
+    dmsc_clock_gate u_word_gate (
       .clk(pipe_clk),
-      .enable(gained_position.col[1:0] == 2'(lane)),
+      .enable(read_position.col[1:0] == 2'd2 && raw_write_row && raw_write_slot[1] == 1'(m)),
       .test_enable(scan_en),
-      .gated_clk(raw_lane_clk[lane])
+      .gated_clk(word_clk)
     );
 
-    always_ff @(posedge raw_lane_clk[lane]) begin
-      raw_lanes[lane] <= gained;
+    always_ff @(posedge word_clk) begin
+      raw_wdata[m] <= interleave({gained, lanes[2], lanes[1], lanes[0]});
     end
-  end
-
-  dmsc_clock_gate u_raw_word_gate (
-    .clk(pipe_clk),
-    .enable(read_position.col[1:0] == 2'd2 && raw_write_row),
-    .test_enable(scan_en),
-    .gated_clk(raw_word_clk)
-  );
-
-  always_ff @(posedge raw_word_clk) begin
-    raw_wdata <= {gained, raw_lanes[2], raw_lanes[1], raw_lanes[0]};
   end
 
   // RAW MACROS
@@ -148,7 +166,7 @@ module dmsc_linebuf
       .enable(raw_enable[m]),
       .write(raw_write),
       .addr(raw_addr),
-      .wdata(raw_wdata),
+      .wdata(raw_wdata[m]),
       .wmask('1),
       .rdata(raw_rdata[m]),
       .scan_en(scan_en)
@@ -164,9 +182,9 @@ module dmsc_linebuf
 
     // The even word arrives one advance ahead of the odd word, so its lane waits one stage
     always_ff @(posedge pipe_clk) begin
-      even_lane[m] <= even_word[m][16*gained_position.col[1:0] +: 16];
+      even_lane[m] <= lane_of(even_word[m], gained_position.col[1:0]);
       even_delay[m] <= even_lane[m];
-      odd_lane[m] <= odd_word[m][16*lane_position.col[1:0] +: 16];
+      odd_lane[m] <= lane_of(odd_word[m], lane_position.col[1:0]);
     end
 
     assign ring_rows[2*m] = even_delay[m];
@@ -248,28 +266,35 @@ module dmsc_linebuf
   end
 
   // GUIDE WRITE WORD
-  for (genvar lane = 0; lane < 3; lane++) begin : g_guide_lane
-    dmsc_clock_gate u_lane_gate (
+  // Write registers of each macro's own, as for the raw ring
+  for (genvar m = 0; m < GUIDE_MACROS; m++) begin : g_guide_write
+    logic [2:0] lane_clk;
+    logic word_clk;
+    logic [2:0][15:0] lanes;
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      dmsc_clock_gate u_lane_gate (
+        .clk(pipe_clk),
+        .enable(guide_position.col[1:0] == 2'(lane) && guide_position.guide_slot[3:1] == 3'(m)),
+        .test_enable(scan_en),
+        .gated_clk(lane_clk[lane])
+      );
+
+      always_ff @(posedge lane_clk[lane]) begin
+        lanes[lane] <= guide;
+      end
+    end
+
+    dmsc_clock_gate u_word_gate (
       .clk(pipe_clk),
-      .enable(guide_position.col[1:0] == 2'(lane)),
+      .enable(guide_position.col[1:0] == 2'd3 && guide_write_row && guide_position.guide_slot[3:1] == 3'(m)),
       .test_enable(scan_en),
-      .gated_clk(guide_lane_clk[lane])
+      .gated_clk(word_clk)
     );
 
-    always_ff @(posedge guide_lane_clk[lane]) begin
-      guide_lanes[lane] <= guide;
+    always_ff @(posedge word_clk) begin
+      guide_wdata[m] <= interleave({guide, lanes[2], lanes[1], lanes[0]});
     end
-  end
-
-  dmsc_clock_gate u_guide_word_gate (
-    .clk(pipe_clk),
-    .enable(guide_position.col[1:0] == 2'd3 && guide_write_row),
-    .test_enable(scan_en),
-    .gated_clk(guide_word_clk)
-  );
-
-  always_ff @(posedge guide_word_clk) begin
-    guide_wdata <= {guide, guide_lanes[2], guide_lanes[1], guide_lanes[0]};
   end
 
   // GUIDE MACROS
@@ -279,7 +304,7 @@ module dmsc_linebuf
       .enable(guide_enable[m]),
       .write(guide_write),
       .addr(guide_addr),
-      .wdata(guide_wdata),
+      .wdata(guide_wdata[m]),
       .wmask('1),
       .rdata(guide_rdata[m]),
       .scan_en(scan_en)

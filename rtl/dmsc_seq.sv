@@ -46,7 +46,13 @@ module dmsc_seq
 
   logic [11:0] width;
   logic [11:0] height;
-  logic line_end;
+  logic line_end;                               // x = W + G - 1
+  logic last_row;                               // y = H + 9
+  logic live_col;                               // x < W
+  logic input_row;                              // y < H
+  logic last_col;                               // x = W - 1
+  logic before_last_col;                        // x < W - 1
+  logic before_last_row;                        // y < H - 1
   logic frame_end;
   logic sample_position;
   logic start_early;
@@ -64,14 +70,15 @@ module dmsc_seq
 
   position_t current;
 
+  localparam logic [6:0] START_COMPARES = 7'b0011011;  // at (0, 0)
+
   // FRAME CONSTANTS
   assign width = {frame_width_tiles, 2'b00};
   assign height = {frame_height_tiles, 2'b00};
 
   // POSITION
-  assign line_end = col == width + 12'(G - 1);
-  assign frame_end = line_end && row == height + 12'(PAD_ROWS - 1);
-  assign sample_position = row < height && col < width;
+  assign frame_end = line_end && last_row;
+  assign sample_position = input_row && live_col;
 
   // THIS ADVANCE
   assign head = fifo[read_pointer];
@@ -82,7 +89,7 @@ module dmsc_seq
   assign push = s_axis_tvalid && s_axis_tready;
 
   assign events[SOF_EARLY] = start_early;
-  assign events[EOL_ERR] = take && head.last != (col == width - 12'd1);
+  assign events[EOL_ERR] = take && head.last != last_col;
   assign events[DROPPED] = discard;
 
   // STATE AFTER THIS CLOCK
@@ -98,8 +105,8 @@ module dmsc_seq
   // A sample pushed on this clock is not counted, which keeps the input port out of the
   // decision and still gives one advance per clock once a sample waits in the FIFO.
   // The next position is compared through the present one, so the compares do not wait for the increment.
-  assign col_next_live = advance ? line_end || col < width - 12'd1 : col < width;
-  assign row_next_input = advance && line_end ? frame_end || row < height - 12'd1 : row < height;
+  assign col_next_live = advance ? line_end || before_last_col : live_col;
+  assign row_next_input = advance && line_end ? frame_end || before_last_row : input_row;
   assign needs_sample_next = row_next_input && col_next_live && !flush_next;
 
   always_comb begin
@@ -135,6 +142,28 @@ module dmsc_seq
     end
   end
 
+  // POSITION COMPARES
+  // The compares with the frame size are registered, to keep the frame-size select, which follows
+  // in_frame, off the paths to s_axis_tready and the FIFO count. The size on the inputs is the one the
+  // next position runs on, since the active set takes the pending one on the clock that starts a frame
+  // and holds it to the frame's end. Outside a frame the position is (0, 0), and the register file's
+  // lower size limits fix every compare there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {line_end, last_row, live_col, input_row, last_col, before_last_col, before_last_row} <= START_COMPARES;
+    end else if (!in_frame_next) begin
+      {line_end, last_row, live_col, input_row, last_col, before_last_col, before_last_row} <= START_COMPARES;
+    end else begin
+      line_end <= col_next == width + 12'(G - 1);
+      last_row <= row_next == height + 12'(PAD_ROWS - 1);
+      live_col <= col_next < width;
+      input_row <= row_next < height;
+      last_col <= col_next == width - 12'd1;
+      before_last_col <= col_next < width - 12'd1;
+      before_last_row <= row_next < height - 12'd1;
+    end
+  end
+
   // FRAME STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,8 +196,8 @@ module dmsc_seq
     current.last_tile_col = 9'(frame_width_tiles - 10'd1);
     current.last_tile_row = 9'(frame_height_tiles - 10'd1);
     current.guide_slot = guide_slot;
-    current.live_col = col < width;
-    current.input_row = row < height;
+    current.live_col = live_col;
+    current.input_row = input_row;
     current.ring_row = row < height + 12'd2;
     current.kernel_row = row >= 12'd2 && row < height + 12'd2;
     current.out_row = row >= 12'(PAD_ROWS) && row < height + 12'(PAD_ROWS);
@@ -176,7 +205,7 @@ module dmsc_seq
     current.top_row1 = row == 12'd3;
     current.first_col = col == 12'd0;
     current.second_col = col == 12'd1;
-    current.last_col = col == width - 12'd1;
+    current.last_col = last_col;
     current.out_first_row = row == 12'(PAD_ROWS);
   end
 
