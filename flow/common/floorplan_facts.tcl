@@ -213,8 +213,8 @@ foreach grid [$block getTrackGrids] {
 lappend items "\"tracks\": \[[join $tracks {, }]\]"
 
 # SCAN CHAINS
-# Each chain is traced from its scan input through repair buffers, the flops' SCD and Q pins and
-# the partitions' scan pins of the same index to a scan output.
+# Each chain is traced from its scan input through repair buffers, lockup latches, the flops' SCD
+# and Q pins and the partitions' scan pins of the same index to a scan output.
 proc next_in_chain {net} {
   set queue [list $net]
   set seen {}
@@ -232,7 +232,8 @@ proc next_in_chain {net} {
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[\d+\])$} [[$iterm getMTerm] getName] -> index]} {
         return [list block [$inst findITerm scan_out$index]]
       }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || ([string match sg13g2_dllrq_* $master] && [[$iterm getMTerm] getName] eq "D")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }

@@ -78,8 +78,9 @@ def main():
     for chain in level_chains:
         if chain["inverted"]:
             fail(f"chain scan_out[{chain['scan_out']}] inverts, which the bench does not expect")
-        print(f"chain scan_in[{chain['scan_in']}] to scan_out[{chain['scan_out']}]: {chain['length']} registers, "
-              f"clock {' '.join(chain['clocks'])}")
+        latches = f", {len(chain['latches'])} lockup latches" if chain["latches"] else ""
+        print(f"chain scan_in[{chain['scan_in']}] to scan_out[{chain['scan_out']}]: {chain['length']} registers"
+              f"{latches}, clock {' '.join(chain['clocks'])}")
 
     # SHIFT SIMULATION
     os.makedirs(args.work, exist_ok=True)

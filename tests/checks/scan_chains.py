@@ -6,6 +6,7 @@ STORAGE = re.compile(r"sg13g2_(s?df|dl[hl]|dllr)\w*")
 PASSING = re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*")
 INVERTING = re.compile(r"sg13g2_inv\w*")
 CLOCK_PASSING = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)\w*")
+LOCKUP_LATCH = re.compile(r"sg13g2_dllrq\w*")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ]+|[{},]")
 
 
@@ -148,6 +149,8 @@ class Level:
             cell = instance["cell"]
             if SCAN_FLOP.fullmatch(cell) and driver[2] == "Q":
                 return ("flop", instance), inverted, path
+            if LOCKUP_LATCH.fullmatch(cell) and driver[2] == "Q":
+                return ("latch", instance), inverted, path
             if PASSING.fullmatch(cell) or INVERTING.fullmatch(cell):
                 if INVERTING.fullmatch(cell):
                     inverted = not inverted
@@ -155,6 +158,37 @@ class Level:
                 net = instance["pins"]["A"][0]
                 continue
             raise NetlistError(f"scan path reaches {cell} {instance['name']} pin {driver[2]}")
+
+    def clock_branch(self, net):
+        """The net that a clock gate or a port drives, through buffers, and whether inverters lie between."""
+        inverted = False
+        while not self.is_input(net):
+            driver = self.driver.get(net)
+            if driver is None:
+                raise NetlistError(f"clock net {net} has no driver")
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            if driver[0] != "cell" or not (PASSING.fullmatch(driver[1]["cell"]) or INVERTING.fullmatch(driver[1]["cell"])):
+                break
+            inverted ^= bool(INVERTING.fullmatch(driver[1]["cell"]))
+            net = driver[1]["pins"]["A"][0]
+        return net, inverted
+
+    def tied_high(self, net):
+        while True:
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "block":
+                return False
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            instance = driver[1]
+            if instance["cell"].startswith("sg13g2_tiehi") and driver[2] == "L_HI":
+                return True
+            if not PASSING.fullmatch(instance["cell"]):
+                return False
+            net = instance["pins"]["A"][0]
 
     def clock_root(self, net):
         while True:
@@ -182,9 +216,29 @@ def trace_chains(level, block_chains):
         clocks = set()
         blocks = []
         seen = set()
+        latches = []
+        latch = None
         while True:
             source, inversion, _ = level.trace_back(net)
             inverted ^= inversion
+            # A lockup latch must open on the low phase of the flop that feeds it, and never reset.
+            if latch is not None:
+                if source[0] != "flop":
+                    raise NetlistError(f"lockup latch {latch['name']} is not fed by a register")
+                if level.clock_branch(latch["pins"]["GATE_N"][0]) != level.clock_branch(source[1]["pins"]["CLK"][0]):
+                    raise NetlistError(f"lockup latch {latch['name']} is not clocked by the branch of "
+                                       f"{source[1]['name']}, which feeds it")
+                latch = None
+            if source[0] == "latch":
+                latch = source[1]
+                if latch["name"] in seen:
+                    raise NetlistError(f"chain of scan_out[{index}] loops at {latch['name']}")
+                seen.add(latch["name"])
+                latches.append(latch["name"])
+                if not level.tied_high(latch["pins"]["RESET_B"][0]):
+                    raise NetlistError(f"lockup latch {latch['name']} has RESET_B not tied high")
+                net = latch["pins"]["D"][0]
+                continue
             if source[0] == "port":
                 match = re.fullmatch(r"scan_in\[(\d+)\]", source[1])
                 if not match:
@@ -210,8 +264,9 @@ def trace_chains(level, block_chains):
                 raise NetlistError(f"register {instance['name']} has no scan enable")
             clocks.add(level.clock_root(instance["pins"]["CLK"][0]))
             net = instance["pins"]["SCD"][0]
-        chains.append({"scan_out": index, "scan_in": int(match.group(1)), "length": flops, "own": sorted(seen),
-                       "inverted": inverted, "clocks": sorted(clocks), "blocks": blocks})
+        chains.append({"scan_out": index, "scan_in": int(match.group(1)), "length": flops,
+                       "own": sorted(seen - set(latches)), "latches": latches, "inverted": inverted,
+                       "clocks": sorted(clocks), "blocks": blocks})
     return chains
 
 
@@ -219,6 +274,7 @@ def unchained(module, chains):
     chained = set()
     for chain in chains:
         chained.update(chain["own"])
+        chained.update(chain["latches"])
     return sorted(i["name"] for i in module["instances"] if STORAGE.fullmatch(i["cell"]) and i["name"] not in chained)
 
 
