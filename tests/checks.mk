@@ -84,8 +84,8 @@ check-power-idle: power-inputs
 PART_CTS_ODB ?= $(BUILD)/dmsc_part/4_cts.odb
 PART_FINAL_ODB ?= $(BUILD)/dmsc_part/6_final.odb
 TOP_FINAL_ODB ?= $(BUILD)/dmsc_top/6_final.odb
-PART_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/be2/signoff_*part*))
-TOP_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/be2/signoff_*top*))
+PART_SIGNOFF ?= $(BUILD)/signoff/dmsc_part
+TOP_SIGNOFF ?= $(BUILD)/signoff/dmsc_top
 SLOW_SPEF := parasitics/slow_1p08V_125C.spef
 FAST_SPEF := parasitics/fast_1p32V_m40C.spef
 

@@ -9,6 +9,32 @@ if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
   source $::env(EXTRA_TCL)
 }
 
+# FUNCTIONAL PATHS
+# The functional constraints still give the scan ports a budget, and the kit's scan flops check SCD
+# whatever SCE holds. With scan_en held at 0 every scan flop takes D and the tester is detached,
+# so the SCD checks are switched off and the paths to scan_out are set aside before the worst
+# paths are ranked. A scan flop whose SCE is not held at 0 stops the report.
+if {[info exists ::env(FUNCTIONAL_PATHS)] && $::env(FUNCTIONAL_PATHS)} {
+  set flops 0
+  foreach pin [get_pins -quiet -hierarchical */SCD] {
+    set flop [get_cells -of_objects $pin]
+    set enable [get_pins -of_objects $flop -filter "lib_pin_name == SCE"]
+    if {[llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "0"} {
+      error "SCE of [get_full_name $flop] is not held at 0"
+    }
+    set_disable_timing -from CLK -to SCD $flop
+    incr flops
+  }
+  set scan_outputs [get_ports -quiet scan_out*]
+  if {[llength $scan_outputs]} {
+    if {!$flops} {
+      error "scan outputs without scan flops"
+    }
+    set_false_path -to $scan_outputs
+  }
+  puts "functional paths: SCD checks off on $flops flops, [llength $scan_outputs] scan outputs set aside"
+}
+
 # PARASITICS
 if {$::env(SPEF) eq ""} {
   estimate_parasitics -placement

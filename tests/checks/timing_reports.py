@@ -37,7 +37,8 @@ def run_path_timing(work, name, level, sdc, database, spef, report, extra_tcl=No
 
 
 def json_paths(path):
-    text = open(path).read()
+    # A warning that the timer gives while it reports lands in the report between the paths.
+    text = re.sub(r"(?m)^\[WARNING [A-Z]+-\d+\].*\n", "", open(path).read())
     paths = []
     for document in re.split(r'(?m)^(?=\{"checks")', text):
         if not document.strip():

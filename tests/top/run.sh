@@ -17,7 +17,7 @@ done
 HERE=$ROOT/tests/top
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TOP_FILES="dmsc_pkg dmsc_part_pkg dmsc_sync dmsc_reset_sync dmsc_clock_gate dmsc_sram_1024x64 dmsc_seq dmsc_gain
-  dmsc_linebuf dmsc_guide dmsc_bcast dmsc_merge dmsc_csr dmsc_cfg_cdc dmsc_top"
+  dmsc_linebuf dmsc_guide_lane dmsc_guide dmsc_bcast dmsc_merge dmsc_csr dmsc_cfg_cdc dmsc_top"
 MODELS="$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $HERE/sg13g2_slgcp_1.sv"
 VERILATOR="verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL"
 mkdir -p "$BUILD/stream" "$BUILD/csr" "$BUILD/real"

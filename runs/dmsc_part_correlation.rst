@@ -1,0 +1,274 @@
+dmsc_part: placement estimate against extraction
+=================================================
+
+The own correlation check times the partition's 200 worst setup paths twice on the routed
+database of ``dmsc_part_route_6`` (flow of commit 812fd8b, as rebuilt for ``signoff_part_6n``):
+once with ``estimate_parasitics -placement`` and the flow's wire RC, and once with the slow
+extraction of ``signoff_part_6n``. Each path's delay from the launching clock pin, or from the
+input port, must agree within 5%. The run recorded with route 6 found 52 of 200 paths over.
+Figures below come from the check as changed with this record, on those databases, unless they
+name another run.
+
+Which paths were compared
+-------------------------
+
+The 200 were ranked on the placement estimate, in path group ``clk`` of the functional mode
+(11.428 ns). The functional constraints were read as written and ``scan_en`` was held at 0: all
+3,594 SCE pins read logic 0. The ranking was by slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - count
+     - estimated slack (ns)
+   * - ``rst_n`` to the clock gate enables
+     - 5
+     - 0.371 to 0.909
+   * - SRAM read to the bank registers
+     - 128
+     - 0.971 to 1.102
+   * - chain tail to ``scan_out``
+     - 3
+     - 2.057 to 2.869
+   * - ``scan_in`` to a chain head's SCD
+     - 4
+     - 2.432 to 3.117
+   * - register to clock gate enable
+     - 2
+     - 2.751 to 2.784
+   * - register to ``px_data``
+     - 36
+     - 3.206 to 3.316
+   * - register to register
+     - 4
+     - 3.229 to 3.262
+   * - broadcast input to register
+     - 18
+     - 3.297 to 3.324
+
+The 0.58 ns scan-data path is ``scan_in[0]`` through its input buffer at the pin edge to
+``u_stats/previous_square[7]_reg/SCD`` 1.7 mm away. It ranked at 2.43 ns of slack because the
+functional constraints give the scan ports the same 7.0 ns budget as the broadcast inputs, and
+the kit's scan flops check SCD without a condition on SCE, so case analysis on ``scan_en`` leaves
+the check in place. With SCE held at 0 nothing is captured from SCD, and ``scan_out`` is read only
+by the tester, which is detached in this mode. Those seven paths are shift paths timed under a
+functional budget.
+
+Selection fix
+-------------
+
+* With the functional mode asked for, ``path_timing.tcl`` switches off the SCD checks of every
+  scan flop and sets the paths to ``scan_out`` aside, and it stops with an error if any scan
+  flop's SCE is not held at 0. The shift constraints, or ``scan_en`` left free, fail the check.
+* The 200 are now ranked on the extracted wires and then timed on the estimate, so that the
+  estimate under test does not choose its own paths. The two rankings share 183 paths.
+* No path is dropped after ranking. The 200 are the 200 worst functional setup endpoints by
+  extracted slack, down to 3.288 ns.
+
+.. code-block:: text
+
+   functional paths: SCD checks off on 3578 flops, 4 scan outputs set aside
+   200 paths, largest error 34.46% (0.194 ns estimated, 0.296 ns extracted, lambda_q[22]_reg/D), mean 2.78%
+   CHECK-CORRELATION FAIL 39 of 200 paths differ by more than 5.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - selection
+     - paths over 5%
+     - mean error
+     - largest error
+   * - as recorded with route 6: estimate ranks, scan paths in
+     - 52
+     - 3.43%
+     - 39.7% (``scan_in[0]`` to SCD)
+   * - estimate ranks, scan paths set aside
+     - 48
+     - 3.00%
+     - 32.5%
+   * - extraction ranks, scan paths in
+     - 42
+     - 3.19%
+     - 39.7%
+   * - extraction ranks, SCD checks off, ``scan_out`` kept
+     - 40
+     - 2.76%
+     - 34.5%
+   * - extraction ranks, scan paths set aside (the check now)
+     - 39
+     - 2.78%
+     - 34.5% (``cfg_lambda[22]`` to ``lambda_q[22]_reg/D``)
+   * - as above, against the flow's own slow extraction (nominal capacitance)
+     - 35
+     - 2.52%
+     - 30.5%
+
+The target still fails. The misses by kind of path, with the check now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - count
+     - over 5%
+     - worst
+   * - broadcast input to register
+     - 8
+     - 8
+     - 34.5%
+   * - register to ``px_data``
+     - 44
+     - 29
+     - 17.8%
+   * - ``rst_n`` to the clock gate enables
+     - 5
+     - 2
+     - 8.9%
+   * - register to register
+     - 13
+     - 0
+     - 2.0%
+   * - register to clock gate enable
+     - 2
+     - 0
+     - 1.7%
+   * - SRAM read to the bank registers
+     - 128
+     - 0
+     - 0.1%
+
+Each SRAM read is 9.47 to 9.49 ns of the macro's clock-to-output and at most 10 ps of wire, so
+these 128 paths agree whatever the wire RC. Only the other 72 paths test the estimate, and the wire RC
+case fails on 70 of them. The estimate and the extraction took the same pins on every path.
+
+Estimate and extraction
+-----------------------
+
+The flow's set-up takes Metal1 to Metal5 from the kit's OpenROAD fit in its LibreLane set-up,
+Metal1's capacitance and the top metals from the technology LEF, and via resistance from the
+same LibreLane set-up. The placement estimate times vertical signal wires as Metal2 and
+horizontal ones as Metal3, and clock wires as Metal4 and Metal5. We fitted every routed signal net
+of the partition (26,064 nets) and of the top's route 8b (15,818 nets) against its extracted
+resistance and capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - set-up R (ohm/um)
+     - set-up C (fF/um)
+     - LEF R (ohm/um)
+     - extracted R (ohm/um)
+     - extracted C, partition (fF/um)
+     - extracted C, top (fF/um)
+   * - Metal2
+     - 2.535
+     - 0.169
+     - 0.515
+     - 0.44
+     - 0.152
+     - 0.184
+   * - Metal3
+     - 1.543
+     - 0.183
+     - 0.515
+     - 0.44
+     - 0.154
+     - 0.205
+   * - Metal4
+     - 0.631
+     - 0.166
+     - 0.515
+     - 0.44
+     - 0.140
+     - 0.216
+   * - Metal5
+     - 0.684
+     - 0.086
+     - 0.515
+     - 0.44
+     - 0.159
+     - 0.186
+
+Extracted capacitance is nominal here. Sign-off's slow corner multiplies it by 1.12. The
+extraction gives 20.0 ohm per via cut, as the LEF does, where the set-up has 2 ohm. The fit of
+resistance to routed length and cuts leaves a median error of 0.1%.
+
+* Across the partition the estimate carries no bias in capacitance. Its signal wires total
+  150.9 pF, as do the same nets in the slow extraction of ``signoff_part_6n``, and routed length
+  is 1.027 times the Steiner length.
+* The set-up's Metal2 and Metal3 resistance holds an average via count. Nets under 20 um extract
+  at 9.1 ohm per routed um and nets over 500 um at 0.83, so the estimate puts two to three times
+  the extracted resistance on long nets. This makes the two ``rst_n`` misses (``_004_``, 792 um:
+  about 1,520 ohm estimated, 545 ohm extracted) and made the scan-data path's 39.7% (about
+  2,600 ohm estimated, 1,100 ohm extracted).
+* The set-up's Metal5 capacitance is about half the extracted one. Only clock wires use it, and
+  correcting it left the count at 39.
+* The nets of the 200 paths extract at 0.182 fF/um, with 49% coupling, against 0.153 fF/um and
+  37% over the partition. They lie along the pin edge, mostly on Metal4 and Metal5.
+* Each ``px_data`` register (``sg13g2_sdfrbpq_1``) drives its output buffer and, for the scan
+  chain, the next flop's SCD (median 72 um away, up to 174 um). On the 29 misses these nets carry
+  1.2 to 1.7 times the estimated capacitance in the slow extraction, mostly at their Steiner
+  length. About 60% of each miss is the register's clock-to-output delay, and the rest is the
+  output buffer's delay on the slower slew.
+* 122 of the 132 port diodes lie 20 to 92 um (median 48 um) from the cell that they guard,
+  since legalization moved them out of the full rows at the pin edge, so every input net has a
+  third pin. The five worst input nets are routed 1.3 to 2.6 times their Steiner length
+  (``cfg_lambda[22]``: 114 um Steiner, 300 um routed, 20.1 fF estimated, 66.4 fF in the slow
+  extraction).
+* ``set_layer_rc`` also writes the set-up's values into the technology of every database that the
+  flow saves: ``6_final.odb`` holds 0.507 ohm per square on Metal2 (LEF 0.103) and 2 ohm vias.
+  The sign-off extraction sets its own cut resistance, and the flow's extraction gave 20 ohm.
+
+Trials of the signal wire RC
+----------------------------
+
+Each trial replaced the signal wire RC of the estimate session. The top's 200 worst functional
+paths of route 8b (flow of commit a771c15), against the slow extraction of ``signoff_top_8b``,
+serve to judge a fit made on the partition, and the reverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal wires, horizontal and vertical
+     - fitted on
+     - partition, over 5%
+     - top, over 5%
+   * - set-up (Metal3, Metal2)
+     - none
+     - 39
+     - 37
+   * - 0.829 and 1.041 ohm/um, 0.188 and 0.147 fF/um
+     - partition two-pin nets
+     - 42
+     - 52
+   * - 0.908 and 0.767 ohm/um, 0.232 and 0.231 fF/um
+     - top two-pin nets
+     - 35
+     - 147
+   * - set-up resistance, 0.210 fF/um
+     - partition paths
+     - 26
+     - 101
+   * - 0.44 ohm/um, set-up capacitance
+     - extracted wire resistance
+     - 42
+     - not run
+
+No wire RC of the estimate makes the partition pass, and a fit to the partition's paths moves
+the top's paths far off. The misses come from the pin edge itself: long scan branches on weak
+output registers, port diodes away from their buffers, and dense Metal4 and Metal5 routing there.
+The technology set-up was therefore not changed.
+
+Not run
+-------
+
+* No flow change was built. Moving the port diodes beside their buffers, ordering the chains so
+  that each ``px_data`` register's next flop sits beside it, or a stronger drive on those
+  registers would each need a new route and sign-off of the partition.
+* The check ran at the slow corner only, and on the partition's own constraints.
+* The global-route estimate, which uses the set-up's 2 ohm vias, was not compared.
+* The check's failure on the shift constraints and on ``scan_en`` left free was seen once by hand
+  (``SCE of band_q[1]_reg is not held at 0``) and has no case of its own. The wire RC case still
+  fails the check.
