@@ -557,6 +557,30 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - 2,087 after iteration 5
      - 565,244 at global route
+   * - ``dmsc_top_place_4`` attempt 1, 739 rows
+     - global route (overflow, stopped)
+     - +1.550 after the tree
+     - 0
+     - +0.017 after the tree
+     - 28,257
+     - not run
+     - 591,516 after the tree
+   * - ``dmsc_top_place_4`` attempt 2
+     - global route (overflow, stopped)
+     - +1.041 after the tree
+     - 0
+     - +0.023 after the tree
+     - 33,498
+     - not run
+     - 594,889 after the tree
+   * - ``dmsc_top_place_4`` attempt 3
+     - global route (overflow, stopped)
+     - +1.697 after the tree
+     - 0
+     - +0.043 after the tree
+     - 11,268
+     - not run
+     - 590,692 after the tree
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It

@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# Lockup latches that the stitching puts where a chain passes from one clock branch to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock branch along a chain; each opens while the clock of the flop that feeds it is low, so shift hold does not depend on the skew between the gated and ungated trees, and only SCD pins read them"
+
 # Budget of the scan and test ports, which the specification leaves to the design
 [[timing.port]]
 name = "*"
@@ -54,12 +60,6 @@ load_ff = 10
 # Written by flow/power_sources.tcl from the top's power grid: both ends of each TopMetal2 strap
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.00, 2895.00],
-  ["TopMetal2", 4075.48, 2895.00],
-  ["TopMetal2", 5.00, 2845.00],
-  ["TopMetal2", 4075.48, 2845.00],
-  ["TopMetal2", 5.00, 2795.00],
-  ["TopMetal2", 4075.48, 2795.00],
   ["TopMetal2", 5.00, 2745.00],
   ["TopMetal2", 4075.48, 2745.00],
   ["TopMetal2", 5.00, 2695.00],
@@ -172,10 +172,6 @@ sources.VDD = [
   ["TopMetal2", 4075.48, 45.00],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 2870.00],
-  ["TopMetal2", 4075.48, 2870.00],
-  ["TopMetal2", 5.00, 2820.00],
-  ["TopMetal2", 4075.48, 2820.00],
   ["TopMetal2", 5.00, 2770.00],
   ["TopMetal2", 4075.48, 2770.00],
   ["TopMetal2", 5.00, 2720.00],

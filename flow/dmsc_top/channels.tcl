@@ -47,6 +47,7 @@ proc fence_channels {} {
     }
     puts "$name: [llength [$group getInsts]] buffers"
   }
+  fence_wrappers
 }
 
 # Free sites for a cell of the given width in a channel's rows, nearest to a point first
@@ -106,8 +107,13 @@ proc fix_in_slot {inst slot group} {
 # towards its port. Their buffers are the roots of the trees, at the north end of the spine.
 # An output's buffer drives the port alone, so that the other loads of its net stay where they are.
 set buffered_ports {}
+set edge_ports_buffered 0
 proc buffer_channel_ports {} {
-  global buffered_ports
+  global buffered_ports edge_ports_buffered
+  if {!$edge_ports_buffered} {
+    buffer_edge_ports
+    set edge_ports_buffered 1
+  }
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -189,5 +195,322 @@ proc channel_nets {} {
       }
     }
   }
+  foreach entry [edge_port_buffers] {
+    set net [lindex $entry 2]
+    dict set nets [$net getName] $net
+  }
   return [dict values $nets]
+}
+
+# WRAPPER LOGIC
+# Each pair of line buffers faces a stretch of logic channel that holds the pair's write registers,
+# read capture and guide lane select, so that a channel carries only its own buffers' lanes and
+# write data. Global placement with a region for each stretch diverged (GPL-0304), and as fences
+# the stretches left the repeaters and port buffers over the line buffers no legal site within the
+# legalizer's reach (DPL-0036). So the wrapper cells are moved into their stretch after global
+# placement, and legalization then keeps them there.
+proc plain_name {name} { return [string map [list \\ ""] $name] }
+
+proc wrapper_cells {macro} {
+  regexp {(g_raw|g_guide)\[(\d)\]} [plain_name $macro] -> ring index
+  set patterns [list [format {u_linebuf/%s\[%d\].*} $ring $index] [format {u_linebuf/%s_write\[%d\].*} $ring $index]]
+  set word [expr {$ring eq "g_raw" ? "raw_wdata" : "guide_wdata"}]
+  for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} {
+    lappend patterns [format {u_linebuf/%s\[%d\]_reg*} $word $bit]
+    if {$ring eq "g_raw"} {
+      lappend patterns [format {u_linebuf/even_word\[%d\]_reg*} $bit] [format {u_linebuf/odd_word\[%d\]_reg*} $bit]
+    }
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [plain_name [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend cells $inst; break }
+    }
+  }
+
+  # The raw ring's lane selects go with the words they read, so that only the selected lanes
+  # leave the channel: the logic in the fan-in of the lane registers, back to the word registers.
+  if {$ring eq "g_raw"} {
+    set lanes {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+      lappend lanes [format "u_linebuf/even_lane\[%d\]_reg" [expr {16 * $index + $bit}]]
+      lappend lanes [format "u_linebuf/ring_rows\[%d\]_reg" [expr {32 * $index + 16 + $bit}]]
+    }
+    set members [dict create]
+    foreach inst $cells { dict set members $inst 1 }
+    set front {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[plain_name [$inst getName]] in $lanes} { lappend front $inst }
+    }
+    if {[llength $front] != 32} { error "wrappers: [llength $front] lane registers of $macro, 32 expected" }
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+      set next {}
+      foreach inst $front {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+          if {$depth == 0 && [[$iterm getMTerm] getName] ne "D"} continue
+          foreach source [[$iterm getNet] getITerms] {
+            set peer [$source getInst]
+            if {![$source isOutputSignal] || [dict exists $members $peer]} continue
+            set master [$peer getMaster]
+            if {[$master isBlock] || [$master isSequential] || [$peer getPlacementStatus] eq "FIRM"} continue
+            dict set members $peer 1
+            lappend cells $peer
+            lappend next $peer
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $cells
+}
+
+# Line buffers by row and side of the die's centre line
+proc buffer_pairs {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMax] <= $centre_y ? "south" : "north"}]
+    set side [expr {[$box xMax] <= $centre_x ? "west" : "east"}]
+    dict lappend pairs ${row}_$side $inst
+  }
+  if {[dict size $pairs] != 4} { error "wrappers: line buffers in [dict size $pairs] pairs, 4 expected" }
+  return $pairs
+}
+
+proc fence_wrappers {} {
+  global row_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(10.0 * $dbu)}]
+  set row [expr {round($row_height * $dbu)}]
+  set site [expr {round($::site_width * $dbu)}]
+  set die [$block getDieArea]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set south_edge [$die yMin]
+  set north_edge [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dmsc_part"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $centre_y} { set south_edge [expr {max($south_edge, [$box yMax])}] }
+    if {[$box yMin] >= $centre_y} { set north_edge [expr {min($north_edge, [$box yMin])}] }
+  }
+  dict for {pair insts} [buffer_pairs] {
+    set x0 [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
+    set x0 [expr {($x0 + $site - 1) / $site * $site}]
+    set x1 [expr {$x1 / $site * $site}]
+    if {[string match south_* $pair]} {
+      set y0 [expr {($south_edge + $row - 1) / $row * $row}]
+      set y1 [expr {[[[lindex $insts 0] getBBox] yMin] - $halo}]
+    } else {
+      set y0 [expr {[[[lindex $insts 0] getBBox] yMax] + $halo}]
+      set y1 [expr {$north_edge / $row * $row}]
+    }
+    set area 0.0
+    set outside {}
+    set cells {}
+    foreach macro $insts {
+      foreach inst [wrapper_cells [$macro getName]] {
+        lappend cells $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        lassign [$inst getLocation] x y
+        if {![$master isSequential] || $x < $x0 || $x + [$master getWidth] > $x1 || $y < $y0 || $y + [$master getHeight] > $y1} {
+          lappend outside $inst
+        }
+      }
+    }
+
+    # Clamped onto the region's edge, the cells that placement left outside piled up beyond the
+    # legalizer's reach (DPL-0017). Each goes to the centre of its pins on the pair's buffers, or
+    # else of its other connections, and to rows taken in turn.
+    set in_pair [dict create]
+    foreach inst $cells { dict set in_pair $inst 1 }
+    set rows [expr {($y1 - $y0) / $row}]
+    set index 0
+    set placed [dict create]
+    foreach pass {macros cells} {
+      foreach inst $outside {
+        set sum_x 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst} continue
+            if {$pass eq "macros" && $peer ni $insts} continue
+            if {$pass eq "cells" && ![dict exists $in_pair $peer]} continue
+            lassign [$other getAvgXY] found x y
+            if {!$found} continue
+            set sum_x [expr {$sum_x + $x}]
+            incr count
+          }
+        }
+        if {$count == 0 || ($pass eq "cells" && [dict exists $placed $inst])} continue
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max(round($sum_x / $count) - $width / 2, $x0), $x1 - $width)}]
+        set y [expr {$y0 + ($index % $rows) * $row}]
+        $inst setLocation $x $y
+        dict set placed $inst 1
+        incr index
+      }
+    }
+    foreach inst $outside {
+      if {[dict exists $placed $inst]} continue
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}] [expr {$y0 + ($index % $rows) * $row}]
+      incr index
+    }
+    set moved [llength $outside]
+
+    # Buffers that placement put on the way to these cells alone follow them.
+    for {set round 0} {$round < 3} {incr round} {
+      foreach inst [$block getInsts] {
+        if {[dict exists $in_pair $inst] || [$inst getPlacementStatus] eq "FIRM"} continue
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] && ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} continue
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
+        set sum_x 0.0
+        set loads 0
+        set others 0
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          if {![dict exists $in_pair [$load getInst]]} { incr others; break }
+          lassign [$load getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          incr loads
+        }
+        if {$others || !$loads} continue
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {min(max(round($sum_x / $loads) - $width / 2, $x0), $x1 - $width)}] \
+          [expr {$y0 + ($index % $rows) * $row}]
+        incr index
+        dict set in_pair $inst 1
+        lappend cells $inst
+      }
+    }
+    if {![llength $cells]} { error "wrappers: no wrapper cells for $pair" }
+    set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "wrapper %s: %d cells, %d moved in, %.1f%% of %.2f x %.2f um" $pair \
+      [llength $cells] $moved [expr {100.0 * $area / $box_area}] \
+      [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+  }
+
+  # TIE CELLS
+  # Each tie cell was placed beside its load before the loads above moved, and legalization then
+  # took some of them across the band. Each goes back beside its load.
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![string match {sg13g2_tie*} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        if {!$found} continue
+        set peer [$load getInst]
+        if {[[$peer getMaster] isBlock]} {
+          # A macro pin lies on the macro's edge; the tie goes to the channel in front of it.
+          set box [$peer getBBox]
+          set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $halo - $row : [$box yMax] + $halo}]
+        }
+        $inst setLocation $x $y
+        incr ties
+        break
+      }
+    }
+  }
+  puts "tie cells moved beside their loads: $ties"
+}
+
+# PORT BUFFERS OF THE PIXEL PORTS
+# The pixel ports ride Metal5 over the line buffers, so each gets a buffer fixed at the centre's
+# edge level with its pin, before global placement. Their port nets are kept from repair: with
+# the buffers left to buffer_ports at the pins, where no row lies within a millimetre, repair
+# strung the output nets through the east logic channels.
+proc edge_port_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach term [$block getBTerms] {
+    if {![string match {[sm]_axis_*} [$term getName]]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} continue
+      if {![string match sg13g2_buf_* $master]} { error "channels: port [$term getName] reaches $master, a buffer expected" }
+      lappend buffers [$iterm getInst]
+    }
+    if {[llength $buffers] != 1} { error "channels: port [$term getName] has [llength $buffers] buffers, one expected" }
+    set inst [lindex $buffers 0]
+    lappend found [list $term $inst $net]
+  }
+  return $found
+}
+
+proc buffer_edge_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(10.0 * $dbu)}]
+  set row [expr {round($::row_height * $dbu)}]
+  set site [expr {round($::site_width * $dbu)}]
+  set west_edge [[$block getDieArea] xMin]
+  set east_edge [[$block getDieArea] xMax]
+  dict for {pair insts} [buffer_pairs] {
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {[string match *_west $pair]} { set west_edge [expr {max($west_edge, [$box xMax] + $halo)}] }
+      if {[string match *_east $pair]} { set east_edge [expr {min($east_edge, [$box xMin] - $halo)}] }
+    }
+  }
+  set west_edge [expr {($west_edge + $site - 1) / $site * $site}]
+  set east_edge [expr {$east_edge / $site * $site}]
+  set orients [dict create]
+  foreach entry [$block getRows] { dict set orients [[$entry getBBox] yMin] [$entry getOrient] }
+  set taken [dict create]
+  set count 0
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![string match {[sm]_axis_*} $name]} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set pin [$term getBBox]
+    set y [expr {(([$pin yMin] + [$pin yMax]) / 2) / $row * $row}]
+    set west [expr {[$pin xMin] < ($west_edge + $east_edge) / 2}]
+    set master [[ord::get_db] findMaster [expr {$west ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set width [$master getWidth]
+    set x [expr {$west ? $west_edge : $east_edge - $width}]
+    while {[dict exists $taken "$x $y"]} { set x [expr {$west ? $x + $width : $x - $width}] }
+    for {set step 0} {$step < $width} {incr step $site} { dict set taken "[expr {$west ? $x + $step : $x - $step}] $y" 1 }
+    set buffer_name pixel_[string map {[ _ ] {}} $name]
+    if {[$term getIoType] eq "OUTPUT"} {
+      set inst [odb::dbInst_create $block $master $buffer_name]
+      $net rename ${buffer_name}_in
+      set port_net [odb::dbNet_create $block $name]
+      $term disconnect
+      $term connect $port_net
+      [$inst findITerm X] connect $port_net
+      [$inst findITerm A] connect $net
+    } else {
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [$master getName] -net [$net getName] -buffer_name $buffer_name]]
+      set port_net $net
+    }
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $port_net setDoNotTouch 1
+    incr count
+  }
+  puts "pixel port buffers at the centre's edges: $count"
 }

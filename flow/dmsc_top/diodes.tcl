@@ -27,3 +27,20 @@ foreach part [$block getInsts] {
     }
   }
 }
+
+# PIXEL INPUTS
+# Each pixel input reaches its buffer at the centre's edge over 1.6 mm of Metal5, so the buffer's
+# input gets a diode beside it too.
+foreach term [$block getBTerms] {
+  if {![string match s_axis_* [$term getName]] || [$term getIoType] ne "INPUT"} continue
+  set net [$term getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [odb::dbInst_create $block $diode "boundary_diode_$diodes"]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr diodes
+  }
+}

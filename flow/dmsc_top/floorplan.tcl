@@ -1,16 +1,15 @@
 # OUTLINE
-# Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around a
-# band of about 890 um. The channel is a whole number of tracks so that every copy keeps its pins
-# on them, and the band makes the die a whole number of rows, which keeps the partitions in the core.
-# The band's logic channels are 92.7 um deep, since at 49 um global routing overflowed along them
-# near the partitions' pins. The band cannot grow further without taking the die below an aspect
-# of 1.4.
+# Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around the
+# band. The channel is a whole number of tracks so that every copy keeps its pins on them. The die
+# is 739 rows, the most that the die area goal allows at this width, which leaves a band of
+# 771.22 um.
 set part_width 2020.32
 set part_height 1011.1
 set channel 39.84
-set band 888.40
+set die_rows 739
 set width [expr {2 * $part_width + $channel}]
-set height [expr {2 * $part_height + $band}]
+set height [expr {$die_rows * $row_height}]
+set band [expr {$height - 2 * $part_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $::env(TECH_DIR)/tracks.tcl
 
@@ -35,38 +34,60 @@ place_macro -macro_name [lindex $parts 2] -location [list 0 0] -orientation MX -
 place_macro -macro_name [lindex $parts 3] -location [list $east 0] -orientation R180 -exact
 
 # LINE BUFFERS
-# Two back-to-back rows of four, pins facing the logic channels along the partitions' pin edges.
-# The north row is flipped. A spine of 60 um placeable width between the second and third
-# buffer of each row holds the clock root and the broadcast launch registers.
-# The raw rows' buffers go first, at the input end.
+# The centre of the band, under both partitions' pin windows, is free of macros and holds the top's
+# logic. Each row's four buffers stand in pairs towards the band's ends, the raw ring's buffers next
+# to the centre in the south row, with their pins on the logic channel along the partitions. The north row is
+# flipped, and the rows are back to back with a 10 um seam. West pairs are listed outer buffer
+# first, east pairs inner buffer first.
+proc plain_name {name} { return [string map [list \\ ""] $name] }
+proc buffer_named {buffers pattern} {
+  set found {}
+  foreach name $buffers {
+    if {[string match $pattern [plain_name $name]]} { lappend found $name }
+  }
+  if {[llength $found] != 1} { error "expected one line buffer matching $pattern, found [llength $found]" }
+  return [lindex $found 0]
+}
 set buffers [masters_named RM_IHPSG13_1P_1024x64_c2_bm_bist]
 if {[llength $buffers] != 8} { error "expected eight RM_IHPSG13_1P_1024x64_c2_bm_bist line buffers, found [llength $buffers]" }
-set raw [lsearch -all -inline $buffers *raw*]
-set guide [lsearch -all -inline -not $buffers *raw*]
-if {[llength $raw] != 2} { error "expected two raw line buffers, found [llength $raw]" }
-set buffers [list [lindex $raw 0] {*}[lrange $guide 0 2] [lindex $raw 1] {*}[lrange $guide 3 5]]
 set halo 10.0
 set seam 10.0
-set spine 60.0
 set buffer_width 784.48
 set buffer_height 336.46
-set row_width [expr {4 * $buffer_width + 2 * $halo + $spine + 2 * $halo}]
-set west_end [expr {round(($width - $row_width) / 2.0 / 0.01) * 0.01}]
-set south_row [expr {$part_height + ($band - 2 * $buffer_height - $seam) / 2.0}]
+
+# Pairs from west to east in each row. Both raw buffers face the south channel, which keeps a row
+# more than the north one, since their read capture is the largest wrapper logic.
+set pairs [dict create \
+  south_west [list [buffer_named $buffers {*/g_guide\[0\].*}] [buffer_named $buffers {*/g_raw\[0\].*}]] \
+  south_east [list [buffer_named $buffers {*/g_raw\[1\].*}] [buffer_named $buffers {*/g_guide\[1\].*}]] \
+  north_west [list [buffer_named $buffers {*/g_guide\[2\].*}] [buffer_named $buffers {*/g_guide\[3\].*}]] \
+  north_east [list [buffer_named $buffers {*/g_guide\[4\].*}] [buffer_named $buffers {*/g_guide\[5\].*}]]]
+
+# The south channel keeps whole rows between the partitions and the south row's halo.
+set first_row [expr {ceil($part_height / $row_height)}]
+set south_rows 9
+set south_row [expr {($first_row + $south_rows) * $row_height + $halo}]
 set north_row [expr {$south_row + $buffer_height + $seam}]
-set columns [list $west_end [expr {$west_end + $buffer_width + $halo}]]
-set third [expr {[lindex $columns 1] + $buffer_width + 2 * $halo + $spine}]
-lappend columns $third [expr {$third + $buffer_width + $halo}]
-for {set i 0} {$i < 4} {incr i} {
-  place_macro -macro_name [lindex $buffers $i] -location [list [lindex $columns $i] $south_row] -orientation R0 -exact
-  place_macro -macro_name [lindex $buffers [expr {$i + 4}]] -location [list [lindex $columns $i] $north_row] -orientation MX -exact
+set west_x [list $halo [expr {$halo + $buffer_width + $halo}]]
+set east_x [list [expr {$width - 2 * ($buffer_width + $halo)}] [expr {$width - $buffer_width - $halo}]]
+dict for {pair names} $pairs {
+  lassign [split $pair _] row side
+  set xs [expr {$side eq "west" ? $west_x : $east_x}]
+  set y [expr {$row eq "south" ? $south_row : $north_row}]
+  set orient [expr {$row eq "south" ? "R0" : "MX"}]
+  foreach name $names x $xs {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  }
 }
+set centre_low [expr {[lindex $west_x 1] + $buffer_width + $halo}]
+set centre_high [expr {[lindex $east_x 0] - $halo}]
+puts [format "centre %.2f to %.2f um, %.2f um wide" $centre_low $centre_high [expr {$centre_high - $centre_low}]]
 
 # KEEP-OUTS
 # Rows go under the macros only, and the short rows between line buffers are dropped. The line
 # buffers get their halos as blockages, so that the band's logic channels reach right up to the
 # partitions.
-cut_rows -row_min_width 20
+cut_rows -row_min_width 20 -halo_width_x 0 -halo_width_y 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach name $buffers {
@@ -85,7 +106,6 @@ foreach y [list 0 $north] {
 }
 
 # PINS
-# The register port, clocks and resets come down the north channel, the test ports up the south one.
 proc pins_matching {patterns} {
   set found {}
   foreach term [[ord::get_db_block] getBTerms] {
@@ -96,27 +116,66 @@ proc pins_matching {patterns} {
   return $found
 }
 set centre [expr {$width / 2.0}]
-set band_low [expr {$part_height + 20}]
-set band_high [expr {$north - 20}]
-set_io_pin_constraint -region left:$band_low-$band_high -pin_names [pins_matching {s_axis_*}]
+set track 0.42
 
-# The 260 output pins are spread evenly over the band's east edge, on Metal3 tracks, the north
-# partitions' bands (bits 0 to 127) in the north half and the handshake in the middle. Left to the
-# pin placer they crowded into 84 um, and the merge's port registers with them: in route 5 that
-# corner held 577 of the router's 930 markers after its fourth pass.
-set outputs {}
-for {set bit 0} {$bit < 128} {incr bit} { lappend outputs "m_axis_tdata\[$bit\]" }
-lappend outputs m_axis_tvalid m_axis_tready m_axis_tuser m_axis_tlast
-for {set bit 128} {$bit < 256} {incr bit} { lappend outputs "m_axis_tdata\[$bit\]" }
-if {[lsort [pins_matching {m_axis_*}]] ne [lsort $outputs]} { error "the output port list differs from the RTL's" }
-set pitch [expr {($band_high - $band_low) / [llength $outputs]}]
-set y_track 0.42
-foreach name $outputs {
-  set index [lsearch -exact $outputs $name]
-  set y [expr {$band_high - ($index + 0.5) * $pitch}]
-  set y [expr {round($y / $y_track) * $y_track}]
-  place_pin -pin_name $name -layer Metal3 -location [list [expr {$width - 0.36}] $y] -pin_size {0.72 0.2}
+# The pixel ports ride Metal5 over the line buffers to the centre, the input along the seam
+# between the rows at the west edge and the output over the east pairs. Over a buffer, Metal5 is
+# free between the macro grid's straps, 2 um wide at 4 um and 14 um above each 10 um step from the
+# buffer's lower edge, so the pins keep 0.5 um clear of them.
+proc tracks_between {low high} {
+  global track
+  set found {}
+  for {set y [expr {ceil(($low + 0.5) / $track) * $track}]} {$y <= $high - 0.5} {set y [expr {$y + $track}]} {
+    lappend found [format %.2f $y]
+  }
+  return $found
 }
+proc tracks_over_buffer {y0} {
+  global buffer_height
+  set found {}
+  for {set step 0} {$step + 10.0 <= $buffer_height} {set step [expr {$step + 10.0}]} {
+    lappend found {*}[tracks_between [expr {$y0 + $step + 6.0}] [expr {$y0 + $step + 14.0}]]
+  }
+  return $found
+}
+proc spread {slots count} {
+  if {[llength $slots] < $count} { error "pins: $count pins for [llength $slots] free tracks" }
+  set chosen {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend chosen [lindex $slots [expr {int(($i + 0.5) * [llength $slots] / $count)}]]
+  }
+  return $chosen
+}
+set seam_low [expr {$south_row + $buffer_height}]
+set seam_high [expr {$north_row}]
+
+set inputs [lsort -dictionary [pins_matching {s_axis_*}]]
+foreach name $inputs y [spread [tracks_between $seam_low $seam_high] [llength $inputs]] {
+  place_pin -pin_name $name -layer Metal5 -location [list 0.36 $y] -pin_size {0.72 0.2}
+}
+
+# The north partitions' bands (bits 0 to 127) leave over the north row, the others over the south
+# row, and the handshake along the seam.
+set north_bits {}
+set south_bits {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend north_bits "m_axis_tdata\[$bit\]"
+  lappend south_bits "m_axis_tdata\[[expr {$bit + 128}]\]"
+}
+set handshake {m_axis_tvalid m_axis_tready m_axis_tuser m_axis_tlast}
+if {[lsort [pins_matching {m_axis_*}]] ne [lsort [concat $north_bits $south_bits $handshake]]} {
+  error "the output port list differs from the RTL's"
+}
+set placed [concat \
+  [lmap name [lreverse $north_bits] y [spread [tracks_over_buffer $north_row] 128] {list $name $y}] \
+  [lmap name $handshake y [spread [tracks_between $seam_low $seam_high] 4] {list $name $y}] \
+  [lmap name [lreverse $south_bits] y [spread [tracks_over_buffer $south_row] 128] {list $name $y}]]
+foreach entry $placed {
+  lassign $entry name y
+  place_pin -pin_name $name -layer Metal5 -location [list [expr {$width - 0.36}] $y] -pin_size {0.72 0.2}
+}
+
+# The register port, clocks and resets come down the north channel, the test ports up the south one.
 set_io_pin_constraint -region top:[expr {$centre - 6}]-[expr {$centre + 6}] -pin_names [pins_matching {clk rst_n reg_clk reg_rst_n}]
 set_io_pin_constraint -region top:[expr {$part_width + 1}]-[expr {$east - 1}] -pin_names [pins_matching {csr_*}]
 set_io_pin_constraint -region bottom:[expr {$part_width + 1}]-[expr {$east - 1}] -pin_names [pins_matching {test_mode scan_en scan_in* scan_out*}]

@@ -4,19 +4,23 @@ set extra_libs [list $views/dmsc_part_$corner.lib]
 set extra_lefs [list $views/dmsc_part.lef]
 set scan_chains 4
 set scan_domains {clk 3 reg_clk 1}
-set place_density 0.45
+
+# Sign-off of route 8b missed hold at the fast corner on 50 endpoints, mostly shift paths between
+# flops of the gated and ungated clock trees. Each chain runs branch by branch, with a lockup latch
+# at every change of branch.
+set scan_branches 1
+set place_density 0.65
 
 # TopMetal1 straps of the core grid, a VDD and a VSS strap every pitch.
 # Their via stacks reach the rails of the die's edge rows, so the floorplan keeps the pins of the
 # north and south channels clear of them.
 set core_straps {width 5.0 pitch 50.0 offset 25.0 spacing 20.0}
 
-# Repair counts the partitions and line buffers in, 89% of the core. 94% stops it at about 56% of
-# the free area.
-set max_utilization 94
-
-# The back end's repairs may fill the free area to about 70%.
-set backend_utilization 96
+# Repair counts the partitions and line buffers in, 94% of the core at the 739-row outline, so
+# the placed cells alone take it to 98%. Repair is not capped by utilization here; the floorplan
+# check and the die area goal hold the outline.
+set max_utilization 100
+set backend_utilization 100
 
 # A few branch points of the clock trees and some hold buffers fall over partitions, up to a
 # partition's height from the nearest row, so the back end's legalization may move cells that far.

@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The partition was built again from its files on a new machine and came out to the same figures; its sign-off run there, `signoff_part_6n`, also ends in SIGNOFF PASS. The top's runs `dmsc_top_route_3` to `dmsc_top_route_7` used the flows of commits d3cd7bb, ec14d6c, f31f475, a358e82 to d586921, and 29097c7 to 8b23012 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_7.rst). The top's sign-off runs `signoff_top_7r` (RTL checks) and `signoff_top_7` (every other check, DRC in a run of its own) read route 7 with the settings of commit 01c4276. Routes 8 and 8b ran the ECO again on route 7's detailed route with the flows of commits df8813a and a771c15 (runs/dmsc_top_route_8.rst), and `signoff_top_8` and `signoff_top_8b` ran every check on each in one run. Route 8b's database is the one that the flow of a771c15 rebuilds, and the figures of the top below are route 8b's unless they name another run.
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed once after the freeze, at commit 812fd8b, to select the guide lane beside each line buffer (runs/dmsc_top_route_2.rst). The routed partition `dmsc_part_route_6` was built from the frozen partition RTL with the flow of commit 812fd8b, and its sign-off runs are `signoff_part_6`, `signoff_part_6r` and `signoff_part_6f`, the last of which ends in SIGNOFF PASS (runs/dmsc_part_route_6.rst). The partition was built again from its files on a new machine and came out to the same figures; its sign-off run there, `signoff_part_6n`, also ends in SIGNOFF PASS. The top's runs `dmsc_top_route_3` to `dmsc_top_route_7` used the flows of commits d3cd7bb, ec14d6c, f31f475, a358e82 to d586921, and 29097c7 to 8b23012 on the same partition views (runs/dmsc_top_route_3.rst to runs/dmsc_top_route_7.rst). The top's sign-off runs `signoff_top_7r` (RTL checks) and `signoff_top_7` (every other check, DRC in a run of its own) read route 7 with the settings of commit 01c4276. Routes 8 and 8b ran the ECO again on route 7's detailed route with the flows of commits df8813a and a771c15 (runs/dmsc_top_route_8.rst), and `signoff_top_8` and `signoff_top_8b` ran every check on each in one run. Route 8b's database is the one that the flow of a771c15 rebuilds, and the figures of the top below are route 8b's unless they name another run. From commit a5b5ab5 on, the top's RTL and flow draw a new floorplan at the outline of the die area goal (runs/dmsc_top_place_4.rst), which has not yet routed, so route 8b stays the top's routed database; the flow of this commit does not rebuild it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's R
 | flat timing across the hierarchy | 0 ns | setup -0.634 ns (slow), hold -0.350 ns (fast) | own check on `signoff_top_8b` and `signoff_part_6n` |
 | top partition clock pins, final tree | capture with the broadcast | pins 1.535 to 1.611 ns, capture 3.737 to 3.813 ns against a clk register mean of 4.236 ns (slow) | own clock report, `dmsc_top_route_8b`, a771c15 |
 | idle power, standard cells | 15% of full load | 2.18% (2.07 mW idle, 95.11 mW load, estimate: typical corner, placement parasitics) | own check at 450e26e on the placed levels of `dmsc_part_route_6` and `dmsc_top_route_3` |
-| estimated against extracted delay, 200 worst paths | 5% | 52 of 200 paths over 5% (mean 3.43%) | own check on `dmsc_part_route_6` |
+| estimated against extracted delay, 200 worst paths | 5% | 39 of 200 paths over 5% (mean 2.78%), ranked on extraction in the functional mode | own check on `dmsc_part_route_6`, f8d5d8c |
 | stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
 | static IR drop | 1% partition, 2% top | partition 0.035%, top 1.737% (VSS) | `signoff_part_6`, `signoff_top_8b` |
 
@@ -59,12 +59,14 @@ Closed:
 - RTL freeze is declared at commit d90f856. The one change since, the guide lane select at commit 812fd8b, has its reason in runs/dmsc_top_route_2.rst.
 
 Open (each with its figure in signoff/pending):
+- The top's new floorplan (centre free of macros, line buffers in pairs at the band's ends, 739 rows for the die area goal) does not route yet. Three attempts overflowed at global route (28,257, 33,498 and 11,268); the congestion report names tie nets that legalization pushed across the band as the worst, and the flow of this commit moves them back beside their loads, untried at global route (runs/dmsc_top_place_4.rst). Its RTL changes (write registers beside each line buffer, interleaved lanes, registered frame-size compares) and the scan lockup latches pass bench, coverage, mutants and equivalence (runs/rtl_linebuf_channels.rst, runs/rtl_fix_tready.rst), but have not been routed or signed off.
+- The ECO that routes only its changed nets and times with sign-off's scaled extraction is still a trial outside the flow.
 - The top is routed but not signed off. Routes 8 and 8b (runs/dmsc_top_route_8.rst) ran the ECO again on route 7's detailed route: its new nets are now timed with estimated wires and it mends setup on the extracted wires, and in route 8b its router keeps off Metal4 over the line buffers and runs to iteration 20. Sign-off `signoff_top_8b` fails on setup (-0.465 ns, one endpoint from `u_seq/in_frame_reg` to `s_axis_tready`), hold (-0.292 ns at the fast corner, 50 endpoints, mostly scan paths between clock branches), routing (26 shorts), DRC (5 markers in M2.b, M4.b and M4.e), LVS (6 shorts), antennas (99 nets), slew and capacitance at the line buffers' pins and on `u_cfg_cdc/active[40]`, and clock pin slew (five pins, 259 ps at typical). Flat timing across the hierarchy reads setup -0.634 ns and hold -0.350 ns. Route 8, with 12 router iterations, timed better (-0.395 ns and -0.166 ns) and routed worse (108 shorts). The router's markers lie at both ends of the spine, on the line buffers' write data and address nets, which repair buffers along Steiner lines over the line buffers so that each net crosses the band a second time (a trial with one buffer per row removed that crossing but piled its buffers at the spine's ends and routed worse, so it is not in the flow); the ECO's full reroute moves every path after repair, and sign-off times the slow and fast corners with 1.12 and 0.88 times the extracted capacitance where the flow takes it as extracted.
 - The strict copy of the kit's antenna deck (which counts a driver joined only by a higher metal as no diode) found 1,597 markers of rule Ant.b on route 7's GDS, on Metal2 to TopMetal2; their ratios were not read, and it was not run on route 8 or 8b.
 - The top's standard-cell utilization is 33.9% against 50%, because of the deeper band.
 - The outline's aspect is 1.40, at the edge of the floorplan check, which the review finding R12 calls not near 3:2.
 - The top's clock report of route 8b's final tree fails on one port register, `u_core_reset/first_stage_reg`, 1.341 ns after the `clk` mean at the slow corner, and on clock pin slew (265 ps at typical). The sign-off clocks check passes the port registers and fails on that slew.
-- The correlation target fails on route 6 (52 of 200 paths over 5%, on short port and scan paths).
+- The correlation target fails on route 6 (39 of 200 paths over 5%, at the partition's output and broadcast input pins, runs/dmsc_part_correlation.rst).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
 The partition is signed off; the top, and so the design, is not.
@@ -92,9 +94,10 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff --only lock,design,bench,mutants` on the top, the partition's flow through global placement with its checks, the floorplan checks and their failure cases, and `signoff --early` on both placed levels |
+| `make ci` | the test command: model checks, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition's flow through global placement with its checks and floorplan check, the floorplan checks' failure cases on the partition's database and on written facts of both levels, and `signoff --early` on the partition's placed database and on the top's synthesized netlist |
+| `make check-floorplan-top`, `make test-flow-checks-top` | the top's floorplan check and its failure cases on its global placement, which needs the routed partition's views |
 | `make dmsc_part`, `make dmsc_top` | each level through detailed placement |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff |
 
-`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the views of the routed partition, so CI builds the partition's back end too. That took 45 minutes at 8 threads from an empty build folder, and CI's run of commit fee9cec took 53 minutes, more than the 20 minutes aimed at.
+`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A run from an empty build folder took 14 minutes (849 s) at two threads, at commit a3eb3de.
