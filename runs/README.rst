@@ -581,6 +581,22 @@ The top's route 1 read the views of the partition's route 3.
      - 11,268
      - not run
      - 590,692 after the tree
+   * - ``dmsc_part_route_7``
+     - ECO (changed nets only, scaled capacitance)
+     - +0.274
+     - 0
+     - +0.032
+     - not run
+     - 0
+     - 563,801
+   * - ``dmsc_part_route_7``, sign-off ``signoff_part_7``
+     - sign-off
+     - +0.326
+     - 0
+     - +0.048
+     - not run
+     - 0
+     - 563,800
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -658,6 +674,11 @@ iteration 20: 43 markers, 26 shorts and 5 DRC markers at sign-off (``signoff_top
 lengthened clock wires as well. A trial that gave the line buffers' input nets one buffer per row
 removed their second crossing of the band but piled the row buffers at the spine's ends, and its
 router left four times route 7's markers at iteration 5; it was not adopted.
+
+Route 7 of the partition (record ``dmsc_part_route_7.rst``) ran only the new ECO stage on
+route 6's detailed route: it keeps every wire whose net it leaves unchanged, routes 4 and then 91
+nets, and times repair with sign-off's capacitance scaling per corner. ``signoff_part_7`` ends in
+SIGNOFF PASS (setup +0.326 ns, hold +0.048 ns).
 
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
 ``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_8`` beside
