@@ -75,4 +75,7 @@ checks passed; its verdict lines are in ``signoff_dmsc_part.txt``. Setup at sign
 lower than route 6's, where the full reroute had happened to shorten some paths; the 46 delay
 cells of the fast corner's repair stand on hold paths.
 
+The same ECO run again at 8 threads, the flow's default, wrote the same database, so its views and
+GDS were not rebuilt.
+
 Not run: a count of the clock wires left unchanged (the ECO's own log counts the nets kept).

@@ -268,7 +268,7 @@ proc wrapper_cells {macro} {
   return $cells
 }
 
-# Line buffers by row and side of the die's centre line
+# Line buffers by row and side of the die's centre lines, by their own centres
 proc buffer_pairs {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -278,8 +278,8 @@ proc buffer_pairs {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
     set box [$inst getBBox]
-    set row [expr {[$box yMax] <= $centre_y ? "south" : "north"}]
-    set side [expr {[$box xMax] <= $centre_x ? "west" : "east"}]
+    set row [expr {[$box yMin] + [$box yMax] < 2 * $centre_y ? "south" : "north"}]
+    set side [expr {[$box xMin] + [$box xMax] < 2 * $centre_x ? "west" : "east"}]
     dict lappend pairs ${row}_$side $inst
   }
   if {[dict size $pairs] != 4} { error "wrappers: line buffers in [dict size $pairs] pairs, 4 expected" }
@@ -316,38 +316,42 @@ proc fence_wrappers {} {
       set y1 [expr {$north_edge / $row * $row}]
     }
     set area 0.0
-    set outside {}
     set cells {}
     foreach macro $insts {
       foreach inst [wrapper_cells [$macro getName]] {
         lappend cells $inst
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        lassign [$inst getLocation] x y
-        if {![$master isSequential] || $x < $x0 || $x + [$master getWidth] > $x1 || $y < $y0 || $y + [$master getHeight] > $y1} {
-          lappend outside $inst
-        }
       }
     }
 
-    # Clamped onto the region's edge, the cells that placement left outside piled up beyond the
-    # legalizer's reach (DPL-0017). Each goes to the centre of its pins on the pair's buffers, or
-    # else of its other connections, and to rows taken in turn.
+    # Every wrapper cell is placed again, in the pair's stretch of the channel, on rows taken in
+    # turn. First each cell with a pin on the pair's buffers goes to the centre of those pins, so
+    # that the read capture and write data registers stand in front of their data pins. Then each
+    # other cell goes to the centre of its connections in the pair, three times over, deepest in
+    # the list first. Scan pins and nets of more than 8 pins (enables, selects) are not counted.
+    # In dmsc_top_place_5, where placement's own places were kept for the registers, read capture
+    # registers stood hundreds of micrometres from their data pins, the lane selects stayed at the
+    # centre's edge so that all 128 word bits of a raw buffer crossed one cut, and the write lane
+    # registers, drawn together by their shared enable, spanned 263 um to their word registers on
+    # the median (112 um now).
     set in_pair [dict create]
     foreach inst $cells { dict set in_pair $inst 1 }
     set rows [expr {($y1 - $y0) / $row}]
     set index 0
     set placed [dict create]
-    foreach pass {macros cells} {
-      foreach inst $outside {
+    foreach pass {macros cells cells cells} {
+      foreach inst [expr {$pass eq "macros" ? $cells : [lreverse $cells]}] {
+        if {$pass eq "cells" && [dict exists $placed $inst] && [dict get $placed $inst] eq "macros"} continue
         set sum_x 0.0
         set count 0
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+          if {$pass eq "cells" && [llength [$net getITerms]] > 8} continue
           foreach other [$net getITerms] {
             set peer [$other getInst]
-            if {$peer eq $inst} continue
+            if {$peer eq $inst || [[$other getMTerm] getName] in {SCD SCE}} continue
             if {$pass eq "macros" && $peer ni $insts} continue
             if {$pass eq "cells" && ![dict exists $in_pair $peer]} continue
             lassign [$other getAvgXY] found x y
@@ -356,22 +360,23 @@ proc fence_wrappers {} {
             incr count
           }
         }
-        if {$count == 0 || ($pass eq "cells" && [dict exists $placed $inst])} continue
+        if {$count == 0} continue
         set width [[$inst getMaster] getWidth]
         set x [expr {min(max(round($sum_x / $count) - $width / 2, $x0), $x1 - $width)}]
         set y [expr {$y0 + ($index % $rows) * $row}]
         $inst setLocation $x $y
-        dict set placed $inst 1
+        dict set placed $inst $pass
         incr index
       }
     }
-    foreach inst $outside {
+    # A cell with no connection counted is only clamped into the stretch.
+    foreach inst $cells {
       if {[dict exists $placed $inst]} continue
       lassign [$inst getLocation] x y
       $inst setLocation [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}] [expr {$y0 + ($index % $rows) * $row}]
       incr index
     }
-    set moved [llength $outside]
+    set moved [llength $cells]
 
     # Buffers that placement put on the way to these cells alone follow them.
     for {set round 0} {$round < 3} {incr round} {
@@ -401,7 +406,7 @@ proc fence_wrappers {} {
     }
     if {![llength $cells]} { error "wrappers: no wrapper cells for $pair" }
     set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-    puts [format "wrapper %s: %d cells, %d moved in, %.1f%% of %.2f x %.2f um" $pair \
+    puts [format "wrapper %s: %d cells, %d placed again, %.1f%% of %.2f x %.2f um" $pair \
       [llength $cells] $moved [expr {100.0 * $area / $box_area}] \
       [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
   }
@@ -431,6 +436,77 @@ proc fence_wrappers {} {
     }
   }
   puts "tie cells moved beside their loads: $ties"
+  share_ties 25.0 8
+}
+
+# SHARED TIE CELLS
+# Tie insertion gives every tie input a cell of its own: about 5,000 at the top, mostly the
+# RESET_B pins of flops without a reset and the line buffers' test pins. In a trial of the 739-row
+# outline (dmsc_top_place_4), 104 of the 282 nets at the busiest cut of the south logic channel
+# were tie nets, since legalization pushed each tie up to 170 um along the full channel. Each tie
+# input joins the nearest tie cell of its kind whose first load lies within radius_um and that has
+# fewer than fanout loads, the library's fanout limit; a tie cell left without loads is removed,
+# and each tie that stays goes to the centre of its loads.
+proc share_ties {radius_um fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {round($radius_um * $dbu)}]
+  set entries {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match {sg13g2_tie*} $master]} continue
+    set output ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {[llength [$net getBTerms]] || [llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    lappend entries [list $x $y $inst $master $net [lindex $loads 0]]
+  }
+  set entries [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+  set keepers [dict create]
+  set places [dict create]
+  set removed 0
+  foreach entry $entries {
+    lassign $entry x y inst master net load
+    set gx [expr {$x / $radius}]
+    set gy [expr {$y / $radius}]
+    set best ""
+    set best_distance [expr {$radius + 1}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list $master [expr {$gx + $dx}] [expr {$gy + $dy}]]
+        if {![dict exists $keepers $key]} continue
+        foreach keeper [dict get $keepers $key] {
+          lassign $keeper kx ky kinst knet
+          if {[llength [$knet getITerms]] > $fanout} continue
+          set distance [expr {abs($kx - $x) + abs($ky - $y)}]
+          if {$distance < $best_distance} { set best $knet; set best_distance $distance }
+        }
+      }
+    }
+    if {$best ne ""} {
+      $load disconnect
+      $load connect $best
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict with places $best { incr sum_x $x; incr sum_y $y; incr count }
+      incr removed
+    } else {
+      dict lappend keepers [list $master $gx $gy] [list $x $y $inst $net]
+      dict set places $net [dict create inst $inst sum_x $x sum_y $y count 1]
+    }
+  }
+  # The places summed are the ties' own, beside their loads or in front of a macro pin.
+  dict for {net place} $places {
+    dict with place {
+      if {$count > 1} { $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
+    }
+  }
+  set kept [dict size $places]
+  puts "tie cells shared: $kept kept, $removed removed"
 }
 
 # PORT BUFFERS OF THE PIXEL PORTS

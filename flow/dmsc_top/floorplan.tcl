@@ -1,12 +1,14 @@
 # OUTLINE
 # Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around the
 # band. The channel is a whole number of tracks so that every copy keeps its pins on them. The die
-# is 739 rows, the most that the die area goal allows at this width, which leaves a band of
-# 771.22 um.
+# is 740 rows (2797.20 um), a band of 775.00 um. The die area goal allows 739 rows at this width,
+# whose band gives the north logic channel 7 rows and left 31 gcells over capacity there at global
+# route in the best of its attempts; one row more gives it 8 rows and routes with no overflow
+# (dmsc_top_place_5). The die area goal is then missed by 13,919 um2 (0.12%).
 set part_width 2020.32
 set part_height 1011.1
 set channel 39.84
-set die_rows 739
+set die_rows 740
 set width [expr {2 * $part_width + $channel}]
 set height [expr {$die_rows * $row_height}]
 set band [expr {$height - 2 * $part_height}]
@@ -55,8 +57,10 @@ set seam 10.0
 set buffer_width 784.48
 set buffer_height 336.46
 
-# Pairs from west to east in each row. Both raw buffers face the south channel, which keeps a row
-# more than the north one, since their read capture is the largest wrapper logic.
+# Pairs from west to east in each row. Both raw buffers face the south channel, which keeps three
+# rows more than the north one at 739 rows (10 and 7), two at 740 (10 and 8), since their read
+# capture is the largest wrapper logic. At 739 rows, 9 and 8 rows left 148 gcells over capacity in
+# the south channel at global route and 10 and 7 left 31 in the north one (dmsc_top_place_5).
 set pairs [dict create \
   south_west [list [buffer_named $buffers {*/g_guide\[0\].*}] [buffer_named $buffers {*/g_raw\[0\].*}]] \
   south_east [list [buffer_named $buffers {*/g_raw\[1\].*}] [buffer_named $buffers {*/g_guide\[1\].*}]] \
@@ -65,7 +69,7 @@ set pairs [dict create \
 
 # The south channel keeps whole rows between the partitions and the south row's halo.
 set first_row [expr {ceil($part_height / $row_height)}]
-set south_rows 9
+set south_rows 10
 set south_row [expr {($first_row + $south_rows) * $row_height + $halo}]
 set north_row [expr {$south_row + $buffer_height + $seam}]
 set west_x [list $halo [expr {$halo + $buffer_width + $halo}]]

@@ -16,7 +16,7 @@ set place_density 0.65
 # north and south channels clear of them.
 set core_straps {width 5.0 pitch 50.0 offset 25.0 spacing 20.0}
 
-# Repair counts the partitions and line buffers in, 94% of the core at the 739-row outline, so
+# Repair counts the partitions and line buffers in, 94% of the core at the 740-row outline, so
 # the placed cells alone take it to 98%. Repair is not capped by utilization here; the floorplan
 # check and the die area goal hold the outline.
 set max_utilization 100
@@ -66,16 +66,17 @@ set eco_estimate_changed_nets 1
 
 # Sign-off's extraction read route 7's worst path, u_seq/in_frame_reg to s_axis_tready_reg,
 # 0.55 ns slower than the ECO's own (-0.839 against -0.286 ns, about 11% more load on its long
-# nets), and the ECO mended no setup. It now does, with that much margin.
-set eco_repair_setup 0.6
+# nets), and the ECO mended no setup. That difference was sign-off's 1.12 on capacitance at the
+# slow corner, which the ECO's own timing now applies, so it mends setup with a margin of 0.1 ns.
+set eco_repair_setup 0.1
 
 # The ECO's router is barred from Metal4 over the line buffers, all but a strip along their pin
 # edges, since route 6 and route 7 left shorts there with the buffers' supply stripes. Without it,
 # route 8's ECO left 183 markers at iteration 12, against 166 with it in route 8b.
 set eco_macro_obstructions {RM_IHPSG13_1P_1024x64_c2_bm_bist {Metal4}}
 
-# The ECO reroutes the whole top. Its markers were still falling at iteration 12 (198 to 166 in
-# route 8b), so the router goes on to iteration 20, which left 43.
+# When the ECO rerouted the whole top, its markers were still falling at iteration 12 (198 to 166
+# in route 8b), and iteration 20 left 43. Its routes of the changed nets stop there too.
 set eco_end_iteration 20
 
 # Each round of antenna repair at the top put its diodes into crowded spots, and the router's
