@@ -106,7 +106,7 @@ Findings R15 to R17 come from a second reading of the plan and the requirements,
      - With the band shrunk to the outline of the 50% target and the line buffers still in the middle, about 293 nets pass one cut of the south channel at x = 2085 um, beside the second buffer and under the south-east partition's pin window. They are at least 119 of that partition's inputs, the south-west partition's 64 output bits bound east, the 78-net guide write bus and 32 read lanes. A 40 um channel offers about 236 Metal3 and Metal5 tracks there (124%). Metal5 over a buffer can be reached from the channel only through TopMetal1, and regions per channel or split rows remove crossings, not these nets.
      - serious
      - A centre free of macros, about 880 um wide under both pairs of pin windows, holds the top's logic, the launch registers, the merge and the clock root. The line buffers stand in pairs towards the band's ends, with the raw buffers next to the centre. Pixel input and output run on Metal5 over the buffers to pins on Metal5. Each channel then carries about 110 to 130 nets.
-     - Global route of the new floorplan in ``dmsc_top_place_4`` with no overflow before any back end, with the net count at each channel cut in its run record (open: the global route of the new floorplan).
+     - Global route of the new floorplan with the net count at each channel cut in its run record: ``dmsc_top_place_4`` and ``dmsc_top_place_5`` overflowed at 739 rows in ten attempts (best 31 gcells, in the 7-row north channel); at 740 rows (10 and 8 channel rows, flow of d47aeea) global route has no overflow, with 194 nets on 226 tracks at the south channel's busiest cut and 131 on 190 at the north one. The channels carry more than the 110 to 130 nets foreseen, since the count takes in each stretch's own wrapper nets. The 740-row die misses the die area goal by 0.12% (open in the pending list).
    * - R19
      - A 40 um channel holds 10 rows (37.8 um), so the fixed minimum of 45 um placeable depth fails on the new outline.
      - minor

@@ -233,7 +233,7 @@ The output pixel of broadcast position (r, x) is (r - 8, x).
 It leaves the partition on ``px_data`` exactly ``LATENCY`` advances after the advance that loads the word into the partition's input registers, where ``LATENCY`` is a constant of the partition's package that the top imports.
 The top keeps the valid, ``tuser`` and ``tlast`` flags of each position in a matching shift register, so only positions with 0 <= r - 8 < H and x < W reach the skid buffer.
 
-Each output-guide sample passes four stages from the line-buffer read to every partition's input register: the read with its output register, the word select, the launch register in the spine and the partition's input register.
+Each output-guide sample passes four stages from the line-buffer read to every partition's input register: the read with its output register, the word select, the launch register in the centre of the band and the partition's input register.
 The lane is chosen beside each guide macro, so that only 16 bits a macro travel to the word select.
 The four samples of a word wait in the output register for their column, so they arrive 4 to 7 advances after the read.
 The live raw sample and guide come from the kernel, which needs columns up to x + 2 and the edge fill, so they leave the launch register 12 advances after their sample was taken from the FIFO.
@@ -575,7 +575,7 @@ While the register side sees the core in reset the write is acknowledged at once
 Clocks, test and power
 ----------------------
 
-``clk`` enters at the north edge centre and is distributed from the spine at the centre of the band, equidistant to the four partitions.
+``clk`` enters at the north edge centre and is distributed from the centre of the band, equidistant to the four partitions.
 ``reg_clk`` serves only ``dmsc_csr`` and the register side of ``dmsc_cfg_cdc``.
 
 The root clock gates (``dmsc_clock_gate`` on ``sg13g2_slgcp_1``) are one for the top's pipeline and one at the clock input of each partition, all enabled by the registered advance.
@@ -598,7 +598,7 @@ With the root gates closed only the always-clocked logic listed above switches.
 Partition port budgets
 ----------------------
 
-Every partition input except ``rst_n`` comes from a register in the top's spine (broadcast launch registers, the advance register and the active set), and ``px_data`` goes to the merge registers at the band's east end.
+Every partition input except ``rst_n`` comes from a register in the centre of the top's band (broadcast launch registers, the advance register and the active set), and ``px_data`` goes to the merge registers at the band's east end.
 The top's share of those paths is the launch register's clock-to-output and up to about 2 mm of buffered wire.
 We give the top 7.0 ns of the 11.428 ns period and the partition the rest less 0.34 ns of uncertainty, about 4.1 ns, which holds the input register's setup and the route from the pin.
 
@@ -625,10 +625,17 @@ Floorplan
 ---------
 
 The die is a horizontal band between two rows of partitions.
-The band holds the eight line buffers in two back-to-back rows of four (north row flipped), a logic channel along each side facing the partitions' pin edges, the input end at the west edge and the merge at the east edge.
-A vertical spine of at least 60 um between the second and third line buffers of each row holds the clock root and the broadcast launch registers, unless the buffers stand in pairs round a centre free of macros at least 800 um wide, which then holds them.
 Partitions are placed ``u_part0`` R0 (north-west), ``u_part1`` MY (north-east), ``u_part2`` MX (south-west) and ``u_part3`` R180 (south-east), so each has its pin edge on the band and its broadcast and output pins at its end nearest the die's vertical centre line.
 The two 40 um channels between the partitions of a row are plain, with supply straps and repeaters only.
+
+The centre of the band, under both pairs of partition pin windows, is free of macros: 882.56 um between the line buffers' halos and the band's full depth.
+It holds the input pipeline, gain, guide, register file, configuration transfer, broadcast launch registers, merge and the clock roots.
+The eight line buffers stand in pairs towards the band's ends, in two back-to-back rows with a 10 um seam, the north row flipped.
+The south row holds, from west to east, ``g_guide[0]``, ``g_raw[0]``, ``g_raw[1]`` and ``g_guide[1]``, so that the raw buffers stand next to the centre; the north row holds ``g_guide[2]`` to ``g_guide[5]``.
+Each row's pins face a logic channel along the partitions.
+Each buffer's wrapper logic (write registers, read capture and lane select) is placed in the stretch of channel in front of its pair: registers on a buffer pin in front of that pin, the other wrapper cells at the centre of their connections in the pair.
+Tie inputs share a tie cell within 25 um, up to 8 loads.
+The pixel input comes in at the west edge along the seam and the output leaves at the east edge over the east pairs, both on Metal5 between the line buffers' Metal5 straps, each port with a buffer fixed at the centre's edge level with its pin.
 
 Inside a partition the two banks sit side by side along the outer edge, pins facing a logic strip along the pin edge, with a logic column beside them.
 The bank output registers sit in the strip against the banks.
@@ -636,22 +643,23 @@ The bank output registers sit in the strip against the banks.
 The sizes follow from the placed cell area.
 Each partition is 2020.32 x 1011.1 um.
 Its width is 4,209 tracks of 0.48 um, so the mirrored copies keep their pins on the top's tracks, and its height holds the 626.7 um banks, their halos and the logic strip.
-The die is 4080.48 x 2910.60 um (aspect 1.40), two partitions and a 39.84 um plain channel wide, and two partitions and an 888.40 um band high.
-The band leaves each logic channel 92.74 um of placeable depth beside the two 336.46 um line-buffer rows, the 10 um seam and the halos.
-We first had 49 um there, and global routing overflowed along the channels near the partitions' pins (run ``dmsc_top_route_2``).
-The band cannot grow further without an aspect below 1.4.
-Ports at the outer ends of the plain channels are buffered at the channels' band ends, and the roots of ``clk`` and ``reg_clk`` sit at the north end of the spine.
+The die is 4080.48 x 2797.20 um (740 rows, aspect 1.46), two partitions and a 39.84 um plain channel wide, and two partitions and a 775.00 um band high.
+The band holds the two 336.46 um line buffer rows, the seam, the two 10 um halos on the channel sides and the two channels: 10 rows (37.80 um) on the south side, where the raw buffers' read capture is, and 8 rows (30.24 um) on the north side.
+The die area goal (at most 11,400,000 um2) allows 739 rows, a 771.22 um band.
+The rows start at the die's edge and the partitions' inner edges fall mid-row, so that band holds 17 whole channel rows, 10 and 7 or 9 and 8, and neither routed: the best of ten attempts left 31 gcells over capacity in the 7-row north channel, and 9 and 8 rows left 148 in the south channel (run ``dmsc_top_place_5``).
+At 740 rows the die is 11,413,919 um2, 0.12% over the goal, which we list as a miss.
 
 Each logic channel lies between a row of line buffers' pin edge halo and the partitions that the row faces, over the row's x-extent.
-Its depth is set by the nets that cross its busiest vertical cut through a line buffer, which is normally the innermost one.
+Its depth is set by the nets that cross its busiest vertical cut through a line buffer.
 A net is counted at a cut when it has pins (of cells, macros, partitions or ports) on both sides of it and its pins' bounding box overlaps the channel's height.
 This counts nets that could cross the band elsewhere too, so no further reserve is kept.
-The horizontal tracks of Metal3 and Metal5 at their 0.42 um pitch, across the channel's placeable rows and the 10 um halo, must be at least that count (Metal1 carries the rails).
-A 40 um channel holds 10 rows (37.8 um) and so gives 2 x 113 = 226 tracks.
-On the placement of ``dmsc_top_route_8b`` (flow of a771c15) the busiest cut carries 468 nets in the south channel (x = 2260.8 um) and 428 in the north one (x = 2107.1 um), against 478 tracks in each.
+The horizontal tracks of Metal3 and Metal5 at their 0.42 um pitch, across the channel's placeable rows and the 10 um halo, must be at least that count (Metal1 carries the rails), and the minimum depth is the fewest whole rows that give as many tracks as nets.
+On the placement of ``dmsc_top_route_9`` (flow of d47aeea) the busiest cut carries 194 nets in the south channel (x = 1520.7 um) against 226 tracks of its 10 rows, and 131 in the north channel (x = 3115.4 um) against 190 tracks of its 8 rows.
+The wrapper logic fills 62% of each south stretch (1578.72 x 37.80 um) and 67% of each north one (1578.72 x 30.40 um).
+213 nets join the south side of the band (south channel, south partitions and ports) to the north side; they cross in the centre on Metal2 and Metal4, about 3,680 vertical tracks of 0.48 um over its 882.56 um, or over the line buffers on TopMetal1.
 
 Utilization is the placed cell area over the core less the macros, the union of their halos clipped to the core, and the plain channels, so that a halo shared by two macros counts once.
-Measured this way, the logic fills 51.2% of the partition on the placement of ``dmsc_part_route_6`` (flow of 812fd8b) and 32.7% of the top on that of ``dmsc_top_route_8b``, below the 50% target, which we list as a miss.
+Measured this way, the logic fills 51.2% of the partition on the placement of ``dmsc_part_route_6`` (flow of 812fd8b) and 50.6% of the top on that of ``dmsc_top_route_9``.
 
 Known deviations
 ----------------

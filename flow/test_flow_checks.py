@@ -26,7 +26,7 @@ FLOW_CASES = [
     ("dmsc_part", "layers_above_metal5.tcl", "floorplan", "partition signals up to TopMetal1"),
     ("dmsc_top", "partition_off_track.tcl", "floorplan", "off the top's"),
     ("dmsc_top", "channel_wide.tcl", "floorplan", "at most 40 expected"),
-    ("dmsc_top", "band_channel_shallow.tcl", "floorplan", "south logic channel 37.80 um deep"),
+    ("dmsc_top", "band_channel_shallow.tcl", "floorplan", "south logic channel 22.68 um deep"),
     ("dmsc_top", "die_square.tcl", "floorplan", "aspect"),
     ("dmsc_top", "logic_in_channel.tcl", "floorplan", "cells other than repeaters in a plain channel"),
     ("dmsc_top", "chain_ends_on_first_stage.tcl", "floorplan", "ends on the synchronizer first stage"),

@@ -581,6 +581,54 @@ The top's route 1 read the views of the partition's route 3.
      - 11,268
      - not run
      - 590,692 after the tree
+   * - ``dmsc_top_place_5`` attempts 4 to 9, 739 rows
+     - global route (overflow, stopped)
+     - +1.115 to +1.790 after the tree
+     - 0
+     - +0.007 to +0.038 after the tree
+     - 11,144; 31; 34; 148; 225; not run
+     - not run
+     - 562,000 to 591,046 after the tree
+   * - ``dmsc_top_route_9`` (``dmsc_top_place_5`` attempt 10), 740 rows
+     - clock tree
+     - +1.679
+     - 0
+     - +0.035
+     - not run
+     - not run
+     - 562,889
+   * - ``dmsc_top_route_9``
+     - global route and repair
+     - +1.453
+     - 0
+     - +0.036
+     - 0
+     - not run
+     - 569,012
+   * - ``dmsc_top_route_9``
+     - detailed route (iteration 8 of 12)
+     - +1.607
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 569,132
+   * - ``dmsc_top_route_9``
+     - ECO (changed nets only, scaled capacitance)
+     - +1.610
+     - 0
+     - +0.017
+     - not run
+     - 0
+     - 573,886
+   * - ``dmsc_top_route_9``, sign-off ``signoff_top_9``
+     - sign-off
+     - +1.723
+     - 0
+     - +0.050
+     - not run
+     - 0 (DRC and LVS clean)
+     - 573,890
    * - ``dmsc_part_route_7``
      - ECO (changed nets only, scaled capacitance)
      - +0.274
@@ -680,7 +728,17 @@ route 6's detailed route: it keeps every wire whose net it leaves unchanged, rou
 nets, and times repair with sign-off's capacitance scaling per corner. ``signoff_part_7`` ends in
 SIGNOFF PASS (setup +0.326 ns, hold +0.048 ns).
 
+``dmsc_top_place_5`` (record ``dmsc_top_place_5.rst``) took the macro-free centre to global route
+ten more times. Shared tie cells and wrapper cells placed by their own connections brought the
+739-row outline from 11,144 gcells over capacity to 31, all in its 7-row north channel; its rows
+cannot give the north channel 8 rows, and one row more (740 rows, 0.12% over the die area goal)
+routes with no overflow. Route 9 (record ``dmsc_top_route_9.rst``, flow of commit d47aeea) is that
+floorplan's back end: no router marker after the route stage or the ECO, and its sign-off
+``signoff_top_9`` passes setup (+1.723 ns), hold (+0.050 ns), routing, DRC and LVS, and fails on
+static drop (VSS 3.64%), 52 antenna nets, one clock pin's slew, one pin's capacitance, one clock
+buffer's fanout and the die area goal.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5``, ``dmsc_part_route_6`` and ``dmsc_top_route_1`` to ``dmsc_top_route_8`` beside
-this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
-``dmsc_top_place.png`` (route 2 placed) and ``dmsc_top_route.png`` (route 8b after the ECO) are drawn by ``flow/layout_image.py``.
+``dmsc_part_route_5`` to ``dmsc_part_route_7`` and ``dmsc_top_route_1`` to ``dmsc_top_route_9``
+beside this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
+``dmsc_top_place.png`` (route 9 placed) and ``dmsc_top_route.png`` (route 9 after the ECO) are drawn by ``flow/layout_image.py``.

@@ -118,6 +118,12 @@ belongs to, four sessions at a time, and passes only when that check fails with 
 
 All 18 failed as they should on the reruns of ``dmsc_part_place_4`` and ``dmsc_top_place_3``.
 
+On the 740-row top of ``dmsc_top_route_9`` (``make test-flow-checks-top``, placed database of the
+flow of commit d47aeea) the seven top cases fail as they should. ``band_channel_shallow.tcl`` moves
+the south row of line buffers four rows down, to a 22.68 um channel; the fourteen rows that it
+moved before put the row over the south partitions once the channel had 10 rows, and the check
+then failed on the halos and not on the depth.
+
 Unchecked
 ---------
 
