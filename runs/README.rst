@@ -736,7 +736,10 @@ routes with no overflow. Route 9 (record ``dmsc_top_route_9.rst``, flow of commi
 floorplan's back end: no router marker after the route stage or the ECO, and its sign-off
 ``signoff_top_9`` passes setup (+1.723 ns), hold (+0.050 ns), routing, DRC and LVS, and fails on
 static drop (VSS 3.64%), 52 antenna nets, one clock pin's slew, one pin's capacitance, one clock
-buffer's fanout and the die area goal.
+buffer's fanout and the die area goal. A change to the ECO's clock buffers (commit 877d082) made the
+partition's database differ, and its sign-off ``signoff_part_7b`` failed LVS and DRC on 83 Metal5
+shapes missing from the GDS; the change was taken out again and the partition rebuilt to the
+database of ``signoff_part_7``.
 
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
 ``dmsc_part_route_5`` to ``dmsc_part_route_7`` and ``dmsc_top_route_1`` to ``dmsc_top_route_9``

@@ -130,16 +130,30 @@ Causes of what is left
   ``sg13g2_buf_16``; behind a weaker driver it put one buffer beside the driver for all loads. The
   leaf net of ``u_linebuf/odd_word[64]_reg`` has three loads near its driver at x 1356 to 1536 um
   and one at 2506 um, in front of the other raw buffer, so the buffer beside the driver left that
-  pin at 165 ps; another clock net of 16 loads got one buffer for all 16. The ECO of the commit
-  that adds this record splits such loads into groups along x (a new group past a 200 um gap, at
-  most 8 loads), each with its own buffer beside the driver or at the group's centre. That the
-  tree builder made such a leaf at all is not yet explained.
+  pin at 165 ps; another clock net of 16 loads got one buffer for all 16. Commit 877d082 split
+  such loads into groups along x (a new group past a 200 um gap, at most 8 loads), each with its
+  own buffer beside the driver or at the group's centre. With it the partition's ECO, whose clock
+  buffers both stand behind a ``sg13g2_buf_16`` and so take the unchanged branch, printed the same
+  figures but wrote a different database (31,479 routed nets kept against 31,486), and its
+  sign-off ``signoff_part_7b`` failed LVS and DRC on one item each: 83 Metal5 shapes of the
+  database missing from the GDS, at (1032.96, 337.68) um and nearby. The cause was not found in
+  the time left. The change was taken out again; the ECO of commit 3a88305 rebuilt the partition
+  to the very database that ``signoff_part_7`` signed off (same checksum). The top's rerun with the
+  change was stopped in detailed routing. That the tree builder made such a leaf at all is not
+  yet explained.
 - Antennas. The top's routing stages repair no antennas on routed wires (``antenna_rounds 0``,
   set after route 6). A trial ECO on route 9's detailed route with one round of repair (a copy of
   the flow with ``antenna_rounds 1``, 6 threads) inserted 115 diodes, legalized them with no
   failure, and its router ended with 0 markers; the flow's own check then counted 7 nets, setup
   +1.613 ns and hold +0.014 ns. It was not signed off.
-- Static drop on VSS at the west end of the north logic channel: not yet analysed.
+- Static drop on VSS. The worst cell sits in the top row of the north logic channel, whose upper
+  rail is VSS at y 1784.16 um, 1.94 um below the north partitions. The power grid of the placed
+  database gives that rail one via stack to TopMetal1 over its 4,080 um, against 81 on the VDD rail
+  of the same row (y 1780.38 um): the core grid's TopMetal1 straps in the band end at y 1777.23 um
+  (VSS) and 1781.01 um (VDD), 5 to 9 um short of the partitions, so the nearest rail gets no stack.
+  The rail is fed along Metal1 from one end. A fix (short vertical straps joining each edge rail
+  to the next rail of its net, or straps that reach it) has not been tried. The south channel's
+  lowest rail, VSS at y 1013.04 um, 1.94 um above the south partitions, has the same single stack.
 - Die area: 740 rows, one more than the goal allows (``dmsc_top_place_5``).
 
 Not run on route 9: flat timing across the hierarchy, the correlation and stage margin checks on

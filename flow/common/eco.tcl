@@ -197,8 +197,7 @@ read_corners [extract_corners 5_4_eco.before]
 # CLOCK PIN SLEW
 # A long trunk wire can leave its far sinks over the typical-corner limit of 150 ps, which is
 # about 180 ps here at the slow corner. Each clock net with a sink over 150 ps at the slow corner
-# gets a buf_16: behind a buf_16 halfway out to its far loads, behind a weaker driver one for each
-# group of its loads (below).
+# gets a buf_16: beside a weak driver for all its loads, or else halfway out to its far loads.
 set cells_before [llength [$block getInsts]]
 set masters_before [masters $block]
 global_route -start_incremental
@@ -221,14 +220,6 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   repair_design -slew_margin 20 -cap_margin 20
 }
 set clock_index 0
-proc clock_buffer {net pins x y count worst} {
-  global clock_index dbu
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
-    -buffer_name eco_clock_$clock_index -net_name eco_clock_net_$clock_index \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "eco: buf_16 on [$net getName] for [llength $pins] of $count loads, worst slew [format %.3f $worst] ns"
-  incr clock_index
-}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
   set driver ""
@@ -240,66 +231,36 @@ foreach net [$block getNets] {
     if {$pin eq ""} continue
     set slew [get_property $pin slew_max]
     set worst [expr {max($worst, $slew)}]
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $x $y $iterm $slew]
+    lappend loads [list $iterm $slew]
   }
   if {$driver eq "" || $worst <= 0.150} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-
-  if {[[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} {
-    # Behind a buf_16, the loads over 135 ps get one halfway out to them.
+  set master [[$driver getInst] getMaster]
+  if {[$master getName] ne "sg13g2_buf_16"} {
+    set far $loads
+    set x $driver_x
+    set y $driver_y
+  } else {
     set far {}
     set sum_x 0
     set sum_y 0
     foreach load $loads {
-      lassign $load x y iterm slew
-      if {$slew <= 0.150 * 0.9} continue
-      lappend far [get_pins [$iterm getName]]
+      if {[lindex $load 1] <= 0.150 * 0.9} continue
+      lassign [[lindex $load 0] getAvgXY] found x y
+      lappend far $load
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    clock_buffer $net $far [expr {($driver_x + $sum_x / [llength $far]) / 2}] \
-      [expr {($driver_y + $sum_y / [llength $far]) / 2}] [llength $loads] $worst
-    continue
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
   }
-
-  # Behind a weaker driver the loads go in groups: along x, split where two loads lie over 200 um
-  # apart, and at most 8 to a group, the fanout limit. A group with a load over 135 ps gets a buf_16
-  # beside the driver when the group's centre lies within 200 um of it, or else at that centre. One
-  # buffer beside the driver for all loads left a buf_16 with 16 loads, and a leaf net of four
-  # loads, three near its driver and one 720 um away, at 165 ps at typical (dmsc_top_route_9).
-  set groups {}
-  set group {}
-  set last_x ""
-  foreach load [lsort -integer -index 0 $loads] {
-    set x [lindex $load 0]
-    if {[llength $group] == 8 || ($last_x ne "" && $x - $last_x > 200 * $dbu)} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $load
-    set last_x $x
-  }
-  lappend groups $group
-  foreach group $groups {
-    set slow 0
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load x y iterm slew
-      if {$slew > 0.150 * 0.9} { set slow 1 }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    if {!$slow} continue
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 200 * $dbu} {
-      set x $driver_x
-      set y $driver_y
-    }
-    clock_buffer $net [lmap load $group {get_pins [[lindex $load 2] getName]}] $x $y [llength $loads] $worst
-  }
+  set pins {}
+  foreach load $far { lappend pins [get_pins [[lindex $load 0] getName]] }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+    -buffer_name eco_clock_$clock_index -net_name eco_clock_net_$clock_index \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "eco: buf_16 on [$net getName] for [llength $pins] of [llength $loads] loads, worst slew [format %.3f $worst] ns"
+  incr clock_index
 }
 
 set route_report $build/5_3_route.drc.rpt

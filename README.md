@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed after the freeze at commit 812fd8b (guide lane select beside each line buffer, runs/dmsc_top_route_2.rst) and at commit a5b5ab5 (write registers per line buffer, interleaved lanes, registered frame-size compares, runs/rtl_linebuf_channels.rst and runs/rtl_fix_tready.rst). The partition's routed database is `dmsc_part_route_7`: route 6's detailed route with the ECO of commit 3a88305, which routes only its changed nets and times repair with sign-off's capacitance per corner; its sign-off `signoff_part_7` ends in SIGNOFF PASS (runs/dmsc_part_route_7.rst, runs/signoff_dmsc_part.txt). The top's routed database is `dmsc_top_route_9`, the 740-row floorplan with a macro-free centre, built with the flow of commit d47aeea on those partition views (runs/dmsc_top_place_5.rst, runs/dmsc_top_route_9.rst); its sign-off `signoff_top_9` ends in SIGNOFF FAIL (runs/signoff_dmsc_top.txt). Figures of the top below are route 9's unless they name another run; rows that name route 8b or earlier (first floorplan, 770 rows) were not run again on route 9. The flow of the commits after d47aeea changes the ECO's clock buffers (and so the partition's ECO, whose figures it gave unchanged but whose database differs) and has not yet been run to sign-off.
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed after the freeze at commit 812fd8b (guide lane select beside each line buffer, runs/dmsc_top_route_2.rst) and at commit a5b5ab5 (write registers per line buffer, interleaved lanes, registered frame-size compares, runs/rtl_linebuf_channels.rst and runs/rtl_fix_tready.rst). The partition's routed database is `dmsc_part_route_7`: route 6's detailed route with the ECO of commit 3a88305, which routes only its changed nets and times repair with sign-off's capacitance per corner; its sign-off `signoff_part_7` ends in SIGNOFF PASS (runs/dmsc_part_route_7.rst, runs/signoff_dmsc_part.txt). The top's routed database is `dmsc_top_route_9`, the 740-row floorplan with a macro-free centre, built with the flow of commit d47aeea on those partition views (runs/dmsc_top_place_5.rst, runs/dmsc_top_route_9.rst); its sign-off `signoff_top_9` ends in SIGNOFF FAIL (runs/signoff_dmsc_top.txt). Figures of the top below are route 9's unless they name another run; rows that name route 8b or earlier (first floorplan, 770 rows) were not run again on route 9. The flow of this commit is that of d47aeea for both levels: it rebuilds `dmsc_part_route_7` to the same database (checked by checksum) and `dmsc_top_route_9`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -64,7 +64,7 @@ Closed:
 Open (each with its figure in signoff/pending):
 - The top is not signed off. `signoff_top_9` fails on static drop (VSS 3.636% against 2%, at the west end of the north logic channel, cause not yet read), on 52 antenna nets, on one clock pin's slew at typical (164.56 ps), on one pin's capacitance (608.4 fF against 600), on one ECO clock buffer's fanout (16 against 8) and on the die area goal.
 - The die area goal (at most 11,400,000 um2): the 739-row outline that it allows did not route globally in ten attempts (best 31 gcells over capacity in its 7-row north channel); the top is drawn at 740 rows, 11,413,919 um2, 0.12% over (runs/dmsc_top_place_5.rst).
-- The commits after d47aeea split the ECO's clock buffers into groups of at most 8 loads along x (for the slew and fanout misses) and repair antennas on routed wires in the top's routing stages (a trial ECO with one round left 7 of 52 nets by the flow's own check). Neither has been run through to sign-off; the partition's ECO under the new code gave the same figures but a different database, which has not been signed off again.
+- Tried and not in the flow: the ECO's clock buffers in groups of at most 8 loads along x (for the slew and fanout misses) made the partition's database differ and its GDS lack 83 Metal5 shapes (`signoff_part_7b`, cause not found), so it was taken out again; antenna repair on routed wires in the top's ECO (one round of diodes, a trial outside the flow) left 7 of 52 nets by the flow's own check, not yet signed off (runs/dmsc_top_route_9.rst).
 - Flat timing across the hierarchy, the correlation and stage margin checks on the top, idle power and the scan shift check have not been run on route 9; their last figures are route 8b's or the partition's route 6 (correlation: 39 of 200 paths over 5%).
 - The hand-off views and the integration notes' figures still come from route 8b and route 6.
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
