@@ -136,8 +136,8 @@ Causes of what is left
   buffers both stand behind a ``sg13g2_buf_16`` and so take the unchanged branch, printed the same
   figures but wrote a different database (31,479 routed nets kept against 31,486), and its
   sign-off ``signoff_part_7b`` failed LVS and DRC on one item each: 83 Metal5 shapes of the
-  database missing from the GDS, at (1032.96, 337.68) um and nearby. The cause was not found in
-  the time left. The change was taken out again; the ECO of commit 3a88305 rebuilt the partition
+  database missing from the GDS, at (1032.96, 337.68) um and nearby. The cause has not been found.
+  The change was taken out again; the ECO of commit 3a88305 rebuilt the partition
   to the very database that ``signoff_part_7`` signed off (same checksum). The top's rerun with the
   change was stopped in detailed routing. That the tree builder made such a leaf at all is not
   yet explained.
