@@ -66,6 +66,82 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 detailed_placement {*}$legalize_arguments
 
+# SPLIT LEAVES AND WIDE FANOUTS
+# The tree builder can leave a leaf whose registers lie in two groups far apart (in route 9, the
+# leaf of u_linebuf/odd_word[64]_reg spanned 1,150 um and left that pin at 165 ps of slew at
+# typical, against 150), and a short gated tree without buffers between its levels, whose root
+# then drives 16 loads against Liberty's fanout limit of 8. The loads of each such net are split
+# in x order at every gap over 200 um and after every 8th load. On a leaf the group nearest the
+# driver stays on it and each other group gets a buffer at its centre; where that would leave the
+# driver more than 8 loads, every group gets one.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_gap [expr {200 * $dbu}]
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+    if {[[$iterm getMTerm] getName] ne "CLK"} { set leaf 0 }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups {}
+  set group {}
+  set last_x ""
+  foreach load $loads {
+    set x [lindex $load 0]
+    if {[llength $group] && ([llength $group] == 8 || $x - $last_x > $split_gap)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last_x $x
+  }
+  lappend groups $group
+  if {[llength $groups] < 2 || (!$leaf && [llength $loads] <= 8)} continue
+
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set centres {}
+  set nearest 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group { incr sum_x [lindex $load 0]; incr sum_y [lindex $load 1] }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    lassign [lindex $centres end] x y
+    lassign [lindex $centres $nearest] near_x near_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < abs($near_x - $driver_x) + abs($near_y - $driver_y)} {
+      set nearest [expr {[llength $centres] - 1}]
+    }
+  }
+  set kept [expr {$leaf ? $nearest : -1}]
+  if {$kept >= 0 && [llength [lindex $groups $kept]] + [llength $groups] - 1 > 8} { set kept -1 }
+
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    if {$i == $kept} continue
+    lassign [lindex $centres $i] x y
+    set inst [odb::dbInst_create $block $split_master clock_split_$split_index]
+    $inst setLocation [expr {$x - [$split_master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_split_net_$split_index]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    foreach load [lindex $groups $i] {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_index
+  }
+  puts "clock split [$net getName]: [llength $loads] loads in [llength $groups] groups, [expr {$kept >= 0 ? "one kept on the driver" : "all buffered"}]"
+}
+
 # PARTITION BRANCH
 # A partition captures at its pin's arrival plus its own insertion delay (root gate and internal
 # tree, the mean register arrival of its clock report). The branch is a chain of buffers in the

@@ -20,3 +20,63 @@ define_pdn_grid -name line_buffers -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bis
 add_pdn_stripe -grid line_buffers -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 -spacing 8.0
 add_pdn_connect -grid line_buffers -layers {Metal4 Metal5}
 add_pdn_connect -grid line_buffers -layers {Metal5 TopMetal1}
+
+# EDGE RAILS
+# The rails along the band's edges lie 1.94 um from the partitions, too near them for a via stack
+# to the TopMetal1 straps, which must keep their spacing to the partitions' TopMetal1. Short Metal2
+# straps join each edge rail to the next rail of its net, one midway between each pair of straps.
+# Without them each edge rail had one via stack over 4,080 um, and the row under the north one
+# dropped 3.64% on VSS at sign-off of route 9.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set metal2 [$tech findLayer Metal2]
+set via1 [$tech findVia Via1_YY]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set core [$block getCoreArea]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_south [$core yMin]
+set band_north [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dmsc_part"} { continue }
+  set box [$inst getBBox]
+  if {[$box yMax] < $centre_y} {
+    set band_south [expr {max($band_south, [$box yMax])}]
+  } else {
+    set band_north [expr {min($band_north, [$box yMin])}]
+  }
+}
+
+set edge_rails {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set flipped [expr {[$row getOrient] eq "MX"}]
+  if {[$box yMin] >= $band_south && [$box yMin] - $row_height < $band_south} {
+    lappend edge_rails [$box yMin] [expr {$flipped ? "VDD" : "VSS"}] [expr {[$box yMin] + 2 * $row_height}]
+  }
+  if {[$box yMax] <= $band_north && [$box yMax] + $row_height > $band_north} {
+    lappend edge_rails [$box yMax] [expr {$flipped ? "VSS" : "VDD"}] [expr {[$box yMax] - 2 * $row_height}]
+  }
+}
+
+set track_grid [$block findTrackGrid $metal2]
+set track_origin [lindex [$track_grid getGridX] 0]
+set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
+set units [$block getDbUnitsPerMicron]
+set strap_pitch [expr {round([dict get $core_straps pitch] * $units)}]
+set gap_centre [expr {round(([dict get $core_straps offset] + ([dict get $core_straps width] + [dict get $core_straps spacing]) / 2.0) * $units)}]
+set stub_half_width [expr {round(0.15 * $units)}]
+set stub_end [expr {round(0.15 * $units)}]
+foreach {edge_y net inner_y} $edge_rails {
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set count 0
+  for {set x [expr {[$core xMin] + $gap_centre}]} {$x < [$core xMax]} {incr x $strap_pitch} {
+    set x_track [expr {$track_origin + round(double($x - $track_origin) / $track_pitch) * $track_pitch}]
+    odb::dbSBox_create $swire $metal2 [expr {$x_track - $stub_half_width}] [expr {min($edge_y, $inner_y) - $stub_end}] \
+      [expr {$x_track + $stub_half_width}] [expr {max($edge_y, $inner_y) + $stub_end}] STRIPE
+    odb::dbSBox_create $swire $via1 $x_track $edge_y STRIPE
+    odb::dbSBox_create $swire $via1 $x_track $inner_y STRIPE
+    incr count
+  }
+  puts "edge rail $net at [expr {$edge_y / double($units)}] um: $count Metal2 straps to the rail at [expr {$inner_y / double($units)}] um"
+}

@@ -82,7 +82,8 @@ set eco_end_iteration 20
 # Each round of antenna repair at the top put its diodes into crowded spots, and the router's
 # markers grew from 184 to 356, 527 and 663 over the three rounds of route 5, for 66, 11 and 2 nets.
 # In route 6 the one round left stopped the stage: the legalization inside repair_antennas could
-# not place 4 of its 326 diodes (DPL-0036), and the routed database was lost. The top repairs no
-# antennas on routed wires; the diodes of global routing stay, and check_antennas counts the nets
-# left against the stage.
-set antenna_rounds 0
+# not place 4 of its 326 diodes (DPL-0036), and the routed database was lost. Route 9, on the
+# 740-row band, repaired none and left 52 nets at sign-off; a trial of one round in its ECO placed
+# 115 diodes without a legalization failure, the router ended clean, and 7 nets were left. One
+# round runs after detailed routing and one in the ECO.
+set antenna_rounds 1
