@@ -30,7 +30,7 @@ add_pdn_connect -grid line_buffers -layers {Metal5 TopMetal1}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set metal2 [$tech findLayer Metal2]
-set via1 [$tech findVia Via1_YY]
+set via1 [$tech findVia Via1_XX]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set core [$block getCoreArea]
@@ -67,14 +67,23 @@ set strap_pitch [expr {round([dict get $core_straps pitch] * $units)}]
 set gap_centre [expr {round(([dict get $core_straps offset] + ([dict get $core_straps width] + [dict get $core_straps spacing]) / 2.0) * $units)}]
 set stub_half_width [expr {round(0.15 * $units)}]
 set stub_end [expr {round(0.15 * $units)}]
+
+# The via on an edge rail sits 0.11 um inside the band, so that neither strap nor via reaches into
+# the row that a partition overlaps. Placement's check of blocked layers counts that whole row as
+# the partition's, and it failed on u_part2 and u_part3 with the via centred on the rail.
+set edge_offset [expr {round(0.11 * $units)}]
 foreach {edge_y net inner_y} $edge_rails {
+  set inward [expr {$inner_y > $edge_y ? 1 : -1}]
+  set via_y [expr {$edge_y + $inward * $edge_offset}]
+  set near_y [expr {$edge_y + $inward * round(0.01 * $units)}]
+  set far_y [expr {$inner_y + $inward * $stub_end}]
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set count 0
   for {set x [expr {[$core xMin] + $gap_centre}]} {$x < [$core xMax]} {incr x $strap_pitch} {
     set x_track [expr {$track_origin + round(double($x - $track_origin) / $track_pitch) * $track_pitch}]
-    odb::dbSBox_create $swire $metal2 [expr {$x_track - $stub_half_width}] [expr {min($edge_y, $inner_y) - $stub_end}] \
-      [expr {$x_track + $stub_half_width}] [expr {max($edge_y, $inner_y) + $stub_end}] STRIPE
-    odb::dbSBox_create $swire $via1 $x_track $edge_y STRIPE
+    odb::dbSBox_create $swire $metal2 [expr {$x_track - $stub_half_width}] [expr {min($near_y, $far_y)}] \
+      [expr {$x_track + $stub_half_width}] [expr {max($near_y, $far_y)}] STRIPE
+    odb::dbSBox_create $swire $via1 $x_track $via_y STRIPE
     odb::dbSBox_create $swire $via1 $x_track $inner_y STRIPE
     incr count
   }
