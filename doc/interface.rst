@@ -168,7 +168,9 @@ A sample is taken on a rising edge of ``clk`` where ``s_axis_tvalid`` and ``s_ax
 A frame is H lines of W samples in raster order, its first sample with ``s_axis_tuser`` high and the last sample of each line with ``s_axis_tlast`` high.
 Band b = 4 (y mod 4) + (x mod 4) is sampled at pixel (y, x).
 
-``s_axis_tready`` is low while ``rst_n`` is asserted and until the first clock after its synchronized release, while the active enable is 0 and no frame is in progress, while the input FIFO is full, and for the line gaps and padding rows once the FIFO has filled.
+``s_axis_tready`` is low while ``rst_n`` is asserted and until the first clock after its synchronized release, while no frame is in progress and the pending set's enable is 0, while the input FIFO is full, and for the line gaps and padding rows once the FIFO has filled.
+It is a register, so it follows each of these one clock late.
+While no frame is in progress the active set takes the pending set on every clock, so the pending enable is the one a new frame would start on.
 A source may present a sample at any time, including the first clock after a reset, and it is taken once ``s_axis_tready`` is high.
 
 Between frames a sample with ``s_axis_tuser`` low is taken and discarded, and the DROPPED status bit is set.
@@ -282,14 +284,19 @@ Reading a register returns the register-side set, not the set the core is runnin
 BUSY is high from an apply until its handshake has returned to idle, and while a replay is waiting or in flight.
 A write of 0 to APPLY does nothing and is acknowledged at once (run ``config_idle``).
 A write to STATUS with bits 2..0 all 0 does nothing and is acknowledged at once.
-No bench run covers it.
+Only the register port bench in ``tests/top`` (``csr_case.py``) covers it, and neither CI nor sign-off runs that bench.
 
 STATUS is read through a two-stage synchronizer on ``reg_clk``, so a read may see a flag that the core has set or cleared up to four ``reg_clk`` edges late.
 No bench run checks that delay, since ``malformed`` reads STATUS only after each frame has ended.
 
 In the first two ``reg_clk`` cycles after the register domain leaves reset, BUSY reads 1 and STATUS reads 0 whatever their state, because the synchronizers of the core's acknowledge and flags restart from their reset values.
-An APPLY started in those cycles is held until they have passed.
+An APPLY or a STATUS write started in those cycles, while the core is out of reset, is held until they have passed.
 No bench run covers this, since ``reset_reg`` and ``powerup`` read BUSY and STATUS only many cycles after the release.
+
+The master must hold ``csr_req`` until ``csr_ack``.
+An APPLY withdrawn before its ``csr_ack`` copies and sends nothing.
+A STATUS write withdrawn after its handshake has started still clears its bits in the core, but leaves the handshake marked as started, so the next STATUS write is acknowledged once the handshake is idle without sending its own mask.
+A core or register reset clears that mark.
 
 Where requests meet
 -------------------
@@ -315,20 +322,29 @@ The last column names the bench run that covers each case.
    * - APPLY while a replay waits or runs after a core reset
      - held like any APPLY behind a transfer, or sent in place of the replay if it arrives first; the core ends on the newer set
      - none
-   * - APPLY while the core is in reset
-     - acknowledged at once; the set is sent when the core leaves reset
-     - ``reset_core``
+   * - APPLY while the core is in reset, or before the register side has seen the core's release (two ``reg_clk`` cycles)
+     - acknowledged at once; the set is sent when the register side sees the core out of reset
+     - ``reset_core`` in reset; none in the two cycles after the release
+   * - ``rst_n`` asserted while an APPLY waits behind a transfer
+     - acknowledged at once; the transfer in flight is dropped, and the waiting APPLY's set is copied and sent as the replay
+     - none
+   * - ``reg_rst_n`` asserted while an APPLY waits behind a transfer
+     - the access ends without ``csr_ack`` and copies nothing; the transfer in flight is complete in the pending set or not captured
+     - none
+   * - register write while the core is in reset
+     - lands in the register-side set, as at any time
+     - ``reset_core``, whose frame after the replay runs on a set written in core reset
    * - APPLY in the first two cycles of the register domain after a register reset
      - held until the core's acknowledge has been seen low
      - none
-   * - STATUS write while the core is in reset
-     - acknowledged at once; the core reset has cleared every flag
-     - ``reset_core``
+   * - STATUS write while the core is in reset, or before the register side has seen the core's release
+     - acknowledged at once and clears nothing; the core reset has cleared every flag, and a flag that the core sets in the clocks after its release stays set
+     - ``reset_core`` in reset; none after the release
    * - ``rst_n`` asserted while a STATUS write waits for its handshake
      - acknowledged at once; the core reset clears every flag
      - none
    * - ``reg_rst_n`` asserted while a STATUS write waits for its handshake
-     - the access ends without ``csr_ack``; the flags are cleared if the core had seen the request, and kept otherwise
+     - the access ends without ``csr_ack``; the flags are cleared if the request had reached the core's synchronizer, and kept otherwise
      - none
    * - two applies before a frame start
      - the later set replaces the earlier in the pending set; the frame runs on the later one
@@ -339,9 +355,12 @@ The last column names the bench run that covers each case.
    * - apply landing while no frame is in progress
      - becomes active on the next clock
      - ``config_frame``, ``config_idle``
-   * - pending set landing on the clock of a frame's first sample
-     - the frame runs on the new set
-     - none lands it on exactly that clock; ``config_frame`` covers a set that is pending when the next frame's first sample is taken
+   * - set reaching the pending set around a frame's start
+     - a frame runs on the set held in the pending set during the advance that takes its first sample from the input FIFO; a set that reaches the pending set at the end of that advance becomes active when the frame has ended
+     - none lands a set on exactly that clock; ``config_frame`` covers a set that is pending well before the next frame's first sample is taken
+   * - set with enable 0 reaching the pending set at the start of the advance that takes a frame's first sample
+     - the start was decided one clock earlier on the previous pending enable, so the frame starts, runs on the new set to its end, and no later frame starts
+     - none
    * - error event in the clock where the core clears that STATUS bit
      - the bit stays set; the register port cannot place its write on a given ``clk`` edge, so a read after the write may return the bit set or cleared
      - none
@@ -364,8 +383,8 @@ The last column names the bench run that covers each case.
      - no effect on the pixel path; the frame starts on the active set
      - ``reset_reg`` holds the register reset across a frame start; no run places the start at the release
    * - ``csr_req`` held across the release of ``reg_rst_n``
-     - not served in reset; served once the register domain is out of reset
-     - ``reset_reg`` holds a read across the release and presents one in the first cycle after it; no run holds a write
+     - not served in reset; served once the register domain is out of reset, on the reset register set, so a held write lands in the default set and a held APPLY sends the register-side set as it then stands
+     - ``reset_reg`` holds a read across the release and presents one in the first cycle after it; no run holds a write or an APPLY
    * - ``rst_n`` asserted during a transfer
      - the transfer is dropped and replayed after the core reset, if the valid flag is set
      - ``reset_core``
