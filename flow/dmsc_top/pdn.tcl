@@ -23,14 +23,16 @@ add_pdn_connect -grid line_buffers -layers {Metal5 TopMetal1}
 
 # EDGE RAILS
 # The rails along the band's edges lie 1.94 um from the partitions, too near them for a via stack
-# to the TopMetal1 straps, which must keep their spacing to the partitions' TopMetal1. Short Metal2
+# to the TopMetal1 straps, which must keep their spacing to the partitions' TopMetal1. Short Metal4
 # straps join each edge rail to the next rail of its net, one midway between each pair of straps.
 # Without them each edge rail had one via stack over 4,080 um, and the row under the north one
-# dropped 3.64% on VSS at sign-off of route 9.
+# dropped 3.64% on VSS at sign-off of route 9. Metal2 straps were tried first: placement keeps
+# cells from under upright Metal2 and Metal3 supply wires, but antenna repair put a diode there,
+# and the ECO's check of blocked layers stopped on it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set metal2 [$tech findLayer Metal2]
-set via1 [$tech findVia Via1_XX]
+set metal4 [$tech findLayer Metal4]
+set stack [lmap name {Via1_XX Via2_XX Via3_XX} {$tech findVia $name}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set core [$block getCoreArea]
@@ -59,7 +61,7 @@ foreach row [$block getRows] {
   }
 }
 
-set track_grid [$block findTrackGrid $metal2]
+set track_grid [$block findTrackGrid $metal4]
 set track_origin [lindex [$track_grid getGridX] 0]
 set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
 set units [$block getDbUnitsPerMicron]
@@ -67,25 +69,18 @@ set strap_pitch [expr {round([dict get $core_straps pitch] * $units)}]
 set gap_centre [expr {round(([dict get $core_straps offset] + ([dict get $core_straps width] + [dict get $core_straps spacing]) / 2.0) * $units)}]
 set stub_half_width [expr {round(0.15 * $units)}]
 set stub_end [expr {round(0.15 * $units)}]
-
-# The via on an edge rail sits 0.11 um inside the band, so that neither strap nor via reaches into
-# the row that a partition overlaps. Placement's check of blocked layers counts that whole row as
-# the partition's, and it failed on u_part2 and u_part3 with the via centred on the rail.
-set edge_offset [expr {round(0.11 * $units)}]
 foreach {edge_y net inner_y} $edge_rails {
-  set inward [expr {$inner_y > $edge_y ? 1 : -1}]
-  set via_y [expr {$edge_y + $inward * $edge_offset}]
-  set near_y [expr {$edge_y + $inward * round(0.01 * $units)}]
-  set far_y [expr {$inner_y + $inward * $stub_end}]
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set count 0
   for {set x [expr {[$core xMin] + $gap_centre}]} {$x < [$core xMax]} {incr x $strap_pitch} {
     set x_track [expr {$track_origin + round(double($x - $track_origin) / $track_pitch) * $track_pitch}]
-    odb::dbSBox_create $swire $metal2 [expr {$x_track - $stub_half_width}] [expr {min($near_y, $far_y)}] \
-      [expr {$x_track + $stub_half_width}] [expr {max($near_y, $far_y)}] STRIPE
-    odb::dbSBox_create $swire $via1 $x_track $via_y STRIPE
-    odb::dbSBox_create $swire $via1 $x_track $inner_y STRIPE
+    odb::dbSBox_create $swire $metal4 [expr {$x_track - $stub_half_width}] [expr {min($edge_y, $inner_y) - $stub_end}] \
+      [expr {$x_track + $stub_half_width}] [expr {max($edge_y, $inner_y) + $stub_end}] STRIPE
+    foreach via $stack {
+      odb::dbSBox_create $swire $via $x_track $edge_y STRIPE
+      odb::dbSBox_create $swire $via $x_track $inner_y STRIPE
+    }
     incr count
   }
-  puts "edge rail $net at [expr {$edge_y / double($units)}] um: $count Metal2 straps to the rail at [expr {$inner_y / double($units)}] um"
+  puts "edge rail $net at [expr {$edge_y / double($units)}] um: $count Metal4 straps to the rail at [expr {$inner_y / double($units)}] um"
 }
