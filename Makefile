@@ -144,9 +144,10 @@ ci:
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/1_synth.v -j $(THREADS) --out $(BUILD)/ci/early_top
 
 # SIGN-OFF
-# Both levels from the RTL to GDS, each judged by the sign-off command. The partition goes first,
-# since the top's levels and decks checks read its run. Each verdict is kept, and the target fails
-# at the end if either level failed.
+# Both levels from the RTL to GDS, each judged by the sign-off command, then every own check on the
+# final databases with the parasitics of these sign-off runs. The partition goes first, since the
+# top's levels and decks checks read its run. Every verdict is kept, and the target fails at the end
+# if either level or any own check failed.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
@@ -155,30 +156,72 @@ signoff:
 	$(MAKE) backend-dmsc_top
 	-signoff run $(SIGNOFF_TOP) -j $(THREADS) --out $(SIGNOFF_OUT)/dmsc_top -D part_run=$(SIGNOFF_OUT)/dmsc_part 2>&1 \
 		| tee $(SIGNOFF_OUT)/dmsc_top.log
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/dmsc_part.log $(SIGNOFF_OUT)/dmsc_top.log
-	! grep -q "^SIGNOFF \(FAIL\|ERROR\)" $(SIGNOFF_OUT)/dmsc_part.log $(SIGNOFF_OUT)/dmsc_top.log
+	-$(MAKE) own-checks PART_SIGNOFF=$(SIGNOFF_OUT)/dmsc_part TOP_SIGNOFF=$(SIGNOFF_OUT)/dmsc_top \
+		OWN_CHECKS_SUMMARY=$(SIGNOFF_OUT)/own_checks.txt
+	@status=0; \
+	for level in dmsc_part dmsc_top; do \
+		verdict=$$(grep "^SIGNOFF" $(SIGNOFF_OUT)/$$level.log | tail -1); \
+		echo "$$level: $${verdict:-no sign-off verdict}"; \
+		case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+	done; \
+	cat $(SIGNOFF_OUT)/own_checks.txt || status=1; \
+	grep -q "^OWN CHECKS PASS" $(SIGNOFF_OUT)/own_checks.txt || status=1; \
+	exit $$status
+
+# A database goes with a sign-off run's figures and parasitics only if that run read this very file.
+signed_off = test -f $(1) -a -f $(2)/report.json || { echo "$(3) FAIL missing $(1) or $(2)/report.json"; exit 1; }; \
+	grep -q "\"$$(sha256sum $(1) | cut -c1-64)\"" $(2)/report.json \
+	|| { echo "$(3) FAIL $(1) is not the file that the sign-off run in $(2) read"; exit 1; }
 
 # HANDOFF
-# GDS, abstract, Liberty, netlist, SPEF and constraints of both levels, in a folder a level.
+# Each level as signed off: its final database and GDS must be the ones that its run in SIGNOFF_OUT
+# read, and each corner's SPEF is that run's own, whose C_UNIT carries sign-off's scaling of the
+# extracted capacitance. The top's abstract and timing views are written from its final database.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LEVELS := dmsc_part dmsc_top
-handoff_files = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/$(1).lef \
-	$(foreach corner,slow typ fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+MANIFEST := $(HANDOFF)/manifest.txt
+manifest_row = printf "%-30s %-31s %s\n" $(1) $(2) $(3) >> $(MANIFEST)
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+handoff:
+	@for level in $(HANDOFF_LEVELS); do for file in 6_final.odb 6_final.gds; do \
+		$(call signed_off,$(BUILD)/$$level/$$file,$(SIGNOFF_OUT)/$$level,HANDOFF); \
+	done; done
+	$(MAKE) top-views
+	@for level in $(HANDOFF_LEVELS); do for view in $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib; do \
+		test $(BUILD)/$$level/$$view -nt $(BUILD)/$$level/6_final.odb \
+		|| { echo "HANDOFF FAIL $(BUILD)/$$level/$$view is missing or older than the database"; exit 1; }; \
+	done; done
 	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	printf "%-10s %-8s %s\n" level verdict "sign-off run" > $(MANIFEST)
 	for level in $(HANDOFF_LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
-		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/ && \
-		for corner in slow typ fast; do \
-			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ && \
-			cp $(BUILD)/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-		done && \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+		verdict=$$(grep -o '"verdict": *"[A-Z]*"' $(SIGNOFF_OUT)/$$level/report.json | cut -d'"' -f4); \
+		printf "%-10s %-8s %s\n" $$level $${verdict:-none} $(SIGNOFF_OUT)/$$level >> $(MANIFEST); \
 	done
-	ls -l $(HANDOFF)/*
+	printf "\n" >> $(MANIFEST)
+	$(call manifest_row,file,"corner or mode",source)
+	for level in $(HANDOFF_LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		for pair in 6_final.gds:$$level.gds 6_final.v:$$level.v $$level.lef:$$level.lef; do \
+			cp $(BUILD)/$$level/$${pair%%:*} $(HANDOFF)/$$level/$${pair#*:} || exit 1; \
+			$(call manifest_row,$$level/$${pair#*:},-,$(BUILD)/$$level/$${pair%%:*}); \
+		done; \
+		for pair in $(HANDOFF_CORNERS); do \
+			corner=$${pair%%:*}; name=$${pair#*:}; spef=$(SIGNOFF_OUT)/$$level/parasitics/$$name.spef; \
+			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+			$(call manifest_row,$$level/$${level}_$$corner.lib,$$name,$(BUILD)/$$level/$${level}_$$corner.lib); \
+			unit=$$(grep -m1 "^\*C_UNIT" $$spef | cut -d' ' -f2-); \
+			test -n "$$unit" || { echo "HANDOFF FAIL no C_UNIT in $$spef"; exit 1; }; \
+			cp $$spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+			$(call manifest_row,$$level/$${level}_$$corner.spef,"$$name C_UNIT $$unit",$$spef); \
+		done; \
+		for mode in func shift; do \
+			cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/ || exit 1; \
+			$(call manifest_row,$$level/$$level.$$mode.sdc,$$mode,constraints/$$level.$$mode.sdc); \
+		done; \
+	done
+	cat $(MANIFEST)
 
 # LAYOUT PICTURES
 images: $(foreach level,dmsc_part dmsc_top,runs/$(level)_place.png runs/$(level)_route.png)

@@ -90,6 +90,17 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
 endef
 $(foreach level,dmsc_part dmsc_top,$(eval $(call level_views,$(level))))
 
+# The hand-off writes the top's views from its final database as it stands: neither level's
+# database nor the partition's views are made again, and a view older than the top's database is
+# written again. The sessions take THREADS each, so they run one at a time.
+TOP_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/dmsc_top/dmsc_top_$(corner).lib) $(BUILD)/dmsc_top/dmsc_top.lef
+
+.PHONY: top-views
+top-views:
+	test -f $(BUILD)/dmsc_top/6_final.odb
+	for view in $(TOP_VIEWS); do test $$view -nt $(BUILD)/dmsc_top/6_final.odb || rm -f $$view; done
+	$(MAKE) -j1 -o $(BUILD)/dmsc_top/6_final.odb $(addprefix -o ,$(PART_VIEWS)) $(TOP_VIEWS)
+
 # CLOCK TREE REPORT
 # Clock pins are read one corner a session; the placed tree is estimated, the routed one extracted.
 parasitics_4_cts := placement

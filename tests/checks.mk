@@ -12,7 +12,25 @@ CELL_MODELS := $(STDCELL_MODELS)/sg13g2_udp.v $(STDCELL_MODELS)/sg13g2_stdcell.v
 	check-flat-timing test-own-checks test-check-scan test-check-xprop test-check-power-idle test-check-correlation \
 	test-check-margin test-check-flat-timing
 
-own-checks: check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing
+# ROUTED DATABASES AND SIGN-OFF PARASITICS
+PART_CTS_ODB ?= $(BUILD)/dmsc_part/4_cts.odb
+TOP_CTS_ODB ?= $(BUILD)/dmsc_top/4_cts.odb
+PART_FINAL_ODB ?= $(BUILD)/dmsc_part/6_final.odb
+TOP_FINAL_ODB ?= $(BUILD)/dmsc_top/6_final.odb
+PART_SIGNOFF ?= $(BUILD)/signoff/dmsc_part
+TOP_SIGNOFF ?= $(BUILD)/signoff/dmsc_top
+SLOW_SPEF := parasitics/slow_1p08V_125C.spef
+TYPICAL_SPEF := parasitics/typ_1p20V_25C.spef
+FAST_SPEF := parasitics/fast_1p32V_m40C.spef
+
+# EVERY CHECK
+# Each check runs in a make of its own, so that a failing check does not stop the ones after it.
+OWN_CHECKS := check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing
+OWN_CHECKS_SUMMARY ?= $(VERIFY)/own_checks.txt
+
+own-checks:
+	mkdir -p $(VERIFY)/logs
+	$(PYTHON) tests/checks/run_checks.py --logs $(VERIFY)/logs --summary $(OWN_CHECKS_SUMMARY) $(OWN_CHECKS)
 
 need_file = @test -f $(1) || (echo "$(2) FAIL missing $(1)"; exit 1)
 write_netlist = DATABASE=$(1) NETLIST=$(2) EDIT=$(3) $(OPENROAD) -no_init -no_splash -exit tests/checks/write_netlist.tcl \
@@ -23,13 +41,16 @@ SCAN_DIR := $(VERIFY)/scan
 scan_check = $(PYTHON) tests/checks/check_scan.py --bench tests/checks/scan_shift_tb.sv --models $(CELL_MODELS)
 
 check-scan:
-	$(call need_file,$(BUILD)/dmsc_part/3_place.odb,CHECK-SCAN)
-	$(call need_file,$(BUILD)/dmsc_top/3_place.odb,CHECK-SCAN)
+	$(call need_file,$(PART_FINAL_ODB),CHECK-SCAN)
+	$(call need_file,$(TOP_FINAL_ODB),CHECK-SCAN)
 	mkdir -p $(SCAN_DIR)
-	$(call write_netlist,$(BUILD)/dmsc_part/3_place.odb,$(SCAN_DIR)/dmsc_part.v,)
-	$(call write_netlist,$(BUILD)/dmsc_top/3_place.odb,$(SCAN_DIR)/dmsc_top.v,)
-	$(scan_check) --level dmsc_part --netlist $(SCAN_DIR)/dmsc_part.v --work $(SCAN_DIR)
-	$(scan_check) --level dmsc_top --netlist $(SCAN_DIR)/dmsc_top.v --netlist $(SCAN_DIR)/dmsc_part.v --work $(SCAN_DIR)
+	$(call write_netlist,$(PART_FINAL_ODB),$(SCAN_DIR)/dmsc_part.v,)
+	$(call write_netlist,$(TOP_FINAL_ODB),$(SCAN_DIR)/dmsc_top.v,)
+	status=0; \
+	$(scan_check) --level dmsc_part --netlist $(SCAN_DIR)/dmsc_part.v --work $(SCAN_DIR) || status=1; \
+	$(scan_check) --level dmsc_top --netlist $(SCAN_DIR)/dmsc_top.v --netlist $(SCAN_DIR)/dmsc_part.v --work $(SCAN_DIR) \
+		|| status=1; \
+	exit $$status
 
 # FOUR-STATE SIMULATION
 XPROP_DIR := $(VERIFY)/xprop
@@ -43,13 +64,13 @@ check-xprop:
 # Cells come from the typical Liberty through Yosys, the clock gate from its own model, and the
 # SRAMs from the kit. With tracing on, Verilator 5.046 stops on the bench with an internal error
 # in V3Localize unless its gate optimisation is off.
-# The placed databases are copied before the netlists are written, and the power sessions read the
-# copies. A flow run that replaces a database during the check would otherwise leave the simulated
-# netlist and the annotated one apart.
+# The routed databases are copied before the netlists are written, and the power sessions read the
+# copies, each with its sign-off run's typical extraction. A flow run that replaces a database
+# during the check would otherwise leave the simulated netlist and the annotated one apart.
 POWER_DIR ?= $(VERIFY)/power
 POWER_BAD_DIR ?= $(VERIFY)/bad_power
-POWER_TOP_ODB ?= $(BUILD)/dmsc_top/3_place.odb
-POWER_PART_ODB ?= $(BUILD)/dmsc_part/3_place.odb
+POWER_TOP_ODB ?= $(TOP_FINAL_ODB)
+POWER_PART_ODB ?= $(PART_FINAL_ODB)
 VERILATOR ?= verilator
 TYPICAL_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_MODELS := tests/checks/sg13g2_slgcp_1.sv $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -60,7 +81,8 @@ power_model = $(verilate) -fno-gate --trace-saif --top-module power_harness -Mdi
 	> $(1)/netlist_build.log 2>&1 || (tail -5 $(1)/netlist_build.log; exit 1)
 power_check = env BUILD=$(BUILD) $(PYTHON) tests/checks/check_power_idle.py --rtl-model $(POWER_DIR)/rtl/Vdmsc_tb \
 	--top-odb $(POWER_DIR)/dmsc_top.odb --part-odb $(POWER_DIR)/dmsc_part.odb --top-sdc $(SDC_dmsc_top) \
-	--part-sdc $(SDC_dmsc_part) --period-ns 11.428 --jobs $(THREADS)
+	--part-sdc $(SDC_dmsc_part) --top-spef $(TOP_SIGNOFF)/$(TYPICAL_SPEF) --part-spef $(PART_SIGNOFF)/$(TYPICAL_SPEF) \
+	--period-ns 11.428 --jobs $(THREADS)
 
 power-inputs:
 	$(call need_file,$(POWER_TOP_ODB),CHECK-POWER-IDLE)
@@ -68,8 +90,10 @@ power-inputs:
 	mkdir -p $(POWER_DIR)
 	$(verilate) -O3 --top-module dmsc_tb -Mdir $(POWER_DIR)/rtl tb/dmsc_tb.sv $(call rtl_files,dmsc_top) $(POWER_MODELS) \
 		> $(POWER_DIR)/rtl_build.log 2>&1 || (tail -5 $(POWER_DIR)/rtl_build.log; exit 1)
-	test $(POWER_DIR)/dmsc_top.odb -nt $(POWER_TOP_ODB) || cp $(POWER_TOP_ODB) $(POWER_DIR)/dmsc_top.odb
-	test $(POWER_DIR)/dmsc_part.odb -nt $(POWER_PART_ODB) || cp $(POWER_PART_ODB) $(POWER_DIR)/dmsc_part.odb
+	cmp -s $(POWER_TOP_ODB) $(POWER_DIR)/dmsc_top.odb || cp $(POWER_TOP_ODB) $(POWER_DIR)/dmsc_top.odb
+	cmp -s $(POWER_PART_ODB) $(POWER_DIR)/dmsc_part.odb || cp $(POWER_PART_ODB) $(POWER_DIR)/dmsc_part.odb
+	@$(call signed_off,$(POWER_DIR)/dmsc_top.odb,$(TOP_SIGNOFF),CHECK-POWER-IDLE)
+	@$(call signed_off,$(POWER_DIR)/dmsc_part.odb,$(PART_SIGNOFF),CHECK-POWER-IDLE)
 	test $(POWER_DIR)/dmsc_top.v -nt $(POWER_DIR)/dmsc_top.odb \
 		|| $(call write_netlist,$(POWER_DIR)/dmsc_top.odb,$(POWER_DIR)/dmsc_top.v,)
 	test $(POWER_DIR)/dmsc_part.v -nt $(POWER_DIR)/dmsc_part.odb \
@@ -80,29 +104,30 @@ check-power-idle: power-inputs
 	$(call power_model,$(POWER_DIR),$(POWER_DIR)/dmsc_part.v)
 	$(power_check) --netlist-model $(POWER_DIR)/netlist/Vpower_harness --work $(POWER_DIR)
 
-# ROUTED DATABASES AND SIGN-OFF PARASITICS
-PART_CTS_ODB ?= $(BUILD)/dmsc_part/4_cts.odb
-PART_FINAL_ODB ?= $(BUILD)/dmsc_part/6_final.odb
-TOP_FINAL_ODB ?= $(BUILD)/dmsc_top/6_final.odb
-PART_SIGNOFF ?= $(BUILD)/signoff/dmsc_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/dmsc_top
-SLOW_SPEF := parasitics/slow_1p08V_125C.spef
-FAST_SPEF := parasitics/fast_1p32V_m40C.spef
-
 # ESTIMATE AGAINST EXTRACTION
 correlation_check = env BUILD=$(BUILD) $(PYTHON) tests/checks/check_correlation.py --level dmsc_part --sdc $(SDC_dmsc_part) \
 	--odb $(PART_FINAL_ODB) --spef $(PART_SIGNOFF)/$(SLOW_SPEF)
 
 check-correlation:
+	@$(call signed_off,$(PART_FINAL_ODB),$(PART_SIGNOFF),CHECK-CORRELATION)
 	$(correlation_check) --work $(VERIFY)/correlation
 
 # STAGE MARGIN
-margin_check = env BUILD=$(BUILD) $(PYTHON) tests/checks/check_margin.py --level dmsc_part --sdc $(SDC_dmsc_part) \
-	--cts-odb $(PART_CTS_ODB) --cts-script flow/common/cts.tcl --final-odb $(PART_FINAL_ODB) \
-	--spef $(PART_SIGNOFF)/$(SLOW_SPEF)
+# The clock tree stage runs the common script and the level's own clock script, and the margin is
+# looked for in both.
+margin_check = env BUILD=$(BUILD) $(PYTHON) tests/checks/check_margin.py --level $(1) --sdc $(SDC_$(1)) \
+	--cts-odb $(2) --cts-script flow/common/cts.tcl --cts-script flow/$(1)/clock.tcl --final-odb $(3) \
+	--spef $(4)/$(SLOW_SPEF)
+part_margin = $(call margin_check,dmsc_part,$(PART_CTS_ODB),$(PART_FINAL_ODB),$(PART_SIGNOFF))
+top_margin = $(call margin_check,dmsc_top,$(TOP_CTS_ODB),$(TOP_FINAL_ODB),$(TOP_SIGNOFF))
 
 check-margin:
-	$(margin_check) --work $(VERIFY)/margin
+	@$(call signed_off,$(PART_FINAL_ODB),$(PART_SIGNOFF),CHECK-MARGIN)
+	@$(call signed_off,$(TOP_FINAL_ODB),$(TOP_SIGNOFF),CHECK-MARGIN)
+	status=0; \
+	$(part_margin) --work $(VERIFY)/margin/dmsc_part || status=1; \
+	$(top_margin) --work $(VERIFY)/margin/dmsc_top || status=1; \
+	exit $$status
 
 # FLAT TIMING
 FLAT_DIR := $(VERIFY)/flat
@@ -112,8 +137,8 @@ flat_check = env TECH_DIR=$(TECH_DIR) $(PYTHON) tests/checks/check_flat_timing.p
 	--part-spef-slow $(PART_SIGNOFF)/$(SLOW_SPEF) --part-spef-fast $(PART_SIGNOFF)/$(FAST_SPEF)
 
 flat-netlists:
-	$(call need_file,$(PART_FINAL_ODB),CHECK-FLAT-TIMING)
-	$(call need_file,$(TOP_FINAL_ODB),CHECK-FLAT-TIMING)
+	@$(call signed_off,$(PART_FINAL_ODB),$(PART_SIGNOFF),CHECK-FLAT-TIMING)
+	@$(call signed_off,$(TOP_FINAL_ODB),$(TOP_SIGNOFF),CHECK-FLAT-TIMING)
 	mkdir -p $(FLAT_DIR)
 	$(call write_netlist,$(PART_FINAL_ODB),$(FLAT_DIR)/dmsc_part.v,)
 	$(call write_netlist,$(TOP_FINAL_ODB),$(FLAT_DIR)/dmsc_top.v,)
@@ -128,11 +153,17 @@ test-own-checks: test-check-scan test-check-xprop test-check-power-idle test-che
 	test-check-flat-timing
 
 test-check-scan:
-	$(call need_file,$(BUILD)/dmsc_part/3_place.odb,TEST-CHECK-SCAN)
+	$(call need_file,$(PART_FINAL_ODB),TEST-CHECK-SCAN)
+	$(call need_file,$(TOP_FINAL_ODB),TEST-CHECK-SCAN)
 	mkdir -p $(VERIFY)/bad_scan
-	$(call write_netlist,$(BUILD)/dmsc_part/3_place.odb,$(VERIFY)/bad_scan/dmsc_part.v,tests/cases/checks/scan_enable_cut.tcl)
+	$(call write_netlist,$(PART_FINAL_ODB),$(VERIFY)/bad_scan/dmsc_part.v,tests/cases/checks/scan_enable_cut.tcl)
 	$(expect_failure) 'SCAN MISMATCH chain' -- \
 		$(scan_check) --level dmsc_part --netlist $(VERIFY)/bad_scan/dmsc_part.v --work $(VERIFY)/bad_scan
+	$(call write_netlist,$(PART_FINAL_ODB),$(VERIFY)/bad_scan/dmsc_part_clean.v,)
+	$(call write_netlist,$(TOP_FINAL_ODB),$(VERIFY)/bad_scan/dmsc_top.v,tests/cases/checks/scan_lockup_gate.tcl)
+	$(expect_failure) 'CHECK-SCAN FAIL lockup latch scan_lockup_0_0 is not clocked by the branch' -- \
+		$(scan_check) --level dmsc_top --netlist $(VERIFY)/bad_scan/dmsc_top.v --netlist $(VERIFY)/bad_scan/dmsc_part_clean.v \
+		--work $(VERIFY)/bad_scan
 
 test-check-xprop:
 	$(expect_failure) 'XPROP UNKNOWN .* m_axis_tvalid x' -- \
@@ -150,8 +181,10 @@ test-check-correlation:
 		$(correlation_check) --work $(VERIFY)/bad_correlation --extra-tcl tests/cases/checks/correlation_wire_rc.tcl
 
 test-check-margin:
-	$(expect_failure) 'met the margin after the clock tree and fail at sign-off' -- \
-		$(margin_check) --work $(VERIFY)/bad_margin --extra-tcl tests/cases/checks/margin_late_derate.tcl
+	$(expect_failure) 'CHECK-MARGIN FAIL dmsc_part: [0-9]+ endpoints met the margin after the clock tree and fail at sign-off' -- \
+		$(part_margin) --work $(VERIFY)/bad_margin/dmsc_part --extra-tcl tests/cases/checks/margin_late_derate.tcl
+	$(expect_failure) 'CHECK-MARGIN FAIL dmsc_top: [0-9]+ endpoints met the margin after the clock tree and fail at sign-off' -- \
+		$(top_margin) --work $(VERIFY)/bad_margin/dmsc_top --extra-tcl tests/cases/checks/margin_uncertainty_top.tcl
 
 test-check-flat-timing: flat-netlists
 	$(expect_failure) 'CHECK-FLAT-TIMING FAIL .*func_slow: setup slack' -- \

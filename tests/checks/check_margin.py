@@ -13,12 +13,14 @@ def fail(message):
     sys.exit(1)
 
 
-def stage_margin(script):
-    if not os.path.isfile(script):
-        fail(f"missing {script}")
-    margins = re.findall(r"repair_timing\s+-setup\b[^\n]*-setup_margin\s+([\d.]+)", open(script).read())
+def stage_margin(scripts):
+    margins = []
+    for script in scripts:
+        if not os.path.isfile(script):
+            fail(f"missing {script}")
+        margins += re.findall(r"repair_timing\s+-setup\b[^\n]*-setup_margin\s+([\d.]+)", open(script).read())
     if len(margins) != 1:
-        fail(f"{script} has {len(margins)} setup repairs with a margin, expected one")
+        fail(f"{' and '.join(scripts)} have {len(margins)} setup repairs with a margin, expected one")
     return float(margins[0])
 
 
@@ -27,7 +29,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--cts-odb", required=True)
-    parser.add_argument("--cts-script", required=True)
+    parser.add_argument("--cts-script", action="append", required=True, help="a script of the clock tree stage")
     parser.add_argument("--final-odb", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--work", required=True)
@@ -44,7 +46,7 @@ def main():
                                                 args.spef, "endpoints", extra_tcl=args.extra_tcl)
         signoff = timing_reports.endpoint_slacks(report)
     except timing_reports.ReportError as error:
-        fail(str(error))
+        fail(f"{args.level}: {error}")
 
     # ENDPOINTS THAT MET THE MARGIN
     kept = [endpoint for endpoint, slack in after_tree.items() if slack >= margin]
@@ -56,16 +58,20 @@ def main():
         output.write("endpoint\tcts_slack_ns\tsignoff_slack_ns\n")
         for endpoint in sorted(after_tree):
             output.write(f"{endpoint}\t{after_tree[endpoint]:.3f}\t{signoff.get(endpoint, float('nan')):.3f}\n")
-    worst = min(signoff[endpoint] for endpoint in kept if endpoint in signoff)
-    print(f"stage margin {margin} ns: {len(kept)} of {len(after_tree)} endpoints met it after the clock tree, "
-          f"worst sign-off slack among them {worst:.3f} ns")
+    found = [signoff[endpoint] for endpoint in kept if endpoint in signoff]
+    if not found:
+        fail(f"{args.level}: no endpoint that met the margin after the clock tree is in the sign-off report, "
+             f"see {table}")
+    print(f"{args.level}: stage margin {margin} ns: {len(kept)} of {len(after_tree)} endpoints met it after the clock "
+          f"tree, worst sign-off slack among them {min(found):.3f} ns")
     if len(missing) > len(kept) // 100:
-        fail(f"{len(missing)} endpoints of the clock tree stage are not in the sign-off report, see {table}")
+        fail(f"{args.level}: {len(missing)} endpoints of the clock tree stage are not in the sign-off report, "
+             f"see {table}")
     if failing:
         slack, endpoint, before = failing[0]
-        fail(f"{len(failing)} endpoints met the margin after the clock tree and fail at sign-off, worst {endpoint} "
-             f"{before:.3f} ns then {slack:.3f} ns, see {table}")
-    print(f"CHECK-MARGIN PASS {len(kept)} endpoints")
+        fail(f"{args.level}: {len(failing)} endpoints met the margin after the clock tree and fail at sign-off, worst "
+             f"{endpoint} {before:.3f} ns then {slack:.3f} ns, see {table}")
+    print(f"CHECK-MARGIN PASS {args.level}: 0 of {len(kept)} endpoints lost, worst {min(found):.3f} ns at sign-off")
 
 
 if __name__ == "__main__":

@@ -14,6 +14,9 @@ OPENROAD_SECONDS = 1800
 WINDOWS = {"load": ("load_from_ns", "load_to_ns"), "idle": ("idle_from_ns", "idle_to_ns")}
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+# Drivers without a load, such as the tree builder's dummy clock loads and unused ports, have no wire
+# in the SPEF: they are 2.4% of the top's nets on dmsc_top_route_9.
+UNANNOTATED_SHARE = 0.05
 
 
 def fail(message):
@@ -46,10 +49,10 @@ def simulate(job):
 
 
 def power(job):
-    level, database, saif, scope, sdc, work, name = job
+    level, database, spef, saif, scope, sdc, work, name = job
     log = os.path.join(work, f"{name}.power.log")
     environment = dict(os.environ, LEVEL=level, BUILD_DIR=os.path.join(os.environ.get("BUILD", "build"), level),
-                       SDC=sdc, DATABASE=database, SAIF=saif, SCOPE=scope, CORNER="typ",
+                       SDC=sdc, DATABASE=database, SPEF=spef, SAIF=saif, SCOPE=scope, CORNER="typ",
                        FLOW_DIR=os.environ.get("FLOW_DIR", "flow"),
                        TECH_DIR=os.environ.get("TECH_DIR", "build/tech"), THREADS="1")
     with open(log, "w") as output:
@@ -62,6 +65,13 @@ def power(job):
     text = open(log).read()
     if result.returncode != 0 or re.search(r"^(\[ERROR|Error)", text, re.M):
         return name, None, f"openroad failed, see {log}"
+    nets = re.search(r"^nets (\d+)$", text, re.M)
+    unannotated_drivers = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", text, re.M)
+    if not nets or len(unannotated_drivers) != 2:
+        return name, None, f"no parasitic annotation in {log}"
+    if sum(map(int, unannotated_drivers)) > UNANNOTATED_SHARE * int(nets.group(1)):
+        return name, None, (f"{' and '.join(unannotated_drivers)} drivers of {nets.group(1)} nets lack parasitics "
+                            f"from {spef}, see {log}")
     groups = dict(re.findall(r"^(\w+)\s+\S+\s+\S+\s+\S+\s+(\S+)\s+\S+%$", text, re.M))
     annotated = re.search(r"^saif\s+(\d+)$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
@@ -80,14 +90,18 @@ def main():
     parser.add_argument("--part-odb", required=True)
     parser.add_argument("--top-sdc", required=True)
     parser.add_argument("--part-sdc", required=True)
+    parser.add_argument("--top-spef", required=True, help="the top's extraction at the typical corner")
+    parser.add_argument("--part-spef", required=True, help="the partition's extraction at the typical corner")
     parser.add_argument("--period-ns", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    for path in (args.rtl_model, args.netlist_model, args.top_odb, args.part_odb, args.top_sdc, args.part_sdc):
+    for path in (args.rtl_model, args.netlist_model, args.top_odb, args.part_odb, args.top_sdc, args.part_sdc,
+                 args.top_spef, args.part_spef):
         if not os.path.isfile(path):
             fail(f"missing {path}")
+    basis = f"typical corner, extracted parasitics {args.top_spef} and {args.part_spef}"
     os.makedirs(args.work, exist_ok=True)
     plusargs = ["+test=workload", f"+period_ns={args.period_ns}"]
 
@@ -120,11 +134,11 @@ def main():
     # POWER OF EACH LEVEL
     jobs = []
     for window in WINDOWS:
-        jobs.append(("dmsc_top", args.top_odb, os.path.join(args.work, f"{window}_dut.saif"), "dut", args.top_sdc,
-                     args.work, f"{window}_top"))
+        jobs.append(("dmsc_top", args.top_odb, args.top_spef, os.path.join(args.work, f"{window}_dut.saif"), "dut",
+                     args.top_sdc, args.work, f"{window}_top"))
         for scope in PARTITIONS:
-            jobs.append(("dmsc_part", args.part_odb, os.path.join(args.work, f"{window}_{scope}.saif"), scope,
-                         args.part_sdc, args.work, f"{window}_{scope}"))
+            jobs.append(("dmsc_part", args.part_odb, args.part_spef, os.path.join(args.work, f"{window}_{scope}.saif"),
+                         scope, args.part_sdc, args.work, f"{window}_{scope}"))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(power, jobs))
     totals = {window: 0.0 for window in WINDOWS}
@@ -141,12 +155,12 @@ def main():
     # RATIO
     ratio = totals["idle"] / totals["load"] * 100.0
     print(f"standard cells: load {totals['load'] * 1e3:.4f} mW, idle {totals['idle'] * 1e3:.4f} mW, "
-          f"idle {ratio:.2f}% of load (estimate: typical corner, placement parasitics)")
+          f"idle {ratio:.2f}% of load ({basis})")
     if lowest_share < 0.9:
         fail(f"only {lowest_share * 100:.1f}% of the pins of one session have simulated activity")
     if ratio > args.limit_pct:
-        fail(f"idle power is {ratio:.2f}% of full load, over {args.limit_pct}%")
-    print(f"CHECK-POWER-IDLE PASS idle {ratio:.2f}% of load")
+        fail(f"idle power is {ratio:.2f}% of full load, over {args.limit_pct}% ({basis})")
+    print(f"CHECK-POWER-IDLE PASS idle {ratio:.2f}% of load ({basis})")
 
 
 if __name__ == "__main__":

@@ -11,6 +11,8 @@ import scan_chains  # noqa: E402
 PARTITION_CHAINS = 4
 TOP_CLOCK_CHAINS = {"clk": 3, "reg_clk": 1}
 SIMULATION_SECONDS = 1200
+REGISTER_OUTPUT = re.compile(r"^(\s*)buf \(Q, int_fwire_IQ\);", re.M)
+CLOCK_TO_OUTPUT_NS = 0.1
 
 
 def fail(message):
@@ -44,6 +46,23 @@ def expect_top(chains, instances):
         counts[chain["clocks"][0]] = counts.get(chain["clocks"][0], 0) + 1
     if counts != TOP_CLOCK_CHAINS:
         fail(f"top chains by clock are {counts}, expected {TOP_CLOCK_CHAINS}")
+
+
+def delayed_models(models, work):
+    """Copies of the cell models in which each register and latch output follows its clock."""
+    copies = []
+    outputs = 0
+    for path in models:
+        text = open(path).read()
+        edited, count = REGISTER_OUTPUT.subn(rf"\1buf #{CLOCK_TO_OUTPUT_NS} (Q, int_fwire_IQ);", text)
+        if count:
+            path = os.path.join(work, "delayed_" + os.path.basename(path))
+            open(path, "w").write(edited)
+            outputs += count
+        copies.append(path)
+    if not outputs:
+        fail("no register output found in the cell models to delay")
+    return copies
 
 
 def main():
@@ -83,11 +102,15 @@ def main():
               f"{latches}, clock {' '.join(chain['clocks'])}")
 
     # SHIFT SIMULATION
+    # The kit's cell models have no delays, so behind the buffers of a routed clock tree a register
+    # takes its neighbour's new value on the same edge. The shift runs on copies of the models in
+    # which every register output follows its clock by a short delay, which keeps the edges apart.
     os.makedirs(args.work, exist_ok=True)
+    models = delayed_models(args.models, args.work)
     image = os.path.join(args.work, f"{args.level}_scan.vvp")
     defines = ["-DLEVEL_TOP"] if args.level == "dmsc_top" else []
     compile_command = ["iverilog", "-g2012", *defines, "-s", "scan_shift_tb", "-o", image,
-                       args.bench, *args.netlist, *args.models]
+                       args.bench, *args.netlist, *models]
     result = subprocess.run(compile_command, capture_output=True, text=True)
     errors = [line for line in result.stderr.splitlines() if "error" in line.lower()]
     if result.returncode != 0 or errors:

@@ -67,6 +67,9 @@ def endpoint_slacks(path):
     slacks = {}
     groups = 0
     for line in open(path):
+        # As in json_paths, a warning of the timer may land in the report.
+        if re.match(r"^\[WARNING [A-Z]+-\d+\]", line):
+            continue
         if line.startswith("max_delay/setup group"):
             groups += 1
             continue
