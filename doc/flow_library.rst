@@ -377,9 +377,9 @@ Make targets
    * - ``ci``
      - the test command: model checks, the top's sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, the partition's flow and floorplan checks, the checks' bad inputs, the partition placed, the top synthesized and the early sign-off of each
    * - ``signoff``
-     - both levels from a clean checkout to GDS, then ``signoff run`` on each
+     - both levels from a clean checkout to GDS, ``signoff run`` on each, then every own check on the final databases with the sign-off runs' parasitics; fails if a level's verdict is FAIL or ERROR or any own check fails
    * - ``handoff``
-     - GDS, LEF, Liberty, netlist, SPEF and SDC of each level under ``build/handoff``
+     - GDS, LEF, Liberty, netlist, the sign-off run's SPEF per corner and SDC per mode of each level under ``build/handoff``, with a manifest; stops unless each database and GDS is the one its sign-off run read
    * - ``images``
      - the layout pictures of the run records
    * - ``own-checks``, ``test-own-checks`` (``tests/checks.mk``)

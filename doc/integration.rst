@@ -5,11 +5,12 @@ Honiton-DMSC integration
 It holds four copies of the hardened partition ``dmsc_part``, eight line-buffer macros and the top's own logic, and runs on two clocks, ``clk`` and ``reg_clk``, which in test also shift the scan chains.
 The ports and registers are described in *Honiton-DMSC interface*, and the function in *Honiton-DMSC specification*.
 
-The partition is signed off: ``signoff_part_7`` on ``dmsc_part_route_7`` (flow of commit 3a88305) ends in SIGNOFF PASS.
+The partition is signed off: ``signoff_part_10`` on ``dmsc_part_route_7``, in the clean-checkout run of release 1.0 (commit 5382f63), ends in SIGNOFF PASS, as ``signoff_part_7`` did on the same database.
 The top is not.
-Its current database is ``dmsc_top_route_9`` (flow of commit d47aeea), and its sign-off ``signoff_top_9`` ends in SIGNOFF FAIL on the items listed under *Open items*.
+Its release database is ``dmsc_top_route_10`` (commit 5382f63), and its sign-off ``signoff_top_10`` ends in SIGNOFF FAIL on the items listed under *Open items*.
+Route 10 keeps route 9's floorplan, pins, macros and clock structure, and changes the edge rails of the power grid, the antenna repair and a few clock nets.
+Figures that name ``dmsc_top_route_9`` or ``signoff_top_9`` are route 9's and were not measured again on route 10, except where this note gives route 10's figure beside them.
 Every figure below names the run that made it, and a figure of the top is not a signed-off figure.
-A later route of the top replaces the figures that name ``dmsc_top_route_9`` or ``signoff_top_9``.
 
 Outline
 -------
@@ -471,8 +472,8 @@ The chip's own drop up to the strap ends comes on top of that.
      - own check at 450e26e on the placed databases of ``dmsc_part_route_6`` and ``dmsc_top_route_3``
 
 The partitions' share of the full-load figure is their own run's figure and is not annotated from the top's activity.
-The idle figure is the last one measured, and it comes from placed databases, not from the routed ones.
-The own idle check on the routed levels is being run again, and idle power with the macros has not been measured.
+The own check at 4842b1e on the routed databases of release 1.0 (``dmsc_part_route_7`` and ``dmsc_top_route_10``), with the extracted typical parasitics of ``signoff_part_10`` and ``signoff_top_10`` and the ``workload`` run's activity, reads 5.76 mW idle against 166.08 mW at full load for the standard cells, 3.47%; the row above is the last figure on placed databases.
+Idle power with the macros has not been measured.
 
 Test
 ----
@@ -532,16 +533,16 @@ Both run on the partition, at the slow corner and with the functional constraint
      - run, commit
    * - correlation, 200 worst setup paths
      - every path within 5%
-     - 39 of 200 over 5%, largest 34.5% (``cfg_lambda[22]`` to ``lambda_q[22]_reg/D``), mean 2.78%
-     - check of f8d5d8c on ``dmsc_part_route_6`` (812fd8b), against ``signoff_part_6n``
+     - 48 of 200 over 5%, largest 32.79% (0.207 ns estimated against 0.308 ns extracted at ``out_guide_q[15]_reg/D``), mean 3.18%
+     - own check at 4842b1e on ``dmsc_part_route_7``, against ``signoff_part_10``
    * - stage margin against sign-off
      - no endpoint lost
-     - 0 of 7,579
-     - own check on ``dmsc_part_route_6`` (812fd8b)
+     - partition 0 of 7,579 (worst 0.270 ns at sign-off), top 0 of 13,733 (worst 1.440 ns)
+     - own check at 4842b1e on ``dmsc_part_route_7`` and ``dmsc_top_route_10``, against ``signoff_part_10`` and ``signoff_top_10``
 
 The 128 SRAM read paths among the 200 agree whatever the wire model, and the misses are broadcast inputs and ``px_data`` paths along the pin edge, where port diodes away from their buffers and scan branches on weak output registers add load that the estimate cannot see.
 No per-layer R and C fitted on one level passes on the other, so the technology set-up was not changed.
-Neither check has been run on ``dmsc_part_route_7`` or on the top.
+On route 6 the same check read 39 of 200 paths over 5%; route 7's ECO changed the paths that it reads.
 
 Hand-off views
 --------------
@@ -590,7 +591,7 @@ The timing models are characterized on the same nominal extraction at every corn
 Open items
 ----------
 
-These are the rows of the project's pending list, each unmet today.
+These are the rows of the project's pending list at release 1.0, each unmet.
 
 .. list-table::
    :header-rows: 1
@@ -598,25 +599,19 @@ These are the rows of the project's pending list, each unmet today.
 
    * - item
      - what is open
-   * - top static drop
-     - ``VSS`` drops 3.64% (43.6 mV) against 2% in ``signoff_top_9``, at the west end of the top row of the north logic channel. That row's upper ``VSS`` rail has one via stack to the TopMetal1 straps over its whole length, since the core grid's TopMetal1 straps stop 5 to 9 um short of the north partitions. The lowest rail of the south channel is fed the same way. ``VDD`` passes.
+   * - top routing and LVS
+     - One short on Metal2 between ``VSS`` and ``u_linebuf/_0319_`` at (1227.12, 1028.16) um in the south logic channel, where a signal wire runs over the edge of a supply via stack's pad. The ECO's router ended with this one marker, and no scripted repair of a last marker on the routed database exists yet (``signoff_top_10``).
    * - top antennas
-     - 52 nets break an antenna rule in ``signoff_top_9`` (among them ratio 494.60 on ``gained[15]``, Metal3). The top's routing stages repair no antennas on routed wires. A trial ECO with one round of diodes left 7 nets by the flow's own check and was not signed off.
-   * - top clock slew
-     - One clock pin, ``u_linebuf/odd_word[64]_reg/CLK``, reads 164.56 ps at typical against 150 ps, on a leaf net whose fourth load lies 720 um from the other three.
-   * - top electrical rules
-     - ``u_bcast/bc_last_tile_col[2]_reg/Q`` drives 608.4 fF against 600 fF at the slow corner, and the ECO's clock buffer ``eco_clock_3011538`` drives 16 loads against 8.
+     - One net, ``net10283`` on Metal2 at ``fanout10235/A``, ratio 355.61 against 200, after a round of diodes on routed wires in the route stage and in the ECO (``signoff_top_10``; route 9 had 52 nets).
    * - correlation
-     - 39 of 200 paths over 5% on the partition (see *Flow results*).
-   * - flat timing
-     - Timed flat across the hierarchy on ``signoff_top_8b`` with ``signoff_part_6n``, setup missed by 0.634 ns at the slow corner in the functional mode, and hold by 0.350 ns at the fast corner and 0.156 ns at the slow corner in both modes. It has not been run on route 9.
+     - 48 of 200 partition paths over 5% (see *Flow results*).
    * - top die area
      - 11,413,919 um2 (4080.48 x 2797.20 um, 740 rows) against the specification's goal of at most 11,400,000 um2, 0.12% over. The 739-row outline that the goal allows did not route globally in ten attempts.
 
+Route 10 closed the static drop (``VSS`` 1.227% and ``VDD`` 0.139% in ``signoff_top_10``, against 3.64% on ``VSS`` in route 9), the clock pin slew at typical (109.7 ps worst), the clock fanout and the capacitance pin (596.2 fF of 600 fF, the narrowest margin of the electrical checks), and flat timing across the hierarchy passes (own check at 4842b1e: setup +0.939 ns, hold +0.020 ns).
+
 Some points are open outside that list.
 
-* The hand-off views of the top, and the scan shift, idle power and flat timing checks, have not been run on route 9.
-* The hand-off SPEF files carry no corner scaling (see *Hand-off views*).
-* ``signoff_top_9`` read partition Liberty views for the slow and typical corners whose checksums differ from those that the top's ECO read and from those of ``dmsc_part_route_7`` now in the build folder. The fast view and the partition's GDS and abstract match.
+* The hand-off SPEF files carry sign-off's scaling in their ``C_UNIT`` line only (1.12 slow, 1 typical, 0.88 fast), and the hand-off Liberty views are timed on the flow's nominal extraction without that scaling.
+* ``signoff_top_9`` read partition Liberty views for the slow and typical corners whose checksums differ from those of ``dmsc_part_route_7``; ``signoff_top_10`` read the views that the clean-checkout run built from ``dmsc_part_route_7``.
 * The strict copy of the kit's antenna deck has not been run since route 7.
-* The project's own clock report fails on the clock pin slew above.

@@ -629,6 +629,70 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 0 (DRC and LVS clean)
      - 573,890
+   * - ``dmsc_top_route_10`` trial 1 (7 threads, b96e499)
+     - detailed placement (DPL-0010 on u_part2 and u_part3, stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``dmsc_top_route_10`` trial 2 (7 threads, c8d61ec)
+     - ECO legalization (DPL-0010 on a diode, stopped)
+     - +1.753 after detailed route
+     - 0
+     - +0.003 after detailed route
+     - 0
+     - 0
+     - not recorded
+   * - ``dmsc_top_route_10`` trial 3 (7 threads, 5382f63)
+     - detailed route (stopped for the clean-checkout run)
+     - +1.482 after global route
+     - 0
+     - +0.036 after global route
+     - 0
+     - not run
+     - 569,413 after global route
+   * - ``dmsc_top_route_10`` (clean checkout, 8 threads, 5382f63)
+     - clock tree
+     - +1.691
+     - 0
+     - +0.032
+     - not run
+     - not run
+     - 563,388
+   * - ``dmsc_top_route_10``
+     - global route and repair
+     - +1.482
+     - 0
+     - +0.036
+     - 0
+     - not run
+     - 569,413
+   * - ``dmsc_top_route_10``
+     - detailed route and one antenna round
+     - +1.582
+     - 0
+     - +0.011
+     - 0
+     - 3
+     - 569,898
+   * - ``dmsc_top_route_10``
+     - ECO with one antenna round
+     - +1.556
+     - 0
+     - +0.020
+     - not run
+     - 1
+     - 574,479
+   * - ``dmsc_top_route_10``, sign-off ``signoff_top_10``
+     - sign-off
+     - +1.652
+     - 0
+     - +0.051
+     - not run
+     - 1 short (routing and LVS), DRC clean
+     - 574,480
    * - ``dmsc_part_route_7``
      - ECO (changed nets only, scaled capacitance)
      - +0.274
@@ -741,7 +805,15 @@ partition's database differ, and its sign-off ``signoff_part_7b`` failed LVS and
 shapes missing from the GDS; the change was taken out again and the partition rebuilt to the
 database of ``signoff_part_7``.
 
+Route 10 (record ``dmsc_top_route_10.rst``) joins the band's edge rails to the next rail of their
+net by Metal4 straps, repairs antennas on routed wires once in the route stage and once in the ECO,
+and splits far-apart leaves and clock nets of more than 8 loads after the tree. Two trials with
+Metal2 straps stopped on placement's check of blocked layers. The clean-checkout run of commit
+5382f63 (record ``release_1_0.rst``) built it: ``signoff_top_10`` passes static drop (VSS 1.227%),
+clocks (110 ps worst at typical) and electrical, leaves 1 antenna net, and fails on one Metal2 short
+between VSS and a signal that the ECO's router left. Its partition, ``signoff_part_10``, passes.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
-``dmsc_part_route_5`` to ``dmsc_part_route_7`` and ``dmsc_top_route_1`` to ``dmsc_top_route_9``
+``dmsc_part_route_5`` to ``dmsc_part_route_7`` and ``dmsc_top_route_1`` to ``dmsc_top_route_10``
 beside this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
-``dmsc_top_place.png`` (route 9 placed) and ``dmsc_top_route.png`` (route 9 after the ECO) are drawn by ``flow/layout_image.py``.
+``dmsc_top_place.png`` (route 9 placed) and ``dmsc_top_route.png`` (route 10 after the ECO) are drawn by ``flow/layout_image.py``.

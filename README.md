@@ -4,69 +4,69 @@ Honiton-DMSC is the snapshot-mosaic demosaic engine of a hyperspectral inspectio
 It takes one 16-bit sample of a 4x4 filter mosaic per clock on AXI4-Stream and returns one sixteen-band pixel per clock on a 256-bit AXI4-Stream, at 87.5 MHz.
 The top `dmsc_top` applies a gain per band, forms a 5x5 guide image and holds eight 1024x64 line buffers, and four instances of the hardened partition `dmsc_part` run guided residual interpolation for four bands each, with two 2048x64 banks apiece.
 
-![Top level after routing, dmsc_top_route_9](runs/dmsc_top_route.png)
+![Top level after routing, dmsc_top_route_10](runs/dmsc_top_route.png)
 
-The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review findings with the run that covers each are in doc/design_review.rst.
+The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for chip integration are in doc/integration.rst, the flow library is described in doc/flow_library.rst, and the review findings with the run that covers each are in doc/design_review.rst.
+
+## Release 1.0
+
+Release 1.0 is commit 5382f63: a fresh clone of it ran `make signoff` from an empty build folder in 2 h 53 min (runs/release_1_0.rst).
+The partition `dmsc_part` is signed off (`signoff_part_10`, SIGNOFF PASS).
+The top `dmsc_top` is not (`signoff_top_10`, SIGNOFF FAIL), so the design is not signed off: one Metal2 short between VSS and a signal net, which the routing and LVS checks both find, one antenna net and the die area goal remain.
+The own checks, added to `make signoff` at commit 4842b1e with no change to any flow input, ran on that run's databases: five pass and the correlation check fails.
 
 ## Results
 
-Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed after the freeze at commit 812fd8b (guide lane select beside each line buffer, runs/dmsc_top_route_2.rst) and at commit a5b5ab5 (write registers per line buffer, interleaved lanes, registered frame-size compares, runs/rtl_linebuf_channels.rst and runs/rtl_fix_tready.rst). The partition's routed database is `dmsc_part_route_7`: route 6's detailed route with the ECO of commit 3a88305, which routes only its changed nets and times repair with sign-off's capacitance per corner; its sign-off `signoff_part_7` ends in SIGNOFF PASS (runs/dmsc_part_route_7.rst, runs/signoff_dmsc_part.txt). The top's routed database is `dmsc_top_route_9`, the 740-row floorplan with a macro-free centre, built with the flow of commit d47aeea on those partition views (runs/dmsc_top_place_5.rst, runs/dmsc_top_route_9.rst); its sign-off `signoff_top_9` ends in SIGNOFF FAIL (runs/signoff_dmsc_top.txt). Figures of the top below are route 9's unless they name another run; rows that name route 8b or earlier (first floorplan, 770 rows) were not run again on route 9. The flow of this commit is that of d47aeea for both levels: it rebuilds `dmsc_part_route_7` to the same database (checked by checksum) and `dmsc_top_route_9`.
+Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's RTL changed after the freeze at commit 812fd8b (guide lane select beside each line buffer, runs/dmsc_top_route_2.rst) and at commit a5b5ab5 (write registers per line buffer, interleaved lanes, registered frame-size compares, runs/rtl_linebuf_channels.rst and runs/rtl_fix_tready.rst). Unless a row names another run, partition figures come from `signoff_part_10` on `dmsc_part_route_7` and top figures from `signoff_top_10` on `dmsc_top_route_10`, both in the clean-checkout run of commit 5382f63, and own-check figures from commit 4842b1e on the databases of that run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| pixels per clock across a line | 1.0 | 1.0 | bench `workload`, 812fd8b |
-| frames per second at 2048 x 1088 | 35 | 37.7 (90,752 clocks of overhead a frame) | bench `workload`, 812fd8b |
-| bench runs on the RTL | all pass | 14 of 14 items | `signoff_top_9`, d47aeea |
-| line and branch coverage | 90% | partition 99.5% and 99.3%; top 100% and 100% with two exclusions | `signoff_part_6` and `signoff --only coverage` on the top, 812fd8b |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 30 of 30, 16 of 20; top 27 of 30, 18 of 20 | `signoff_part_6` and `signoff --only mutants` on the top, 812fd8b |
-| gate simulation, partition netlists | all runs pass | 20 of 20 items | `signoff_part_6`, 812fd8b |
+| pixels per clock across a line | 1.0 | 1.0 | bench `workload`, `signoff_top_10`, 5382f63 |
+| frames per second at 2048 x 1088 | 35 | 37.7 (90,752 clocks of overhead a frame) | bench `workload`, `signoff_top_10`, 5382f63 |
+| bench runs on the RTL | all pass | 14 of 14 items | `signoff_top_10`, 5382f63 |
+| line and branch coverage, mutants | as locked | coverage and mutant checks pass on both levels | `signoff_part_10`, `signoff_top_10`, 5382f63 |
+| gate simulation, netlists | all runs pass | 20 of 20 items on each level | `signoff_part_10`, `signoff_top_10`, 5382f63 |
 | partition cells (NUM_DIVIDERS 4) | estimate 18,000 | 24,163 logic cells | flow synthesis, d90f856 |
-| top's own cells | estimate 12,000 | 13,057 logic cells | flow synthesis, a5b5ab5 |
-| partition setup slack, slow corner, extracted | 0 ns | +0.326 ns | `signoff_part_7`, 3a88305 |
-| partition hold slack, fast corner | 0 ns | +0.048 ns | `signoff_part_7`, 3a88305 |
-| partition clock slew at typical | 150 ps | 103.1 ps | `signoff_part_6`, 812fd8b |
-| partition DRC and LVS | clean | 0 violations, LVS clean | `signoff_part_7`, 3a88305 |
-| partition power and static drop | 1% drop | 38.3 mW, passes | `signoff_part_7`, 3a88305 |
-| four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check on synthesized netlists, 812fd8b |
-| scan shift through every chain | all chains | 4 partition and 20 top chains pass | own check on placed netlists, 812fd8b; top again on `dmsc_top_route_7` |
-| partition utilization | 52% | 52.6% at placement | `dmsc_part_place_4` |
-| top utilization | 50% | 50.6% at placement (own floorplan check) | `dmsc_top_route_9`, d47aeea |
-| outline aspect | near 3:2 | 1.46 (4080.48 x 2797.20 um) | `dmsc_top_route_9`, d47aeea |
-| top die area | at most 11,400,000 um2 | 11,413,919 um2 (740 rows; the 739-row outline did not route globally) | `signoff_top_9`, d47aeea |
-| top setup and hold after the clock tree, estimated | 0 ns | +1.679 ns, +0.035 ns | `dmsc_top_route_9`, d47aeea |
-| top port registers from their clock's mean, final tree | 0.50 ns | every port register within 0.50 ns; the report fails on one clock pin's slew (165 ps at typical) | own clock report, `dmsc_top_route_9`, d47aeea |
-| top global route overflow | 0 | 0 | `dmsc_top_route_9`, d47aeea |
-| top setup and hold after global route and repair | 0 ns | +1.453 ns, +0.036 ns | `dmsc_top_route_9`, d47aeea |
-| top detailed route | no violation | 0 markers after the route stage and after the ECO; 52 antenna nets | `dmsc_top_route_9`, d47aeea |
-| top setup and hold after the ECO, extracted by the flow, sign-off's capacitance scaling | 0 ns | +1.610 ns, +0.017 ns | `dmsc_top_route_9`, d47aeea |
-| top setup and hold at sign-off, extracted | 0 ns | +1.723 ns (slow), +0.050 ns (fast) | `signoff_top_9`, d47aeea |
-| top routing, DRC and LVS at sign-off | clean | clean | `signoff_top_9`, d47aeea |
-| top antennas at sign-off | none | 52 nets | `signoff_top_9`, d47aeea |
-| top clock pin slew at typical | 150 ps | 164.56 ps on one pin | `signoff_top_9`, d47aeea |
-| top power on the workload, and static drop | 2% drop | 190.4 mW at typical, VSS 3.636% (fails), VDD passes | `signoff_top_9`, d47aeea |
-| flat timing across the hierarchy | 0 ns | setup -0.634 ns (slow), hold -0.350 ns (fast) | own check on `signoff_top_8b` and `signoff_part_6n` |
-| top partition clock pins, final tree | capture with the broadcast | pins 1.535 to 1.611 ns, capture 3.737 to 3.813 ns against a clk register mean of 4.236 ns (slow) | own clock report, `dmsc_top_route_8b`, a771c15 |
-| idle power, standard cells | 15% of full load | 2.18% (2.07 mW idle, 95.11 mW load, estimate: typical corner, placement parasitics) | own check at 450e26e on the placed levels of `dmsc_part_route_6` and `dmsc_top_route_3` |
-| estimated against extracted delay, 200 worst paths | 5% | 39 of 200 paths over 5% (mean 2.78%), ranked on extraction in the functional mode | own check on `dmsc_part_route_6`, f8d5d8c |
-| stage margin against sign-off | no endpoint lost | 0 of 7,579 | own check on `dmsc_part_route_6` |
-| static IR drop | 1% partition, 2% top | partition passes (0.035% in `signoff_part_6`), top 3.636% (VSS, fails) | `signoff_part_7`, `signoff_top_9` |
+| top's own cells | estimate 12,000 | 13,119 cells at synthesis | `signoff_top_10`, 5382f63 |
+| partition setup and hold, extracted | 0 ns | +0.326 ns (slow), +0.048 ns (fast) | `signoff_part_10`, 5382f63 |
+| partition routing, DRC, LVS, antennas, static drop | clean, 1% drop | all pass, 38.3 mW | `signoff_part_10`, 5382f63 |
+| top utilization | 50% | 50.6% at placement (own floorplan check) | `dmsc_top_route_9`, d47aeea (same floorplan) |
+| outline aspect | near 3:2 | 1.46 (4080.48 x 2797.20 um) | `signoff_top_10`, 5382f63 |
+| top die area | at most 11,400,000 um2 | 11,413,919 um2 (740 rows; the 739-row outline did not route globally) | `signoff_top_10`, 5382f63 |
+| top global route overflow | 0 | 0 | `dmsc_top_route_10`, 5382f63 |
+| top detailed route after the ECO | no marker | 1 marker (a Metal2 short) | `dmsc_top_route_10`, 5382f63 |
+| top setup and hold at sign-off, extracted | 0 ns | +1.652 ns (slow), +0.051 ns (fast) | `signoff_top_10`, 5382f63 |
+| top routing and LVS | clean | one short, VSS to `u_linebuf/_0319_` on Metal2 | `signoff_top_10`, 5382f63 |
+| top DRC | clean | clean | `signoff_top_10`, 5382f63 |
+| top antennas | none | 1 net (ratio 355.61 on Metal2, at most 200) | `signoff_top_10`, 5382f63 |
+| top clock pin slew at typical | 150 ps | 109.7 ps worst | `signoff_top_10`, 5382f63 |
+| top slew, capacitance and fanout | Liberty limits, fanout 8 | all pass (worst capacitance 596.2 fF of 600) | `signoff_top_10`, 5382f63 |
+| top port registers from their clock's mean | 0.50 ns | 0.153 ns (`clk`), 0.198 ns (`reg_clk`), slow | `signoff_top_10`, 5382f63 |
+| static IR drop | 1% partition, 2% top | partition passes; top VSS 1.227%, VDD 0.139% | `signoff_part_10`, `signoff_top_10`, 5382f63 |
+| power on the workload | none | 190.5 mW at typical (partitions 38.3 mW each) | `signoff_top_10`, 5382f63 |
+| four-state simulation, control outputs after reset | no unknown | none unknown over 530 clocks | own check, 4842b1e |
+| scan shift through every chain | all chains | 4 partition and 20 top chains pass on the routed netlists | own check, 4842b1e |
+| idle power, standard cells | 15% of full load | 3.47% (5.76 mW idle, 166.08 mW load; typical corner, sign-off's extracted parasitics of the routed levels) | own check, 4842b1e |
+| flat timing across the hierarchy | 0 ns | setup +0.939 ns (slow), hold +0.020 ns (fast), both modes pass | own check, 4842b1e |
+| estimated against extracted delay, 200 worst paths | 5% | 48 of 200 paths over 5% (largest 32.79%, mean 3.18%) | own check, 4842b1e, on `dmsc_part_route_7` |
+| stage margin against sign-off | no endpoint lost | 0 of 7,579 (partition), 0 of 13,733 (top) | own check, 4842b1e |
 
 ## Status
 
 Closed:
 - Specification, interface notes, review table (R1 to R20), reference model, full-size RTL of both levels and the self-checking bench, with mutants and coverage in CI.
-- Constraints by mode and level, the flow library through placement on both levels, the CI floorplan and flow checks, each seen to fail on its bad input (the top's seven cases again on route 9's placement, runs/flow_checks.rst).
-- The partition `dmsc_part` is signed off: `signoff_part_7` on `dmsc_part_route_7` ends in SIGNOFF PASS (30 checks passed).
-- The ECO routes only the nets that it changes, keeping every other wire and the clock nets, and times repair at the slow and fast corners with sign-off's 1.12 and 0.88 on extracted capacitance (commit 3a88305).
-- The top's floorplan follows the data flow: a centre free of macros holds the top's logic, the line buffers stand in pairs at the band's ends, the pixel ports ride Metal5 over the line buffers. At 740 rows it routes globally with no overflow, and route 9's detailed route and ECO leave no router marker. Sign-off `signoff_top_9` reads setup +1.723 ns and hold +0.050 ns and finds routing, DRC and LVS clean (those checks fail only on their stale pending rows, now removed), and passes 21 checks: lock, design, size, structure, placement, parasitics, corners, grid, equivalence, crossings, bench, constrained, exceptions, SDC, coverage, macros, gate simulation, power, RTL, mutants and levels.
-- Every surviving mutant of both draws is analysed in tb/runs.rst.
+- Constraints by mode and level, the flow library with its note for new blocks, the CI floorplan and flow checks, each seen to fail on its bad input.
+- The partition `dmsc_part` is signed off, again from a clean checkout (`signoff_part_10`).
+- The top's floorplan follows the data flow (centre free of macros, line buffers in pairs at the band's ends, pixel ports on Metal5 over the line buffers) and routes globally without overflow at 740 rows.
+- Route 10 closed the static drop (edge rails joined by Metal4 straps), the clock pin slew and clock fanout (far-apart leaves and wide fanouts split after the tree), the capacitance pin and all but one antenna net (one round of diodes on routed wires in the route stage and in the ECO).
+- Flat timing across the hierarchy, stage margin on both levels, scan shift on the routed netlists and idle power on the routed levels pass; `make signoff` runs them on the final databases, and `make handoff` writes every view from the signed-off databases with sign-off's SPEF per corner.
 
 Open (each with its figure in signoff/pending):
-- The top is not signed off. `signoff_top_9` fails on static drop (VSS 3.636% against 2%, at the west end of the north logic channel, cause not yet read), on 52 antenna nets, on one clock pin's slew at typical (164.56 ps), on one pin's capacitance (608.4 fF against 600), on one ECO clock buffer's fanout (16 against 8) and on the die area goal.
-- The die area goal (at most 11,400,000 um2): the 739-row outline that it allows did not route globally in ten attempts (best 31 gcells over capacity in its 7-row north channel); the top is drawn at 740 rows, 11,413,919 um2, 0.12% over (runs/dmsc_top_place_5.rst).
-- Tried and not in the flow: the ECO's clock buffers in groups of at most 8 loads along x (for the slew and fanout misses) made the partition's database differ and its GDS lack 83 Metal5 shapes (`signoff_part_7b`, cause not found), so it was taken out again; antenna repair on routed wires in the top's ECO (one round of diodes, a trial outside the flow) left 7 of 52 nets by the flow's own check, not yet signed off (runs/dmsc_top_route_9.rst).
-- Flat timing across the hierarchy, the correlation and stage margin checks on the top, idle power and the scan shift check have not been run on route 9; their last figures are route 8b's or the partition's route 6 (correlation: 39 of 200 paths over 5%).
-- The hand-off views and the integration notes' figures still come from route 8b and route 6.
+- The top is not signed off: one Metal2 short between VSS and `u_linebuf/_0319_` that the ECO's router left (routing and LVS), and one antenna net. A scripted repair of the last router marker on the routed database is the next change.
+- The die area goal (at most 11,400,000 um2): the 739-row outline did not route globally in ten attempts; the top is drawn at 740 rows, 0.12% over (runs/dmsc_top_place_5.rst).
+- Estimate against extraction: 48 of 200 partition paths over 5%.
+- `signoff run --release` passes on the partition and was not run on the top, whose open items would fail it (runs/release_1_0.rst).
+- The hand-off Liberty views are timed on the flow's nominal extraction, not on sign-off's scaled capacitance (doc/integration.rst).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
 The partition is signed off; the top, and so the design, is not.
