@@ -234,12 +234,12 @@ $(BUILD)/%/$(1).facts.json: $(BUILD)/%/$(1).odb flow/common/floorplan_facts.tcl
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/$$*/$(1).facts.log 2>&1
 endef
 $(eval $(call layout_facts,3_place))
-$(eval $(call layout_facts,5_4_eco))
+$(eval $(call layout_facts,5_5_mend))
 
 runs/%_place.png: $(BUILD)/%/3_place.facts.json flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $< $@ 1000
 
-runs/%_route.png: $(BUILD)/%/5_4_eco.facts.json flow/layout_image.py
+runs/%_route.png: $(BUILD)/%/5_5_mend.facts.json flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $< $@ 1000
 
 clean-flow:

@@ -150,6 +150,10 @@ A setting without a default must be set by every level.
      - the router's own
      - last iteration of the ECO's detailed routing
      - unset; 20
+   * - ``mend_windows``
+     - ``0 5 15``
+     - windows round each router marker, one a round, in which the mend stage destroys the signal wires before routing again
+     - default; default
 
 A level may keep variables of its own for its files, as the top's ``core_straps`` for its floorplan and grid.
 A level has no ECO file of its own.
@@ -302,6 +306,9 @@ The stages that mend hold load the slow and fast corners through ``corners.tcl``
    * - ``5_4_eco``
      - ``eco.tcl``, ``detailed.tcl``
      - on the extracted wires with each corner's capacitance scaled: design rules (when set), a ``sg13g2_buf_16`` on each clock net with a sink over 150 ps at the slow corner, those nets routed and extracted, then setup (when set) and hold, the changed nets routed again and the result extracted
+   * - ``5_5_mend``
+     - ``mend.tcl``, ``detailed.tcl``
+     - the router's last markers and the antenna nets left on the routed wires: in up to three rounds, the wires of the signal nets round each marker (its own box, then 5 and 15 um) are destroyed, the antenna nets get diodes, and the router runs again; a clean database is written as it was read
    * - ``6_final``
      - ``fill.tcl``, ``gds.py``
      - fill cells, DEF and netlist, then GDS with the kit's cell and SRAM layouts and those of placed blocks

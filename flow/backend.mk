@@ -29,16 +29,19 @@ backend_prev_5_1_grt := 4_cts.odb
 backend_prev_5_2_antenna := 5_1_grt.odb
 backend_prev_5_3_route := 5_2_antenna.odb
 backend_prev_5_4_eco := 5_3_route.odb
-backend_prev_6_final := 5_4_eco.odb
+backend_prev_5_5_mend := 5_4_eco.odb
+backend_prev_6_final := 5_5_mend.odb
 backend_script_4_cts := cts
 backend_script_5_1_grt := route
 backend_script_5_2_antenna := antenna
 backend_script_5_3_route := route
 backend_script_5_4_eco := eco
+backend_script_5_5_mend := mend
 backend_script_6_final := fill
 # Files that a stage's script sources besides the common ones.
 backend_sources_route := flow/common/detailed.tcl
 backend_sources_eco := flow/common/detailed.tcl
+backend_sources_mend := flow/common/detailed.tcl
 backend_step_5_1_grt := global
 backend_step_5_3_route := detailed
 
@@ -57,7 +60,7 @@ $(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(backend_prev_$(2)) $(TECH) $(VIEWS_$(
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	STEP=$(backend_step_$(2)) $$(call backend_run,$(1),$(2),flow/common/$(backend_script_$(2)).tcl,$(SDC_$(1)))
 endef
-$(foreach level,dmsc_part dmsc_top,$(foreach stage,4_cts 5_1_grt 5_2_antenna 5_3_route 5_4_eco 6_final,$(eval $(call backend_stage,$(level),$(stage)))))
+$(foreach level,dmsc_part dmsc_top,$(foreach stage,4_cts 5_1_grt 5_2_antenna 5_3_route 5_4_eco 5_5_mend 6_final,$(eval $(call backend_stage,$(level),$(stage)))))
 
 # The fill stage also writes the DEF and the netlist.
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/open.tcl
-open_stage $build/5_4_eco.odb
+open_stage $build/5_5_mend.odb
 
 # FILL
 # Plain fill cells only: decap cells placed after routing break the Metal1 spacing rule M1.b.

@@ -1,8 +1,14 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage $::env(DATABASE)
 
-# Supply and keep-out checks need cells on rows, so a global placement is legalized in this session only.
-detailed_placement
+# Supply and keep-out checks need cells on rows, so a global placement is legalized in this session
+# only. A routed database is read as it stands: its cells are legal, and legalizing it again can
+# fail on the diodes that antenna repair put beside their pins (DPL-0036 on the top's route 10).
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {!$routed} { detailed_placement }
 
 # A bad case from the tests changes the database here.
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} { source $::env(EDIT) }
