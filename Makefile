@@ -139,9 +139,16 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) test-flow-checks
 	$(MAKE) test-clock-report
+	$(MAKE) test-top
 	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/1_synth.v
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/1_synth.v -j $(THREADS) --out $(BUILD)/ci/early_top
+
+# TOP BENCH
+# The register port and stream benches of the top, with their wrong expectations and changed RTL.
+.PHONY: test-top
+test-top:
+	tests/top/run.sh --build $(BUILD)/top_rtl
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, each judged by the sign-off command, then every own check on the

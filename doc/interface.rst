@@ -182,7 +182,7 @@ A frame occupies the sequencer for (H + 10)(W + 64) advances, its line gaps and 
 The first sample of the next frame may be offered as soon as that last sample has been taken.
 It waits in the input FIFO, ``s_axis_tready`` falls once the FIFO holds 4 samples, and the sample starts the next frame when the padding has ended, with no status bit (runs ``workload``, which sends two frames back to back, and ``enable``, which offers a frame during the previous one's padding and reads STATUS as 0 afterwards).
 A sample with ``s_axis_tuser`` low offered after a frame's last sample waits in the FIFO in the same way and is discarded with DROPPED when the padding has ended.
-No bench run offers such a sample before the padding ends, since ``malformed`` sends its stray samples only once the previous frame is complete.
+The top bench run ``stray_padding`` offers one such sample, then three followed by the next frame's first sample, and reads STATUS as 0 until the sequencer is idle and as DROPPED afterwards, and ``stray_16x8`` checks the frames that follow such samples pixel by pixel.
 
 While ``s_axis_tready`` is low for a disabled engine, no sample is taken, so none is dropped.
 A set with enable 0 that lands during a frame leaves ``s_axis_tready`` high until that frame has ended, so up to 4 samples of the next frame enter the FIFO.
@@ -200,8 +200,9 @@ The engine then stops advancing within the 3 entries of the skid buffer, so no p
 With ``m_axis_tready`` high and a sample available on every clock the output delivers each line of W pixels on W consecutive clocks.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` are low in every clock where ``m_axis_tvalid`` is low.
+Every stream run of the top bench checks this on every clock, and ``starved_64x16`` starves the input so that ``m_axis_tvalid`` falls right after a frame's first pixel and after a line's last pixel has been taken.
 ``m_axis_tdata`` has no defined value then, and in simulation it is unknown until the skid buffer's first write, since the buffer's data has no reset.
-No bench run checks either rule, because the bench reads the output only on taken beats.
+No run checks ``m_axis_tdata`` in those clocks, and the two-state benches cannot show the unknown value.
 
 An assertion of ``rst_n`` takes ``m_axis_tvalid`` low at once, even while a beat is offered and not taken, and that beat is lost (run ``reset_core``).
 
@@ -278,25 +279,30 @@ Reads of unlisted addresses return 0 and writes to them are ignored.
 WIDTH and HEIGHT are stored with bits 1..0 cleared and limited to 16..2048 and 8..2048, so a value outside the range reads back as the nearest limit.
 Unused bits read as 0.
 Write data outside a register's bits is ignored, so a WIDTH or HEIGHT of 4096 or more is taken modulo 4096 before the limit (run ``config_idle``, which sets every unused bit of CTRL and FRAME_SIZE and random unused bits of GAIN).
-APPLY acts on bit 0 and STATUS on bits 2..0 only, and no bench run writes their other bits.
+APPLY acts on bit 0 and STATUS on bits 2..0 only (top bench run ``write_bits``, which writes both with all their unused bits set).
 
 Reading a register returns the register-side set, not the set the core is running on.
 BUSY is high from an apply until its handshake has returned to idle, and while a replay is waiting or in flight.
 A write of 0 to APPLY does nothing and is acknowledged at once (run ``config_idle``).
-A write to STATUS with bits 2..0 all 0 does nothing and is acknowledged at once.
-Only the register port bench in ``tests/top`` (``csr_case.py``) covers it, and neither CI nor sign-off runs that bench.
+A write to STATUS with bits 2..0 all 0 does nothing and is acknowledged at once (top bench run ``write_bits``, with all three flags set).
 
 STATUS is read through a two-stage synchronizer on ``reg_clk``, so a read may see a flag that the core has set or cleared up to four ``reg_clk`` edges late.
-No bench run checks that delay, since ``malformed`` reads STATUS only after each frame has ended.
+Top bench run ``status_delay`` reads STATUS back to back while the core sets flags and core resets clear them, and checks every read against the core's flags at the edge where ``csr_ack`` is seen.
+The check is a bound only, so a read that sees a change earlier also passes.
 
 In the first two ``reg_clk`` cycles after the register domain leaves reset, BUSY reads 1 and STATUS reads 0 whatever their state, because the synchronizers of the core's acknowledge and flags restart from their reset values.
 An APPLY or a STATUS write started in those cycles, while the core is out of reset, is held until they have passed.
-No bench run covers this, since ``reset_reg`` and ``powerup`` read BUSY and STATUS only many cycles after the release.
+Top bench run ``reg_release`` covers both.
+A request held across the release gives the first cycle, and the run starts reads in the first, second and third cycles and APPLY and STATUS writes in the first and second.
+It checks that the APPLY is acknowledged no earlier than the edge after the third cycle starts, and that the core clears its flags only after that cycle has started.
 
 The master must hold ``csr_req`` until ``csr_ack``.
 An APPLY withdrawn before its ``csr_ack`` copies and sends nothing.
 A STATUS write withdrawn after its handshake has started still clears its bits in the core, but leaves the handshake marked as started, so the next STATUS write is acknowledged once the handshake is idle without sending its own mask.
 A core or register reset clears that mark.
+Top bench run ``withdraw`` covers each of these.
+It withdraws an APPLY held behind a transfer and checks the pending set, also after a core reset has replayed the last applied set.
+It then withdraws STATUS writes two cycles after they start, before and after a core reset and a register reset.
 
 Where requests meet
 -------------------
@@ -336,7 +342,7 @@ The last column names the bench run that covers each case.
      - ``reset_core``, whose frame after the replay runs on a set written in core reset
    * - APPLY in the first two cycles of the register domain after a register reset
      - held until the core's acknowledge has been seen low
-     - none
+     - top bench ``reg_release``
    * - STATUS write while the core is in reset, or before the register side has seen the core's release
      - acknowledged at once and clears nothing; the core reset has cleared every flag, and a flag that the core sets in the clocks after its release stays set
      - ``reset_core`` in reset; none after the release
@@ -384,7 +390,7 @@ The last column names the bench run that covers each case.
      - ``reset_reg`` holds the register reset across a frame start; no run places the start at the release
    * - ``csr_req`` held across the release of ``reg_rst_n``
      - not served in reset; served once the register domain is out of reset, on the reset register set, so a held write lands in the default set and a held APPLY sends the register-side set as it then stands
-     - ``reset_reg`` holds a read across the release and presents one in the first cycle after it; no run holds a write or an APPLY
+     - ``reset_reg`` holds a read across the release and presents one in the first cycle after it; top bench ``reg_release`` holds an APPLY and a STATUS write; no run holds a register write
    * - ``rst_n`` asserted during a transfer
      - the transfer is dropped and replayed after the core reset, if the valid flag is set
      - ``reset_core``
@@ -451,3 +457,11 @@ The broadcast fields and the ``LATENCY`` from a word to its pixel on ``px_data``
 ``px_data`` holds a defined pixel only ``LATENCY`` advances after a word of an output position, and may hold anything in other clocks.
 The partition does not read ``test_mode``, which keeps its test ports equal to the top's.
 The bench sees the partitions only through the top's output beats.
+
+Bench runs
+----------
+
+A run named on its own is a run of the self-checking bench ``dmsc_tb``, which CI and sign-off run.
+A top bench run is a run of the register port or stream bench of the top in ``tests/top``, with stand-in partitions, and every stream run is repeated with the partitions.
+``tests/top/run.sh`` runs them (``make test-top``), which CI runs and sign-off does not.
+It also runs each register port run once for every expectation marked in it, with that expectation made wrong, and each stream or register port run named by an RTL change in ``tests/cases/top`` on a copy of the RTL with that change, and fails if any of these passes.

@@ -28,7 +28,8 @@ for count in 1 2 4; do
   fi
 
   # TOP BENCH
-  if "$root/tests/top/run.sh" --rtl "$copy/rtl" --build "$copy/top" > "$copy/top.log" 2>&1; then
+  # The changed-RTL cases do not depend on the partition count and run in make test-top.
+  if "$root/tests/top/run.sh" --rtl "$copy/rtl" --build "$copy/top" --no-changed-rtl > "$copy/top.log" 2>&1; then
     echo "NUM_DIVIDERS = $count: top bench passed"
   else
     echo "NUM_DIVIDERS = $count: top bench FAILED, see $copy/top.log"

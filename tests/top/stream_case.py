@@ -15,6 +15,7 @@ from model.dmsc import (  # noqa: E402
 G = 64
 PAD_ROWS = 10
 LAUNCH_OFFSET = 13    # advances from a position's FIFO pop to its load into the partitions
+SKID_OFFSET = 30      # advances from a position's FIFO pop to the skid write of its output pixel
 STATUS_BIT = {SOF_EARLY: 1, EOL_ERR: 2, DROPPED: 4}
 
 CASES = {
@@ -24,6 +25,8 @@ CASES = {
     "skid_64x16": dict(width=64, height=16, frames=3, seed=14, gap=0.3, ready=40, full_rate=False),
     "skid_2048x8": dict(width=2048, height=8, frames=1, seed=15, gap=0.05, ready=70, full_rate=False),
     "errors_32x8": dict(width=32, height=8, frames=0, seed=16, gap=0.1, ready=60, full_rate=False, errors=True),
+    "stray_16x8": dict(width=16, height=8, frames=4, seed=18, gap=0.0, ready=100, full_rate=True, stray=True),
+    "starved_64x16": dict(width=64, height=16, frames=2, seed=20, gap=0.0, ready=100, full_rate=False, starve=80),
     "sensor_2048x1088": dict(width=2048, height=1088, frames=1, seed=17, gap=0.0, ready=100, full_rate=True,
                              stub=False),
 }
@@ -78,16 +81,26 @@ def generate(name, out_dir):
         beats = error_stream(rng, width, height)
     else:
         beats = []
-        for _ in range(case["frames"]):
+        for frame in range(case["frames"]):
             beats += frame_beats(random_frame(rng, width, height))
+            # Samples with tuser low right after a frame's last sample wait out its padding
+            if case.get("stray") and frame < case["frames"] - 1:
+                beats += [(int(v), 0, 0) for v in rng.integers(0, 1 << 16, frame % 3 + 1)]
 
     out_dir.mkdir(parents=True, exist_ok=True)
     with open(out_dir / "config.txt", "w") as file:
         for address, value in regs.items():
             file.write(f"{address:x} {value:x}\n")
     with open(out_dir / "beats.txt", "w") as file:
-        for data, user, last in beats:
+        for index, (data, user, last) in enumerate(beats):
             gap = int(rng.integers(1, 6)) if rng.random() < case["gap"] else 0
+            # Output row y - 10 is written during input row y. A long gap in input rows 10 and later stops the
+            # output after its pixel 2 on even rows and pixel 1 on odd ones, so that m_axis_tvalid falls just
+            # after a frame's first pixel or a line's last pixel has left the skid buffer.
+            if case.get("starve"):
+                y, x = divmod(index % (width * height), width)
+                if y >= PAD_ROWS and x == SKID_OFFSET + 3 - y % 2:
+                    gap = case["starve"]
             file.write(f"{gap} {data:x} {user} {last}\n")
     (out_dir / "case.json").write_text(json.dumps({"name": name, "regs": regs, "beats": beats}))
     print(f"+ready={case['ready']} +seed={case['seed']}")
@@ -151,7 +164,7 @@ def check_broadcast(log_path, cfg, frames, fails):
 def check_output(out_path, cfg, frames, full_rate, fails):
     width, height = cfg.width, cfg.height
     beats = []
-    status = errors = None
+    status = errors = quiet = None
     cover = (0, 0, 0)
     with open(out_path) as file:
         for text in file:
@@ -164,6 +177,8 @@ def check_output(out_path, cfg, frames, full_rate, fails):
                 cover = tuple(int(field) for field in fields[1:])
             elif fields[0] == "errors":
                 errors = int(fields[1])
+            elif fields[0] == "quiet":
+                quiet = int(fields[1])
 
     guides = [guide(gain(raw, cfg)) for raw in frames]
     if len(beats) != len(frames) * width * height:
@@ -186,7 +201,9 @@ def check_output(out_path, cfg, frames, full_rate, fails):
             fails.add(f"{where}: beat at cycle {cycle} after {beats[index - 1][0]}")
     if full_rate and cover[0]:
         fails.add(f"{cover[0]} clocks without an advance inside a frame at full rate")
-    return status, errors, len(beats), cover
+    if not quiet:
+        fails.add(f"{quiet} clocks checked with m_axis_tvalid low")
+    return status, errors, len(beats), cover, quiet
 
 
 def check_real(name, out_dir):
@@ -195,7 +212,11 @@ def check_real(name, out_dir):
     cfg = Config.from_registers(regs)
     frames, _ = frames_from_stream([tuple(beat) for beat in case["beats"]], cfg.width, cfg.height)
     fails = Failures()
-    beats = [line.split() for line in open(out_dir / "out.txt") if line.startswith("beat")]
+    lines = [line.split() for line in open(out_dir / "out.txt")]
+    beats = [line for line in lines if line[0] == "beat"]
+    totals = {line[0]: int(line[1]) for line in lines if line[0] in ("quiet", "errors")}
+    if totals.get("errors") != 0 or not totals.get("quiet"):
+        fails.add(f"bench errors {totals.get('errors')}, {totals.get('quiet')} clocks checked with m_axis_tvalid low")
     if len(beats) != len(frames) * cfg.width * cfg.height:
         fails.add(f"{len(beats)} output beats for {len(frames)} frames")
     pixels = [process_frame(raw, cfg) for raw in frames]
@@ -227,7 +248,7 @@ def check(name, out_dir):
     fails = Failures()
 
     checked = check_broadcast(out_dir / "bcast.txt", cfg, frames, fails)
-    status, errors, beat_count, cover = check_output(out_dir / "out.txt", cfg, frames, CASES[name]["full_rate"], fails)
+    status, errors, beat_count, cover, quiet = check_output(out_dir / "out.txt", cfg, frames, CASES[name]["full_rate"], fails)
     expected_status = sum(STATUS_BIT[bit] for bit in status_bits)
     if status != expected_status:
         fails.add(f"STATUS {status}, expected {expected_status}")
@@ -237,7 +258,8 @@ def check(name, out_dir):
     summary = ", ".join(f"{count} {field}" for field, count in checked.items())
     print(f"{name}: {len(frames)} frames, {beat_count} output beats, broadcast checked {summary}, "
           f"status {status}")
-    print(f"{name}: {cover[0]} stalled clocks in frames, skid full on {cover[1]}, FIFO full on {cover[2]}")
+    print(f"{name}: {cover[0]} stalled clocks in frames, skid full on {cover[1]}, FIFO full on {cover[2]}, "
+          f"{quiet} clocks with m_axis_tvalid low")
     if fails.count:
         print(f"{name}: FAIL, {fails.count} mismatches")
         return 1

@@ -36,6 +36,7 @@ module tb_stream;
   longint stall_cycles = 0;
   longint skid_full_cycles = 0;
   longint fifo_full_cycles = 0;
+  longint quiet_cycles = 0;
   logic held_valid = 1'b0;
   logic [257:0] held_beat;
 
@@ -95,6 +96,14 @@ module tb_stream;
       errors++;
     end
     held_valid <= m_axis_tvalid && !m_axis_tready;
+    if (!m_axis_tvalid) begin
+      quiet_cycles <= quiet_cycles + 1;
+      if (m_axis_tuser || m_axis_tlast) begin
+        $display("ERROR: m_axis_tuser %b m_axis_tlast %b with m_axis_tvalid low at cycle %0d", m_axis_tuser,
+                 m_axis_tlast, cycle);
+        errors++;
+      end
+    end
 
     // Coverage of the flow control
     if (!dut.u_seq.idle && !dut.advance) begin
@@ -198,6 +207,7 @@ module tb_stream;
     csr_access(1'b0, 8'h14, 32'd0, read_data);
     $fwrite(out_file, "status %0d\n", read_data);
     $fwrite(out_file, "cover %0d %0d %0d\n", stall_cycles, skid_full_cycles, fifo_full_cycles);
+    $fwrite(out_file, "quiet %0d\n", quiet_cycles);
     $fwrite(out_file, "errors %0d\n", errors);
     $fclose(out_file);
     $finish;

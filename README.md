@@ -94,7 +94,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition's flow through global placement with its checks and floorplan check, the floorplan checks' failure cases on the partition's database and on written facts of both levels, and `signoff --early` on the partition's placed database and on the top's synthesized netlist |
+| `make ci` | the test command: model checks, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition's flow through global placement with its checks and floorplan check, the floorplan checks' failure cases on the partition's database and on written facts of both levels, the top's register port and stream benches with their wrong expectations and changed RTL (`make test-top`), and `signoff --early` on the partition's placed database and on the top's synthesized netlist |
 | `make check-floorplan-top`, `make test-flow-checks-top` | the top's floorplan check and its failure cases on its global placement, which needs the routed partition's views |
 | `make dmsc_part`, `make dmsc_top` | each level through detailed placement |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
