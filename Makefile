@@ -184,6 +184,8 @@ signed_off = test -f $(1) -a -f $(2)/report.json || { echo "$(3) FAIL missing $(
 # Each level as signed off: its final database and GDS must be the ones that its run in SIGNOFF_OUT
 # read, and each corner's SPEF is that run's own, whose C_UNIT carries sign-off's scaling of the
 # extracted capacitance. The top's abstract and timing views are written from its final database.
+# The hand-off's Liberty models of both levels are timed on the sign-off run's parasitics of each
+# corner, not on the flow's nominal extraction that the views in the build folder use.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LEVELS := dmsc_part dmsc_top
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -216,8 +218,10 @@ handoff:
 		done; \
 		for pair in $(HANDOFF_CORNERS); do \
 			corner=$${pair%%:*}; name=$${pair#*:}; spef=$(SIGNOFF_OUT)/$$level/parasitics/$$name.spef; \
-			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
-			$(call manifest_row,$$level/$${level}_$$corner.lib,$$name,$(BUILD)/$$level/$${level}_$$corner.lib); \
+			CORNER=$$corner DATABASE=$(BUILD)/$$level/6_final.odb SPEF=$$spef OUT=$(HANDOFF)/$$level/$${level}_$$corner.lib \
+				$(call backend_run,$$level,handoff_$$corner,flow/common/handoff_views.tcl,$(BUILD)/$$level/views.sdc) || exit 1; \
+			test -s $(HANDOFF)/$$level/$${level}_$$corner.lib || { echo "HANDOFF FAIL no $${level}_$$corner.lib"; exit 1; }; \
+			$(call manifest_row,$$level/$${level}_$$corner.lib,$$name,"timed on $$spef"); \
 			unit=$$(grep -m1 "^\*C_UNIT" $$spef | cut -d' ' -f2-); \
 			test -n "$$unit" || { echo "HANDOFF FAIL no C_UNIT in $$spef"; exit 1; }; \
 			cp $$spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
