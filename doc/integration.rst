@@ -5,11 +5,11 @@ Honiton-DMSC integration
 It holds four copies of the hardened partition ``dmsc_part``, eight line-buffer macros and the top's own logic, and runs on two clocks, ``clk`` and ``reg_clk``, which in test also shift the scan chains.
 The ports and registers are described in *Honiton-DMSC interface*, and the function in *Honiton-DMSC specification*.
 
-The partition is signed off: ``signoff_part_10`` on ``dmsc_part_route_7``, in the clean-checkout run of release 1.0 (commit 5382f63), ends in SIGNOFF PASS, as ``signoff_part_7`` did on the same database.
+The partition is signed off: ``signoff_part_11`` on ``dmsc_part_route_7``, in the clean-checkout run of release 1.1 (commit 40f441b), ends in SIGNOFF PASS, as ``signoff_part_7`` and ``signoff_part_10`` did on the same database.
 The top is not.
-Its release database is ``dmsc_top_route_10`` (commit 5382f63), and its sign-off ``signoff_top_10`` ends in SIGNOFF FAIL on the items listed under *Open items*.
-Route 10 keeps route 9's floorplan, pins, macros and clock structure, and changes the edge rails of the power grid, the antenna repair and a few clock nets.
-Figures that name ``dmsc_top_route_9`` or ``signoff_top_9`` are route 9's and were not measured again on route 10, except where this note gives route 10's figure beside them.
+Its release database is ``dmsc_top_route_11`` (commit 40f441b), and its sign-off ``signoff_top_11`` passes every check but the die area goal, on which it is open (see *Open items*).
+Route 10 kept route 9's floorplan, pins, macros and clock structure, and changed the edge rails of the power grid, the antenna repair and a few clock nets; route 11 is route 10 with one net rerouted and one diode added after the ECO.
+Figures that name ``dmsc_top_route_9`` or ``signoff_top_9`` are route 9's and were not measured again, except where this note gives a later figure beside them.
 Every figure below names the run that made it, and a figure of the top is not a signed-off figure.
 
 Outline
@@ -472,7 +472,7 @@ The chip's own drop up to the strap ends comes on top of that.
      - own check at 450e26e on the placed databases of ``dmsc_part_route_6`` and ``dmsc_top_route_3``
 
 The partitions' share of the full-load figure is their own run's figure and is not annotated from the top's activity.
-The own check at 4842b1e on the routed databases of release 1.0 (``dmsc_part_route_7`` and ``dmsc_top_route_10``), with the extracted typical parasitics of ``signoff_part_10`` and ``signoff_top_10`` and the ``workload`` run's activity, reads 5.76 mW idle against 166.08 mW at full load for the standard cells, 3.47%; the row above is the last figure on placed databases.
+The own check in the clean-checkout run of release 1.1 (commit 40f441b) on the routed databases (``dmsc_part_route_7`` and ``dmsc_top_route_11``), with the extracted typical parasitics of ``signoff_part_11`` and ``signoff_top_11`` and the ``workload`` run's activity, reads 5.76 mW idle against 166.08 mW at full load for the standard cells, 3.47%, as at release 1.0; the row above is the last figure on placed databases. ``signoff_top_11`` reads 190.5 mW for the whole block at full load.
 Idle power with the macros has not been measured.
 
 Test
@@ -508,8 +508,7 @@ The top's chains run branch by branch of their clock tree, with a lockup latch (
      - 20
 
 The lengths were counted by tracing the final netlists of ``dmsc_top_route_9`` and ``dmsc_part_route_7`` from each ``scan_in`` to its ``scan_out``.
-The project's scan check, which shifts a pattern through every chain in simulation, last passed all 20 chains on the placed netlist of ``dmsc_top_route_7`` (1,267, 1,267, 1,268 and 673 flops in chains 16 to 19).
-It has not been run on route 9, whose top chains are longer since the write registers of commit a5b5ab5 and carry lockup latches since commit 886e27e.
+The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains on the routed netlists of ``dmsc_top_route_11`` and ``dmsc_part_route_7`` in the clean-checkout run of release 1.1.
 
 The tester runs both clocks at 40 ns, applies ``scan_in`` and strobes ``scan_out`` 10 ns from the edge.
 In ``signoff_top_9`` the shift mode meets setup (worst +15.257 ns at the slow corner, on a register-port path) and hold (worst +0.053 ns at the fast corner), and its scan ports meet both (hold +0.106 ns on ``scan_in`` and +0.449 ns on ``scan_out`` at the fast corner).
@@ -534,20 +533,21 @@ Both run on the partition, at the slow corner and with the functional constraint
    * - correlation, 200 worst setup paths
      - every path within 5%
      - 48 of 200 over 5%, largest 32.79% (0.207 ns estimated against 0.308 ns extracted at ``out_guide_q[15]_reg/D``), mean 3.18%
-     - own check at 4842b1e on ``dmsc_part_route_7``, against ``signoff_part_10``
+     - own check in the clean-checkout run of 40f441b on ``dmsc_part_route_7``, against ``signoff_part_11``
    * - stage margin against sign-off
      - no endpoint lost
      - partition 0 of 7,579 (worst 0.270 ns at sign-off), top 0 of 13,733 (worst 1.440 ns)
-     - own check at 4842b1e on ``dmsc_part_route_7`` and ``dmsc_top_route_10``, against ``signoff_part_10`` and ``signoff_top_10``
+     - own check in the clean-checkout run of 40f441b on ``dmsc_part_route_7`` and ``dmsc_top_route_11``, against ``signoff_part_11`` and ``signoff_top_11``
 
 The 128 SRAM read paths among the 200 agree whatever the wire model, and the misses are broadcast inputs and ``px_data`` paths along the pin edge, where port diodes away from their buffers and scan branches on weak output registers add load that the estimate cannot see.
 No per-layer R and C fitted on one level passes on the other, so the technology set-up was not changed.
 On route 6 the same check read 39 of 200 paths over 5%; route 7's ECO changed the paths that it reads.
+The partition trial ``dmsc_part_route_8`` put each port diode beside the cell that it guards and stitched the scan chains in 25 um columns, which brought the check to 32 of 200 paths over 5% (largest 21.70%, mean 1.86%); it is not in release 1.1.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from the build folder into ``build/handoff/<level>/``.
+``make handoff`` checks that each level's ``6_final.odb`` and ``6_final.gds`` are the files that its sign-off run read, and then writes the views of both levels into ``build/handoff/<level>/`` with a manifest that names each view's source and the sign-off verdict of its level.
 
 .. list-table::
    :header-rows: 1
@@ -567,31 +567,28 @@ Hand-off views
    * - timing models
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
-     - ``flow/common/views.tcl``, one session a corner, from the SDC without its driving cell
+     - ``flow/common/handoff_views.tcl``, one session a corner, on the sign-off run's SPEF of that corner and the SDC without its driving cell
    * - netlist
      - ``<level>.v``
      - none
      - the fill stage
    * - parasitics
      - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
-     - one file a corner
-     - ``flow/common/views.tcl``, one extraction a corner
+     - one extraction a corner
+     - the sign-off run, whose ``*C_UNIT`` carries its scaling of the extracted capacitance (1.12 PF slow, 1 PF typical, 0.88 PF fast)
    * - constraints
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - functional, shift
      - copies of ``constraints/``; they source ``/opt/signoff/sdc.tcl`` for the mean clock arrival
 
-The partition's views are those of ``dmsc_part_route_7`` (flow of 3a88305).
-The top's GDS and netlist are those of ``dmsc_top_route_9``, but its abstract, timing models and SPEF have not been written from route 9, and ``make handoff`` has not been run on the current databases.
+The views of release 1.1 were written by ``make handoff`` at commit 83b6929 in the clone of the clean-checkout run, from ``dmsc_part_route_7`` and ``dmsc_top_route_11`` and their sign-off runs ``signoff_part_11`` (PASS) and ``signoff_top_11`` (OPEN on the die area goal), as the manifest names them.
 
-The three SPEF files of a level hold the same nominal extraction and differ only in their date.
-Sign-off times the slow corner with 1.12 and the fast corner with 0.88 times that capacitance, so a chip team that times with these files must scale ``*C_UNIT`` in the same way.
-The timing models are characterized on the same nominal extraction at every corner.
+The timing models in the build folder, which the top's flow and sign-off read for the partition, are characterized on the flow's nominal extraction, and the hand-off's models differ from them by sign-off's scaling of the capacitance.
 
 Open items
 ----------
 
-These are the rows of the project's pending list at release 1.0, each unmet.
+These are the rows of the project's pending list at release 1.1, each unmet.
 
 .. list-table::
    :header-rows: 1
@@ -599,19 +596,15 @@ These are the rows of the project's pending list at release 1.0, each unmet.
 
    * - item
      - what is open
-   * - top routing and LVS
-     - One short on Metal2 between ``VSS`` and ``u_linebuf/_0319_`` at (1227.12, 1028.16) um in the south logic channel, where a signal wire runs over the edge of a supply via stack's pad. The ECO's router ended with this one marker, and no scripted repair of a last marker on the routed database exists yet (``signoff_top_10``).
-   * - top antennas
-     - One net, ``net10283`` on Metal2 at ``fanout10235/A``, ratio 355.61 against 200, after a round of diodes on routed wires in the route stage and in the ECO (``signoff_top_10``; route 9 had 52 nets).
+   * - top die area
+     - 11,413,919 um2 (4080.48 x 2797.20 um, 740 rows) against the specification's goal of at most 11,400,000 um2, 0.12% over. The 739-row outline that the goal allows did not route globally in ten attempts. It is the only item on which ``signoff_top_11`` is open.
    * - correlation
      - 48 of 200 partition paths over 5% (see *Flow results*).
-   * - top die area
-     - 11,413,919 um2 (4080.48 x 2797.20 um, 740 rows) against the specification's goal of at most 11,400,000 um2, 0.12% over. The 739-row outline that the goal allows did not route globally in ten attempts.
 
-Route 10 closed the static drop (``VSS`` 1.227% and ``VDD`` 0.139% in ``signoff_top_10``, against 3.64% on ``VSS`` in route 9), the clock pin slew at typical (109.7 ps worst), the clock fanout and the capacitance pin (596.2 fF of 600 fF, the narrowest margin of the electrical checks), and flat timing across the hierarchy passes (own check at 4842b1e: setup +0.939 ns, hold +0.020 ns).
+Route 10 closed the static drop (``VSS`` 1.227% and ``VDD`` 0.139%), the clock pin slew at typical (109.7 ps worst), the clock fanout and the capacitance pin (596.2 fF of 600 fF, the narrowest margin of the electrical checks).
+Route 11's mend stage closed the last router short and the last antenna net, so routing, LVS and the antenna check pass in ``signoff_top_11``.
 
 Some points are open outside that list.
 
-* The hand-off SPEF files carry sign-off's scaling in their ``C_UNIT`` line only (1.12 slow, 1 typical, 0.88 fast), and the hand-off Liberty views are timed on the flow's nominal extraction without that scaling.
-* ``signoff_top_9`` read partition Liberty views for the slow and typical corners whose checksums differ from those of ``dmsc_part_route_7``; ``signoff_top_10`` read the views that the clean-checkout run built from ``dmsc_part_route_7``.
-* The strict copy of the kit's antenna deck has not been run since route 7.
+* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports 25 markers under ``Ant.b`` on the GDS of ``dmsc_top_route_11``: five gate polygons inside ``u_part0`` and ``u_part2``, each on Metal3 to TopMetal2, with ratios of 0.11 and 0.18 in the report's own fields. Sign-off's antenna check passes on both levels, and these markers were not traced to their nets.
+* Several figures in this note (outline, pins, macros, wire use by layer, clocks at sign-off, port budgets and scan chain lengths) were measured on ``dmsc_top_route_9``. Routes 10 and 11 keep its floorplan, pins, macros and clock structure, and those figures were not measured again.

@@ -693,6 +693,54 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 1 short (routing and LVS), DRC clean
      - 574,480
+   * - ``dmsc_top_route_11`` trial (8 threads, 510c0dd, on route 10's ECO database)
+     - mend (1 net rerouted, 1 diode), nominal extraction
+     - +1.648
+     - 0
+     - +0.022
+     - not run
+     - 0, 0 antenna nets
+     - 574,484
+   * - ``dmsc_top_route_11`` (clean checkout, 8 threads, 40f441b)
+     - clock tree to ECO, the same databases as route 10
+     - +1.556 after the ECO
+     - 0
+     - +0.020 after the ECO
+     - 0
+     - 1 after the ECO
+     - 574,479
+   * - ``dmsc_top_route_11``
+     - mend, nominal extraction
+     - +1.648
+     - 0
+     - +0.022
+     - not run
+     - 0, 0 antenna nets
+     - 574,484
+   * - ``dmsc_top_route_11``, sign-off ``signoff_top_11``
+     - sign-off
+     - +1.652
+     - 0
+     - +0.051
+     - not run
+     - 0 (routing, DRC and LVS clean, no antenna net)
+     - 574,480
+   * - ``dmsc_part_route_8`` trial (4 threads, 40f441b with ``dmsc_part_route_8.diff``)
+     - ECO (port diodes beside their cells, 25 um scan columns)
+     - +0.448
+     - 0
+     - +0.031
+     - not run
+     - 0
+     - not recorded
+   * - ``dmsc_part_route_8``, sign-off ``signoff_part_8``
+     - sign-off
+     - +0.523
+     - 0
+     - +0.053
+     - not run
+     - 0 (fails only the record check's wire length)
+     - not recorded
    * - ``dmsc_part_route_7``
      - ECO (changed nets only, scaled capacitance)
      - +0.274
@@ -786,6 +834,16 @@ iteration 20: 43 markers, 26 shorts and 5 DRC markers at sign-off (``signoff_top
 lengthened clock wires as well. A trial that gave the line buffers' input nets one buffer per row
 removed their second crossing of the band but piled the row buffers at the spine's ends, and its
 router left four times route 7's markers at iteration 5; it was not adopted.
+
+Route 11 (record ``dmsc_top_route_11.rst``, commit 40f441b) is route 10 with the mend stage after
+the ECO, which reroutes the nets round the router's last markers and puts diodes on the antenna
+nets left. It rerouted ``u_linebuf/_0319_`` round the via stack that its wire had shorted, added one
+diode, and ended with no marker and no antenna net. In the clean-checkout run of release 1.1,
+``signoff_top_11`` ends in SIGNOFF OPEN with 29 checks passed, open only on the die area goal.
+
+The partition trial ``dmsc_part_route_8`` (record ``dmsc_part_correlation.rst``) put each port diode
+beside the cell that it guards and stitched the scan chains in 25 um columns. The correlation check
+went from 48 to 32 of 200 paths over 5% and still fails, so the change is not in the flow.
 
 Route 7 of the partition (record ``dmsc_part_route_7.rst``) ran only the new ECO stage on
 route 6's detailed route: it keeps every wire whose net it leaves unchanged, routes 4 and then 91

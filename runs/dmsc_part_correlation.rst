@@ -272,3 +272,196 @@ Not run
 * The check's failure on the shift constraints and on ``scan_en`` left free was seen once by hand
   (``SCE of band_q[1]_reg is not held at 0``) and has no case of its own. The wire RC case still
   fails the check.
+
+Pin edge trial
+--------------
+
+We rebuilt the partition's back end with two changes at the pin edge, as the trial ``dmsc_part_route_8``:
+commit 40f441b with the flow change in ``dmsc_part_route_8.diff`` beside this record, ``make THREADS=4 backend-dmsc_part`` from route 7's
+synthesized netlist. Sign-off's slow extraction of it came from ``signoff run
+signoff/dmsc_part.toml --only parasitics``, and the full sign-off run on it is ``signoff_part_8``.
+The check ran as ``make check-correlation`` runs it, on that database and that extraction.
+
+Cause
+~~~~~
+
+On ``dmsc_part_route_7`` against ``signoff_part_10`` the 48 misses are 15 of the 15 broadcast
+inputs, 31 of the 40 ``px_data`` outputs and 2 of the 5 ``rst_n`` paths. On the first two kinds the
+extra delay sits on one net of each path.
+
+* On the inputs it is the port net. ``bc_out_guide[15]`` has 29.3 fF on the estimate and 73.9 fF
+  extracted, and ``cfg_lambda[22]`` has 25.6 and 67.4 fF. The input buffer's own net agrees within
+  3 fF. Their diodes stand 76 and 57 um from the buffers. The rows next to the pins are 69 to 93%
+  full after the clock tree (x 1600 to 2015 um, y below 100 um), and the legalizer found no gap of
+  the diode's width nearer.
+* On the outputs it is the register's Q net. ``px_data[3]`` has 46.0 fF estimated and 75.2 fF
+  extracted, and its next flop's SCD is 157 um away. The chains are stitched after global placement
+  in columns 200 um wide, ordered by placed height, so each step crosses about a third of the
+  column.
+
+Fix
+~~~
+
+* ``flow/dmsc_part/diodes.tcl`` opens a gap beside each guarded cell. It pushes the cells on one
+  side along the row into the nearest free sites, at most one diode width (1.44 um) for each diode,
+  and places the diode in the gap.
+* The partition sets ``scan_column_width 25.0``. ``flow/common/global_place.tcl`` keeps 200 um for
+  a level that sets none, so the top's chains do not change. The width was chosen by ordering
+  route 7's globally placed flops at each width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column width (um)
+     - chain wire, all steps (mm)
+     - median step (um)
+     - ``px_data`` step, median and longest (um)
+   * - 200
+     - 227
+     - 52.6
+     - 58.6, 190.9
+   * - 50
+     - 78
+     - 17.9
+     - 21.5, 96.7
+   * - 30
+     - 69
+     - 15.2
+     - 13.5, 38.0
+   * - 25
+     - 69
+     - 14.5
+     - 13.1, 25.4
+   * - 20
+     - 71
+     - 13.9
+     - 13.1, 26.2
+
+Steps are Manhattan distances between placed cells.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   port diodes beside their cells: 132, cells pushed along their rows: 1485
+   stage 5_4_eco: ... setup_wns_ns 0.448 ... hold_wns_ns 0.031 ... cells 32068 ... router_markers 0 antenna_nets 0
+   functional paths: SCD checks off on 3578 flops, 4 scan outputs set aside
+   200 paths, largest error 21.70% (1.772 ns estimated, 1.456 ns extracted, g_slot[2].u_slot_gate/u_cell/GATE), mean 1.86%
+   CHECK-CORRELATION FAIL 32 of 200 paths differ by more than 5.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 7, ``signoff_part_10``
+     - route 8, ``signoff_part_8``
+   * - paths over 5%
+     - 48 of 200
+     - 32 of 200
+   * - largest error
+     - 32.79% (``bc_out_guide[15]``)
+     - 21.70% (``rst_n`` to ``g_slot[2]``)
+   * - mean error
+     - 3.18%
+     - 1.86%
+   * - route 7's 200 paths, timed on route 8 with the check's reports
+     - 48 over, 32.79%, mean 3.18%
+     - 19 over, 21.70%, mean 1.35%
+   * - port diodes over 20 um from their cell
+     - 120 of 132 (median 49.6 um, longest 88.9 um)
+     - 8 of 132 (median 3.8 um, longest 36.4 um)
+   * - ``px_data`` register to next SCD
+     - median 61.4 um, longest 188.2 um
+     - median 14.8 um, longest 26.2 um
+   * - chain wire, all steps
+     - 231 mm
+     - 76 mm
+   * - setup WNS after the clock tree, estimated
+     - +0.370 ns
+     - +0.268 ns
+   * - setup and hold WNS after the ECO
+     - +0.274 ns, +0.032 ns
+     - +0.448 ns, +0.031 ns
+   * - router markers, antenna nets after the ECO
+     - 0, 0
+     - 0, 0
+   * - cells after the ECO
+     - 32,035
+     - 32,068
+   * - sign-off setup and hold WNS
+     - +0.326 ns, +0.048 ns
+     - +0.523 ns, +0.053 ns
+   * - wire length at sign-off
+     - 1,585,100 um
+     - 1,450,400 um
+   * - power at sign-off
+     - 38.312 mW
+     - 38.342 mW
+
+Diode and chain figures are read from each final database. The misses by kind of path, each run
+on its own 200 paths ranked on extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - route 7: count, over 5%, worst
+     - route 8: count, over 5%, worst
+   * - broadcast input to register
+     - 15, 15, 32.79%
+     - 48, 25, 12.33%
+   * - register to ``px_data``
+     - 40, 31, 19.74%
+     - 17, 5, 10.63%
+   * - ``rst_n`` to the clock gate enables
+     - 5, 2, 6.40%
+     - 5, 2, 21.70%
+   * - register to register
+     - 10, 0, 1.49%
+     - none
+   * - register to clock gate enable
+     - 2, 0, 1.36%
+     - 2, 0, 1.86%
+   * - SRAM read to the bank registers
+     - 128, 0, 0.07%
+     - 128, 0, 0.10%
+
+The outputs now extract faster, so fewer of them rank among the 200 and more inputs do. The check
+still fails, and three causes remain.
+
+* The 25 input misses left are 5 to 12% of paths 0.18 to 0.28 ns long, 0.01 to 0.03 ns each.
+  Their port nets extract 1.07 to 1.36 times the estimate and their buffers' nets 0.67 to 1.53
+  times (``cfg_lambda[13]``: 23.7 and 18.7 fF estimated, 29.8 and 28.6 fF extracted). These nets
+  lie in the dense routing at the pin edge.
+* On ``rst_n`` to ``g_slot[2]`` the ``sg13g2_o21ai_1`` ``_156_`` at the pin edge drives the net
+  ``_003_`` to the slot gate 850 um away, with 1.2 to 1.5 ns of slew. The estimate gives the net
+  152.2 fF on route 7 and 153.6 fF on route 8. Route 7's wire extracted at 155.3 fF and route 8's
+  at 121.7 fF, so on route 8 the estimate is 0.32 ns slow. The weak cell on a long net turns a difference in routing
+  into a large delay error.
+* Eight port diodes end 21 to 36 um from their buffers. The antenna stage's legalization moved both
+  diodes and buffers to make room for its own 53 diodes. Fixing both in place was not tried.
+
+``signoff_part_8`` ends in SIGNOFF FAIL with 28 checks passed. Only the record check fails, on
+the wire length recorded for route 7:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail wire_length_um: 1.4504e+06, recorded as 1.5849e+06 (within 3.17e+04)
+
+The scan shift check passes on route 8's partition netlist (``CHECK-SCAN PASS dmsc_part: 4
+chains``), and so does the stage margin check (``0 of 7579 endpoints lost, worst 0.450 ns at
+sign-off``).
+
+Not checked:
+
+* Each change was not built alone, so the split between the two causes is read from the nets only.
+* The top was not rebuilt on route 8's views. Its flow does not change, but
+  ``flow/common/global_place.tcl`` is an input of its global placement, which therefore reruns.
+  Flat timing, idle power and the top's half of the scan check were not run.
+* The check's failure case was not run on route 8.
+* Route 8 was built at 4 threads, and route 7 of the clean-checkout run at 8.
+
+The change is not in the flow. Adopting it builds the partition and then the whole top again, and
+the check would still fail, so it waits for the next clean-checkout run.
