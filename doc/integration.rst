@@ -152,7 +152,7 @@ The block leaves no signal layer free above it.
 In ``dmsc_top_route_9`` the top's signal wire is 0.58 m on Metal2, 1.16 m on Metal3, 0.36 m on Metal4, 0.80 m on Metal5 and 0.03 m on TopMetal1, counted from its DEF, and none on TopMetal2.
 TopMetal2 carries only the supply straps, 10 um wide with gaps of 15 um between neighbours.
 The partition's abstract obstructs Metal1 to TopMetal1 over its core.
-The top's abstract has not been written from route 9, so whether it leaves the TopMetal2 gaps open is not known yet.
+The top's abstract in the hand-off of release 1.1 obstructs every layer from Metal1 to TopMetal2 over the whole block, so it leaves the TopMetal2 gaps closed to the chip's router.
 
 Clocks
 ------
@@ -177,9 +177,9 @@ In shift mode ``scan_en`` opens every clock gate, so the same trees clock the ch
 
 The flow's own clock report reads every register clock pin of the final tree with extracted wires, at the late arrival with the 5% derate.
 It counts the registers on paths from or to the top's ports as port registers and holds each within 0.5 ns of its own clock's mean.
-On route 9 it fails on one clock pin's slew, so it stands in ``6_final.clock.log`` beside the database and no ``6_final.clock.txt`` is written.
+On route 11 it passes and writes ``6_final.clock.txt``.
 
-.. list-table:: Own clock report of ``dmsc_top_route_9`` (final tree)
+.. list-table:: Own clock report of ``dmsc_top_route_11`` (final tree, clean-checkout run of 40f441b)
    :header-rows: 1
 
    * - clock
@@ -193,60 +193,60 @@ On route 9 it fails on one clock pin's slew, so it stands in ``6_final.clock.log
    * - ``clk``
      - slow
      - 4,527
-     - 3.717
-     - 0.652
+     - 3.679
+     - 0.730
      - 91
-     - 0.150
-     - 198
+     - 0.164
+     - 153
    * - ``clk``
      - typical
      - 4,527
-     - 2.423
-     - 0.456
+     - 2.395
+     - 0.546
      - 91
-     - 0.101
-     - 165
+     - 0.090
+     - 110
    * - ``clk``
      - fast
      - 4,527
-     - 1.702
-     - 0.338
+     - 1.681
+     - 0.415
      - 91
-     - 0.068
-     - 147
+     - 0.062
+     - 98
    * - ``reg_clk``
      - slow
      - 693
-     - 2.006
-     - 0.317
+     - 1.919
+     - 0.339
      - 353
-     - 0.206
-     - 92
+     - 0.203
+     - 94
    * - ``reg_clk``
      - typical
      - 693
-     - 1.304
-     - 0.203
+     - 1.246
+     - 0.217
      - 353
-     - 0.134
-     - 64
+     - 0.130
+     - 65
    * - ``reg_clk``
      - fast
      - 693
-     - 0.902
-     - 0.144
+     - 0.865
+     - 0.153
      - 353
-     - 0.095
-     - 46
+     - 0.091
+     - 47
 
-The 165 ps at typical is ``u_linebuf/odd_word[64]_reg/CLK`` (limit 150 ps).
-The partitions' clock pins arrive at 1.524 to 1.545 ns at the slow corner, and with the partition's own insertion of 2.210 ns they capture at 3.734 to 3.755 ns, against the ``clk`` register mean of 3.717 ns.
+The worst slew at typical, 110 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
+The partitions' clock pins arrive at 1.497 to 1.511 ns at the slow corner, and with the partition's own insertion of 2.210 ns they capture at 3.707 to 3.721 ns, against the ``clk`` register mean of 3.679 ns.
 The partition's own report on ``dmsc_part_route_7`` passes with a mean of 2.210, 1.458 and 1.030 ns at the slow, typical and fast corners, a spread of 0.469 ns and its 227 port registers within 0.171 ns of the mean at the slow corner (worst slew 115 ps at typical).
 
 Sign-off takes each register's arrival midway between early and late and counts the port registers in its own way.
 Its mean arrival is the reference of every port budget.
 
-.. list-table:: Clocks at ``signoff_top_9`` (both modes)
+.. list-table:: Clocks at ``signoff_top_11`` (both modes)
    :header-rows: 1
 
    * - clock
@@ -257,42 +257,42 @@ Its mean arrival is the reference of every port budget.
      - limit (ns), functional and shift
    * - ``clk``
      - slow
-     - 3.573
+     - 3.533
      - 862
-     - 0.147
+     - 0.153
      - 0.5, 1.2
    * - ``clk``
      - typical
-     - 2.280
+     - 2.253
      - 862
      - 0.089
      - 0.5, 1.2
    * - ``clk``
      - fast
-     - 1.565
+     - 1.546
      - 862
-     - 0.064
+     - 0.068
      - 0.5, 1.2
    * - ``reg_clk``
      - slow
-     - 1.958
+     - 1.866
      - 349
-     - 0.200
+     - 0.198
      - 1.2, 1.2
    * - ``reg_clk``
      - typical
-     - 1.226
+     - 1.171
      - 349
-     - 0.125
+     - 0.122
      - 1.2, 1.2
    * - ``reg_clk``
      - fast
-     - 0.816
+     - 0.784
      - 349
-     - 0.086
+     - 0.082
      - 1.2, 1.2
 
-The clock slew check of ``signoff_top_9`` fails on the same pin, 164.56 ps at typical, 1 of 5,220 pins.
+The clock slew check of ``signoff_top_11`` passes, worst 109.68 ps at typical on ``u_linebuf/odd_word[43]_reg/CLK``, 0 of 5,220 pins over.
 
 Port budgets
 ------------
@@ -507,7 +507,7 @@ The top's chains run branch by branch of their clock tree, with a lockup latch (
      - 673
      - 20
 
-The lengths were counted by tracing the final netlists of ``dmsc_top_route_9`` and ``dmsc_part_route_7`` from each ``scan_in`` to its ``scan_out``.
+The lengths were counted by tracing the final netlists of ``dmsc_top_route_9`` and ``dmsc_part_route_7`` from each ``scan_in`` to its ``scan_out``, and the scan check on the routed netlists of ``dmsc_top_route_11`` shifts the same lengths.
 The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains on the routed netlists of ``dmsc_top_route_11`` and ``dmsc_part_route_7`` in the clean-checkout run of release 1.1.
 
 The tester runs both clocks at 40 ns, applies ``scan_in`` and strobes ``scan_out`` 10 ns from the edge.
@@ -607,4 +607,4 @@ Route 11's mend stage closed the last router short and the last antenna net, so 
 Some points are open outside that list.
 
 * The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports 25 markers under ``Ant.b`` on the GDS of ``dmsc_top_route_11``: five gate polygons inside ``u_part0`` and ``u_part2``, each on Metal3 to TopMetal2, with ratios of 0.11 and 0.18 in the report's own fields. Sign-off's antenna check passes on both levels, and these markers were not traced to their nets.
-* Several figures in this note (outline, pins, macros, wire use by layer, clocks at sign-off, port budgets and scan chain lengths) were measured on ``dmsc_top_route_9``. Routes 10 and 11 keep its floorplan, pins, macros and clock structure, and those figures were not measured again.
+* Several figures in this note (outline, pins, macros, wire use by layer and port budgets) were measured on ``dmsc_top_route_9``. Routes 10 and 11 keep its floorplan, pins, macros and clock structure, and those figures were not measured again.
