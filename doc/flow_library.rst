@@ -386,7 +386,7 @@ Make targets
    * - ``signoff``
      - both levels from a clean checkout to GDS, ``signoff run`` on each, then every own check on the final databases with the sign-off runs' parasitics; fails if a level's verdict is FAIL or ERROR or any own check fails
    * - ``handoff``
-     - GDS, LEF, Liberty, netlist, the sign-off run's SPEF per corner and SDC per mode of each level under ``build/handoff``, with a manifest; stops unless each database and GDS is the one its sign-off run read
+     - GDS, LEF, netlist, the sign-off run's SPEF per corner, Liberty per corner timed on that SPEF by ``handoff_views.tcl`` and SDC per mode of each level under ``build/handoff``, with a manifest; stops unless each database and GDS is the one its sign-off run read
    * - ``images``
      - the layout pictures of the run records
    * - ``own-checks``, ``test-own-checks`` (``tests/checks.mk``)
