@@ -102,4 +102,4 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff |
 
-`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A run from an empty build folder took 14 minutes (849 s) at two threads, at commit a3eb3de; the CI run of commit 42552c4 took 390 s. `make test-top`, added to CI at commit aedb3be, took 5 min 37 s alone at two Verilator jobs.
+`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A run from an empty build folder took 14 minutes (849 s) at two threads, at commit a3eb3de; the CI run of commit 42552c4 took 390 s. `make test-top` joined CI at commit aedb3be, and a fresh clone of commit 7caade7 ran `.ci/run` with an empty HOME in 617 s, `make test-top` included.
