@@ -155,16 +155,21 @@ test-top:
 # final databases with the parasitics of these sign-off runs. The partition goes first, since the
 # top's levels and decks checks read its run. Every verdict is kept, and the target fails at the end
 # if either level or any own check failed.
+# The partition's sign-off runs beside the top's back end, on PART_SIGNOFF_JOBS threads of its own.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+PART_SIGNOFF_JOBS ?= 4
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) backend-dmsc_part
-	-signoff run $(SIGNOFF_PART) -j $(THREADS) --out $(SIGNOFF_OUT)/dmsc_part 2>&1 | tee $(SIGNOFF_OUT)/dmsc_part.log
-	$(MAKE) backend-dmsc_top
+	signoff run $(SIGNOFF_PART) -j $(PART_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmsc_part > $(SIGNOFF_OUT)/dmsc_part.log 2>&1 & \
+		part=$$!; status=0; $(MAKE) backend-dmsc_top || status=1; wait $$part; \
+		cat $(SIGNOFF_OUT)/dmsc_part.log; exit $$status
+	$(MAKE) power-sources
 	-signoff run $(SIGNOFF_TOP) -j $(THREADS) --out $(SIGNOFF_OUT)/dmsc_top -D part_run=$(SIGNOFF_OUT)/dmsc_part 2>&1 \
 		| tee $(SIGNOFF_OUT)/dmsc_top.log
 	-$(MAKE) own-checks PART_SIGNOFF=$(SIGNOFF_OUT)/dmsc_part TOP_SIGNOFF=$(SIGNOFF_OUT)/dmsc_top \
 		OWN_CHECKS_SUMMARY=$(SIGNOFF_OUT)/own_checks.txt
+	$(MAKE) stage-checksums STAGE_CHECKSUMS=$(SIGNOFF_OUT)/stage_checksums.txt
 	@status=0; \
 	for level in dmsc_part dmsc_top; do \
 		verdict=$$(grep "^SIGNOFF" $(SIGNOFF_OUT)/$$level.log | tail -1); \
@@ -174,6 +179,34 @@ signoff:
 	cat $(SIGNOFF_OUT)/own_checks.txt || status=1; \
 	grep -q "^OWN CHECKS PASS" $(SIGNOFF_OUT)/own_checks.txt || status=1; \
 	exit $$status
+
+# STAGE CHECKSUMS
+# The content hash of every stage's output of both levels, in stage order, so that two runs of one
+# commit, on one machine or two, can be compared stage by stage to find where they part.
+STAGE_CHECKSUMS ?= $(BUILD)/stage_checksums.txt
+STAGE_FILES := 1_synth.v $(addsuffix .odb,$(STAGES) 4_cts 5_1_grt 5_2_antenna 5_3_route 5_4_eco 5_5_mend 6_final) 6_final.gds
+.PHONY: stage-checksums
+stage-checksums:
+	@rm -f $(STAGE_CHECKSUMS)
+	@for level in dmsc_part dmsc_top; do for file in $(STAGE_FILES); do \
+		if [ -f $(BUILD)/$$level/$$file ]; then \
+			echo "$$(sha256sum $(BUILD)/$$level/$$file | cut -c1-16)  $$level/$$file" >> $(STAGE_CHECKSUMS); \
+		else echo "missing           $$level/$$file" >> $(STAGE_CHECKSUMS); fi; \
+	done; done
+	@cat $(STAGE_CHECKSUMS)
+
+# SUPPLY SOURCES
+# The top is fed at both ends of its TopMetal2 straps. Which straps the grid builds depends on the
+# die's height, so the sources of the top's sign-off configuration are written from its final
+# database before each sign-off run, never kept by hand.
+TOP_POWER_SOURCES := signoff/dmsc_top.power.toml
+.PHONY: power-sources
+power-sources:
+	test -f $(BUILD)/dmsc_top/6_final.odb || { echo "power-sources FAIL missing $(BUILD)/dmsc_top/6_final.odb"; exit 1; }
+	DATABASE=$(BUILD)/dmsc_top/6_final.odb LAYER=TopMetal2 OUT=$(TOP_POWER_SOURCES) \
+		$(OPENROAD) -no_init -no_splash -exit flow/power_sources.tcl > $(BUILD)/dmsc_top/power_sources.log 2>&1 \
+		|| { tail -5 $(BUILD)/dmsc_top/power_sources.log; exit 1; }
+	grep "points" $(BUILD)/dmsc_top/power_sources.log
 
 # A database goes with a sign-off run's figures and parasitics only if that run read this very file.
 signed_off = test -f $(1) -a -f $(2)/report.json || { echo "$(3) FAIL missing $(1) or $(2)/report.json"; exit 1; }; \

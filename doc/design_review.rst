@@ -6,7 +6,7 @@ Each finding below was fixed in the plan, and the fix is part of *Honiton-DMSC s
 The last column names the bench run (``dmsc_tb`` with ``+test=NAME``), the RTL assertion or the CI check that covers the case.
 A run or check marked *planned* does not exist yet.
 
-Findings R15 to R17 come from a second reading of the plan and the requirements, and R18 to R20 from working the top's floorplan at its 50% utilization target through its channels and its utilization measure.
+Findings R15 to R17 come from a second reading of the plan and the requirements, R18 to R20 from working the top's floorplan at its 50% utilization target through its channels and its utilization measure, and R21 to R23 from taking both outlines to whole rows after release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,22 @@ Findings R15 to R17 come from a second reading of the plan and the requirements,
      - The floorplan check subtracted each line buffer's halo on its own, so the 10 um seams and the 10 um gaps inside each pair of buffers counted twice (46,238 um2 on the placement of ``dmsc_top_route_8b``) and utilization read high. In the partition the banks' halos overlap and reach past the core (27,329 um2).
      - minor
      - Free area is the core less the macros, the union of their halos clipped to the core, and the plain channels. The goals are a die of 11,400,000 um2 for the top (at most 739 rows, 50.2% at a placed cell area of 451,200 um2) and 2,045,000 um2 for the partition, which as built fills 50.3% at global placement and 51.2% placed on this measure (``dmsc_part_route_6``).
-     - CI floorplan check on the union, seen to fail on ``top_halos_shared`` and ``partition_halos_shared``, where a sum of halos reads 43.7% and 44.7%, inside the band. The goal ``die_area_um2`` in sign-off.
+     - CI floorplan check on the union, seen to fail on ``top_halos_shared`` and ``partition_halos_shared``, where a sum of halos would read 51.85% and 52.28%, at their targets (facts of the 735-row outline). The goal ``die_area_um2`` in sign-off.
+   * - R21
+     - With 264-row partitions and a 205-row band (733 rows), the band's outer rails lie exactly on the partitions' inner edges (VSS at y 997.92 um, VDD at 1772.82 um). The edge-rail straps put their Via1 to Via3 stacks on those rails, and the stacks' Metal2 pads reach 0.105 um into the partition, onto its Metal2 pins (six supply-to-signal shorts at LVS). The rail also lies inside the partition's Metal1 obstruction, so the grid generator cuts it back to the plain channel, as on one edge rail of ``dmsc_top_route_9``, which dropped 3.64%.
+     - serious
+     - The row on each side of the band next to the partitions stays empty, with no cells and no rail, as the partitions' halo, and the utilization measure counts it as halo. The band is 207 rows and the die 735 rows (4080.48 x 2778.30 um, 11,336,802 um2).
+     - The floorplan removes the two halo rows, and the grid stage stops unless both edge rails run the full width of their rows (``check_edge_rails`` after ``check_power_grid``). The own floorplan check fails on a row in a halo row (``top_halo_row_placed``). Top LVS, routing and static drop per rail in ``signoff_top_13`` of the release 1.2 run.
+   * - R22
+     - The top's TopMetal2 straps are spaced from the die's south edge. On a lower die the northmost VSS strap no longer fits and is not built, while the sign-off configuration kept by hand still lists its supply sources, so the drop analysis feeds a strap that does not exist.
+     - medium
+     - The flow writes the supply sources from the final database before the top's sign-off (``make power-sources``, into ``signoff/dmsc_top.power.toml``, which the top's configuration includes).
+     - The top's static drop check in ``signoff_top_13``, with the source count in the release 1.2 record.
+   * - R23
+     - The plan asked for the fewest rows that hold at least 52.0%. Utilization rises as rows are removed, so read literally that gives 237 rows (66.2%), and its remark that two rows fewer give 51.95% was one row more.
+     - minor
+     - The most rows that hold at least 52.0%, applied again on the final placement, where it can only lower the count. One row more than 264 gave 51.95% on release 1.1's placement.
+     - Own floorplan check on the placement stage's database of each level in ``make signoff`` (``check-floorplan-final``), holding utilization at or above the target and at most 2 points above it, seen to fail on a tenth of the cell area taken away or added (``test-check-floorplan-final``) and on written facts (``partition_halos_shared``, ``partition_rows_short``, ``top_halos_shared``, ``top_rows_short``).
 
 Budget notes that needed no change
 ----------------------------------

@@ -18,7 +18,7 @@ We add a level in these steps.
 #. In the ``Makefile`` set ``DESIGN_LEVEL``, ``BLACKBOXES_LEVEL`` (the hardened blocks it places), ``SDC_LEVEL`` and ``VIEWS_LEVEL`` (their LEF and Liberty files), and add the level to the ``foreach`` lists of the level and stage rules and to ``HANDOFF_LEVELS``.
 #. In ``flow/backend.mk`` set ``GDS_LEVEL``, ``VIEWS_LEF_LEVEL``, ``BACKEND_INPUTS_LEVEL``, ``clock_blocks_LEVEL`` and ``clock_inputs_LEVEL``, write a ``backend-LEVEL`` target, and add the level to the ``foreach`` lists of the stage, GDS, view and clock report rules.
 #. Give ``flow/check_floorplan.py`` a function for the level. It has no generic mode, since its targets (halos, pin edges, utilization) are the level's own.
-#. Write the sign-off configuration ``signoff/LEVEL.toml``. A level whose supply pins are straps lists the strap ends as its ``[power]`` sources, which ``flow/power_sources.tcl`` writes from the level's database (``DATABASE``, ``LAYER`` and ``OUT`` in the environment).
+#. Write the sign-off configuration ``signoff/LEVEL.toml``. A level whose supply pins are straps includes its ``[power]`` sources from a file of their own, which ``flow/power_sources.tcl`` writes from the level's final database (``DATABASE``, ``LAYER`` and ``OUT`` in the environment). For the top, ``make power-sources`` writes ``signoff/dmsc_top.power.toml``, and ``make signoff`` runs it before the top's sign-off, since the straps that the grid builds follow the die's height.
 
 ``PERIOD_PS`` in the ``Makefile`` is one value for every level. It sets the delay target of synthesis and the clock report's tolerance, so a level on another clock needs a value of its own.
 
@@ -90,6 +90,18 @@ A setting without a default must be set by every level.
      - none
      - the share of the core, macros included, that repair may fill before and after the clock tree
      - 76, 80; 100, 100
+   * - ``repair_max_transition``
+     - the kit's limit
+     - slew limit (ns) that repair holds data nets to in the repair stage and at global route, not in global placement or sign-off
+     - 0.6; unset
+   * - ``scan_column_width``
+     - 200
+     - width (um) of the columns along which stitching runs each chain
+     - 25; unset
+   * - ``fix_port_cells``
+     - off
+     - fixes every cell on a port's net, port buffers and their diodes, before antenna repair and for the rest of the flow
+     - 1; off
    * - ``legalize_arguments``
      - ``{}``
      - arguments of every legalization from the clock tree on, such as ``-max_displacement``
@@ -264,6 +276,7 @@ Stages
 
 ``flow/common/open.tcl`` starts every OpenROAD stage.
 It reads the set-up, ``setup.tcl`` and the corner's libraries, and defines ``open_stage``, ``read_constraints`` (SDC, per-layer R and C, routing layers, test pins left free for repair) and ``write_stage``.
+``set_layer_rc`` writes the estimate's R and C into the technology of the open database, so ``write_stage`` puts back the values that the database held when it was opened for the write. Every saved database, ``6_final.odb`` included, carries the kit's technology LEF values.
 The stages that mend hold load the slow and fast corners through ``corners.tcl``, and the views and clock report read one corner a session.
 
 .. list-table::

@@ -75,6 +75,7 @@ def on_track(facts, layer, box):
 class Check:
     def __init__(self):
         self.faults = []
+        self.notes = []
         self.passed = 0
 
     def expect(self, condition, message):
@@ -142,12 +143,24 @@ def chains(check, facts, count, through_partitions, synchronizers):
         check.expect(bool(first_stages), "no synchronizer first stage found")
 
 
-def utilization(check, facts, taken, target, tolerance):
-    """Cell area over the core less the union of macros, halos and plain channels in it."""
+# A level's utilization on its final placement is held at or above its target and at most this many
+# points above it: the outline is the smallest whole number of rows that keeps the target.
+ABOVE = 2.0
+
+
+def utilization(check, facts, taken, target, final):
+    """Cell area over the core less the union of macros, halos and plain channels in it.
+
+    Held to its band only on the final placement (the placement stage's database, after repair and
+    legalization): before repair the cell area is not yet the outline's."""
     free_area = area(facts["core"]) - union_area(taken, facts["core"])
     value = 100.0 * facts["cell_area"] / free_area
-    check.expect(abs(value - target) <= tolerance,
-                 f"utilization {value:.1f}% outside {target} +/- {tolerance} points")
+    if final:
+        check.expect(value >= target, f"utilization {value:.2f}% below its target of {target}%")
+        check.expect(value <= target + ABOVE,
+                     f"utilization {value:.2f}% over {target + ABOVE}%, more than {ABOVE} points above its target")
+    else:
+        check.notes.append(f"utilization {value:.2f}% not held to {target}% to {target + ABOVE}% before the final placement")
     return value
 
 
@@ -205,10 +218,11 @@ def logic_channels(check, facts, halo):
     return figures
 
 
-def partition(check, facts):
+def partition(check, facts, final):
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(on_grid(width, TRACK), f"partition width {width} not a multiple of {TRACK} um")
+    check.expect(on_grid(height, ROW), f"partition {height:.2f} um high, not a whole number of {ROW} um rows")
     check.expect(facts["signal_layers"][-1] == "Metal5", f"partition signals up to {facts['signal_layers'][-1]}")
     pins = common(check, facts, {"RM_IHPSG13_1P_2048x64_c2_bm_bist": 10.0}, {"RM_IHPSG13_1P_2048x64_c2_bm_bist": 2})
     banks = sorted((m for m in facts["macros"] if m["master"].startswith("RM_IHPSG13")), key=lambda m: m["box"][0])
@@ -227,10 +241,10 @@ def partition(check, facts):
     check.expect(all(pin["layer"] == "TopMetal1" for pin in supply), "supply pins off TopMetal1")
     chains(check, facts, 4, 0, synchronizers=False)
     halos = [grow(bank["box"], 10.0) for bank in banks]
-    return {"utilization_pct": utilization(check, facts, halos, 52.0, 8.0)}
+    return {"utilization_pct": utilization(check, facts, halos, 52.0, final)}
 
 
-def top(check, facts):
+def top(check, facts, final):
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(1.4 <= width / height <= 1.6, f"aspect {width / height:.2f}, near 1.5 expected")
@@ -298,29 +312,41 @@ def top(check, facts):
     pins_on(check, pins, die, ["s_axis_*"], "left", band_low, band_high)
     pins_on(check, pins, die, ["m_axis_*"], "right", band_low, band_high)
     chains(check, facts, 4, 16, synchronizers=True)
-    taken = [grow(b["box"], 10.0) for b in buffers] + [p["box"] for p in parts] + channels
-    figures["utilization_pct"] = utilization(check, facts, taken, 50.0, 8.0)
+
+    # The row beside each partition's band edge stays empty, with no rail, as the partitions' halo.
+    halo_rows = [[die[0], band_low, die[2], band_low + ROW], [die[0], band_high - ROW, die[2], band_high]]
+    for halo_row in halo_rows:
+        near = [row for row in facts["rows"] if overlap(row, halo_row)]
+        check.expect(not near, f"{len(near)} rows in the halo row from y {halo_row[1]:.2f} to {halo_row[3]:.2f} um "
+                     "beside the partitions")
+    taken = [grow(b["box"], 10.0) for b in buffers] + [p["box"] for p in parts] + channels + halo_rows
+    figures["utilization_pct"] = utilization(check, facts, taken, 50.0, final)
     return figures
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("dmsc_part", "dmsc_top"):
-        sys.exit("usage: check_floorplan.py dmsc_part|dmsc_top FACTS_JSON")
+    arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
+    final = "--final" in sys.argv[1:]
+    if len(arguments) != 2 or arguments[0] not in ("dmsc_part", "dmsc_top"):
+        sys.exit("usage: check_floorplan.py dmsc_part|dmsc_top FACTS_JSON [--final]")
+    level = arguments[0]
     try:
-        with open(sys.argv[2]) as handle:
+        with open(arguments[1]) as handle:
             facts = json.load(handle)
     except (OSError, ValueError) as error:
         sys.exit(f"check_floorplan.py: {error}")
     check = Check()
     try:
-        figures = partition(check, facts) if sys.argv[1] == "dmsc_part" else top(check, facts)
+        figures = partition(check, facts, final) if level == "dmsc_part" else top(check, facts, final)
     except (KeyError, IndexError, TypeError, ValueError) as error:
         sys.exit(f"check_floorplan.py: facts incomplete ({error!r})")
     for fault in check.faults:
         print(f"FAIL {fault}")
+    for note in check.notes:
+        print(f"note: {note}")
     figures_text = ", ".join(f"{key} {value}" if isinstance(value, int) else f"{key} {value:.1f}"
                              for key, value in figures.items())
-    print(f"check_floorplan {sys.argv[1]}: {'FAIL' if check.faults else 'PASS'} "
+    print(f"check_floorplan {level}{' (final placement)' if final else ''}: {'FAIL' if check.faults else 'PASS'} "
           f"({check.passed} passed, {len(check.faults)} failed; {figures_text})")
     sys.exit(1 if check.faults else 0)
 

@@ -20,7 +20,9 @@ FLOW_CASES = [
     ("dmsc_part", "bank_flipped.tcl", "floorplan", "its pins must face the pin edge"),
     ("dmsc_part", "pin_north.tcl", "floorplan", "pin px_data[0] on the top edge"),
     ("dmsc_part", "pin_off_track.tcl", "floorplan", "pin bc_raw[3] off the"),
-    ("dmsc_part", "cells_removed.tcl", "floorplan", "outside 52.0 +/- 8.0 points"),
+    # Utilization is judged on final placements only. This case reads the global placement as one, where
+    # the good database also lies below the target; the written facts below show the band itself.
+    ("dmsc_part", "cells_removed.tcl", "floorplan_final", "below its target of 52.0%"),
     ("dmsc_part", "cell_in_halo.tcl", "floorplan", "cells within 10.0 um of"),
     ("dmsc_part", "chain_cut.tcl", "floorplan", "complete scan chains"),
     ("dmsc_part", "layers_above_metal5.tcl", "floorplan", "partition signals up to TopMetal1"),
@@ -34,17 +36,18 @@ FLOW_CASES = [
 ]
 
 # WRITTEN FACTS
-# A top of 739 rows with its line buffers in pairs towards the band's ends, an 880 um centre free
-# of macros and 34.15 um between each row's halo and the partitions.
+# A top of 735 rows round 264-row partitions with its line buffers in pairs towards the band's ends,
+# an 880 um centre free of macros, an empty halo row beside each row of partitions, and 10 and 9
+# channel rows between the halo rows and the line buffers' halos.
 BUFFER = (784.48, 336.46)
 TOP_TRACKS = [
-    {"layer": "Metal1", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6651},
+    {"layer": "Metal1", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6615},
     {"layer": "Metal2", "axis": "x", "origin": 0.48, "step": 0.48, "count": 8500},
-    {"layer": "Metal3", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6651},
+    {"layer": "Metal3", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6615},
     {"layer": "Metal4", "axis": "x", "origin": 0.48, "step": 0.48, "count": 8500},
-    {"layer": "Metal5", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6651},
+    {"layer": "Metal5", "axis": "y", "origin": 0.42, "step": 0.42, "count": 6615},
     {"layer": "TopMetal1", "axis": "x", "origin": 1.64, "step": 3.28, "count": 1244},
-    {"layer": "TopMetal2", "axis": "y", "origin": 2.0, "step": 4.0, "count": 698},
+    {"layer": "TopMetal2", "axis": "y", "origin": 2.0, "step": 4.0, "count": 694},
 ]
 
 
@@ -63,8 +66,8 @@ def horizontal_pin(name, x_edge, y):
 
 
 def pairs_top():
-    width, height, part, parts_north = 4080.48, 2793.42, (2020.32, 1011.1), 1782.32
-    south_y, north_y = 1055.25, 1401.71
+    width, height, part, parts_north = 4080.48, 2778.3, (2020.32, 997.92), 1780.38
+    south_y, north_y = 1049.5, 1395.96
     columns = [21.28, 815.76, 2480.24, 3274.72]
     macros = [
         macro("u_part0", "dmsc_part", "R0", 0.0, parts_north, part),
@@ -91,22 +94,22 @@ def pairs_top():
         "signal_layers": ["Metal2", "TopMetal1"],
         "manufacturing_grid": 0.005,
         "macros": macros,
-        "cells": [[600.0, 1013.04, 602.88, 1016.82, "sg13g2_nand2_1"], [2036.16, 1200.78, 2041.92, 1204.56, "sg13g2_sdfrbpq_1"],
+        "cells": [[600.0, 1001.7, 602.88, 1005.48, "sg13g2_nand2_1"], [2036.16, 1200.78, 2041.92, 1204.56, "sg13g2_sdfrbpq_1"],
                   [2030.4, 500.22, 2035.2, 504.0, "sg13g2_buf_4"]],
-        "cell_area": 451200.0,
+        "cell_area": 462600.0,
         "plain_flops": 0,
         "scan_flops": 40,
         "blockages": [],
         "regions": [{"name": "plain_channel_north", "type": "EXCLUSIVE", "box": [2020.32, parts_north, 2060.16, height]},
                     {"name": "plain_channel_south", "type": "EXCLUSIVE", "box": [2020.32, 0.0, 2060.16, part[1]]}],
-        "rows": [[0.0, round(3.78 * row, 2), width, round(3.78 * (row + 1), 2)] for row in range(268, 471)],
+        "rows": [[0.0, round(3.78 * row, 2), width, round(3.78 * (row + 1), 2)] for row in range(265, 470)],
         "pins": [horizontal_pin("s_axis_tdata[0]", 0.0, 1400.28), horizontal_pin("m_axis_tdata[0]", width - 0.72, 1500.24),
                  vertical_pin("clk", 2040.0, height, True), vertical_pin("csr_ack", 2030.4, height, True),
                  vertical_pin("scan_in[0]", 2049.6, 0.0, False)],
         "block_pins": [dict(vertical_pin("px_data[0]", x, y, downward), instance=name) for name, x, y, downward in
                        (("u_part0", 1800.0, parts_north, False), ("u_part1", 2300.16, parts_north, False),
                         ("u_part2", 1800.0, part[1], True), ("u_part3", 2300.16, part[1], True))],
-        "channels": [{"side": "north", "box": [21.28, 1738.17, 4059.2, parts_north], "cuts": copy.deepcopy(cuts)},
+        "channels": [{"side": "north", "box": [21.28, round(north_y + BUFFER[1], 2), 4059.2, parts_north], "cuts": copy.deepcopy(cuts)},
                      {"side": "south", "box": [21.28, part[1], 4059.2, south_y], "cuts": copy.deepcopy(cuts)}],
         "tracks": TOP_TRACKS,
         "chains": chains,
@@ -115,14 +118,14 @@ def pairs_top():
 
 
 def banks_partition():
-    tracks = [dict(track, count=count) for track, count in zip(TOP_TRACKS, (2407, 4208, 2407, 4208, 2407, 616, 253))]
+    tracks = [dict(track, count=count) for track, count in zip(TOP_TRACKS, (2376, 4208, 2376, 4208, 2376, 616, 249))]
     return {
         "level": "dmsc_part",
-        "die": [0.0, 0.0, 2020.32, 1011.1],
-        "core": [4.8, 3.78, 2015.52, 1005.48],
+        "die": [0.0, 0.0, 2020.32, 997.92],
+        "core": [4.8, 3.78, 2015.52, 994.14],
         "signal_layers": ["Metal2", "Metal5"],
         "manufacturing_grid": 0.005,
-        "macros": [macro(f"u_bank/g_bank{index}", "RM_IHPSG13_1P_2048x64_c2_bm_bist", "R0", x, 378.0, (784.48, 626.7),
+        "macros": [macro(f"u_bank/g_bank{index}", "RM_IHPSG13_1P_2048x64_c2_bm_bist", "R0", x, 366.66, (784.48, 626.7),
                          "LOCKED") for index, x in enumerate((4.8, 799.68))],
         "cells": [[1700.16, 100.0, 1703.04, 103.78, "sg13g2_nand2_1"]],
         "cell_area": 512058.2,
@@ -132,8 +135,8 @@ def banks_partition():
         "regions": [],
         "rows": [],
         "pins": [vertical_pin("px_data[0]", 1800.0, 0.0, False),
-                 {"name": "VDD", "use": "POWER", "layer": "TopMetal1", "box": [1952.3, 3.15, 1957.3, 1005.7]},
-                 {"name": "VSS", "use": "GROUND", "layer": "TopMetal1", "box": [1977.3, 3.15, 1982.3, 1005.7]}],
+                 {"name": "VDD", "use": "POWER", "layer": "TopMetal1", "box": [1952.3, 3.15, 1957.3, 994.77]},
+                 {"name": "VSS", "use": "GROUND", "layer": "TopMetal1", "box": [1977.3, 3.15, 1982.3, 994.77]}],
         "block_pins": [],
         "channels": [],
         "tracks": tracks,
@@ -187,18 +190,28 @@ def raise_die(distance):
     return edit
 
 
+def add_halo_row(facts):
+    facts["rows"].append([0.0, round(3.78 * 264, 2), 4080.48, round(3.78 * 265, 2)])
+
+
 # name, level, facts, edit, the text that the check's failure must show (none: it must pass)
 FACTS_CASES = [
     ("top_pairs", "dmsc_top", pairs_top, None, None),
     ("partition_banks", "dmsc_part", banks_partition, None, None),
-    # Taken one by one, the halos would leave 43.7% here and the partition 44.7%, inside the band.
-    ("top_halos_shared", "dmsc_top", pairs_top, set_cell_area(373100.0), "utilization 41.5% outside 50.0 +/- 8.0"),
-    ("partition_halos_shared", "dmsc_part", banks_partition, set_cell_area(435000.0),
-     "utilization 43.5% outside 52.0 +/- 8.0"),
+    # Taken one by one, the halos would leave 51.85% here and the partition 52.28%, at their targets.
+    ("top_halos_shared", "dmsc_top", pairs_top, set_cell_area(450000.0), "utilization 49.23% below its target of 50.0%"),
+    ("partition_halos_shared", "dmsc_part", banks_partition, set_cell_area(508150.0),
+     "utilization 51.95% below its target of 52.0%"),
+    ("partition_rows_short", "dmsc_part", banks_partition, set_cell_area(533100.0),
+     "utilization 54.50% over 54.0%, more than 2.0 points above its target"),
+    ("top_rows_short", "dmsc_top", pairs_top, set_cell_area(476000.0),
+     "more than 2.0 points above its target"),
+    ("partition_off_rows", "dmsc_part", banks_partition, raise_die(13.18), "not a whole number of 3.78 um rows"),
+    ("top_halo_row_placed", "dmsc_top", pairs_top, add_halo_row, "1 rows in the halo row from y 997.92 to 1001.70 um"),
     ("top_channel_crowded", "dmsc_top", pairs_top, crowd_south_channel(293),
-     "south logic channel 30.24 um deep gives 190 tracks to 293 nets"),
+     "south logic channel 37.80 um deep gives 226 tracks to 293 nets"),
     ("top_channel_shallow", "dmsc_top", pairs_top, lower_south_row(22.68),
-     "south logic channel 7.56 um deep gives 82 tracks to 124 nets"),
+     "south logic channel 15.12 um deep gives 118 tracks to 124 nets"),
     ("top_centre_narrow", "dmsc_top", pairs_top, close_centre(50.0), "spine 30.0 um of placeable width"),
     ("top_die_off_rows", "dmsc_top", pairs_top, raise_die(1.89), "not a whole number of 3.78 um rows"),
 ]
@@ -222,7 +235,8 @@ def run_facts_case(out, name, level, build, edit, text):
         edit(facts)
     path = out / f"{name}.json"
     path.write_text(json.dumps(facts))
-    result = subprocess.run([sys.executable, "flow/check_floorplan.py", level, str(path)],
+    # The facts stand for final placements, whose utilization is held to its band.
+    result = subprocess.run([sys.executable, "flow/check_floorplan.py", level, str(path), "--final"],
                             capture_output=True, text=True, check=False)
     return judge(name, result, text)
 
@@ -245,7 +259,7 @@ def run_flow_case(build, threads, level, case, checker, text):
         facts.unlink(missing_ok=True)
         env["FACTS"] = str(facts)
         script = "floorplan_facts.tcl"
-        command = [sys.executable, "flow/check_floorplan.py", level, str(facts)]
+        command = [sys.executable, "flow/check_floorplan.py", level, str(facts)] + (["--final"] if checker == "floorplan_final" else [])
     with open(log, "w") as handle:
         subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), f"flow/common/{script}"],
                        env=env, stdout=handle, stderr=subprocess.STDOUT, check=False, timeout=1800)

@@ -8,6 +8,7 @@ CELL_MODELS := $(STDCELL_MODELS)/sg13g2_udp.v $(STDCELL_MODELS)/sg13g2_stdcell.v
 	$(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+.PHONY: check-floorplan-final test-check-floorplan-final
 .PHONY: own-checks flat-netlists power-inputs check-scan check-xprop check-power-idle check-correlation check-margin \
 	check-flat-timing test-own-checks test-check-scan test-check-xprop test-check-power-idle test-check-correlation \
 	test-check-margin test-check-flat-timing
@@ -25,7 +26,7 @@ FAST_SPEF := parasitics/fast_1p32V_m40C.spef
 
 # EVERY CHECK
 # Each check runs in a make of its own, so that a failing check does not stop the ones after it.
-OWN_CHECKS := check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing
+OWN_CHECKS := check-floorplan-final check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing
 OWN_CHECKS_SUMMARY ?= $(VERIFY)/own_checks.txt
 
 own-checks:
@@ -35,6 +36,32 @@ own-checks:
 need_file = @test -f $(1) || (echo "$(2) FAIL missing $(1)"; exit 1)
 write_netlist = DATABASE=$(1) NETLIST=$(2) EDIT=$(3) $(OPENROAD) -no_init -no_splash -exit tests/checks/write_netlist.tcl \
 	> $(2).log 2>&1 || (tail -5 $(2).log; echo "netlist from $(1) FAIL"; exit 1)
+
+# FLOORPLAN ON THE FINAL PLACEMENT
+# Each level's outline, pins, halos, chains and utilization, read from the placement stage's final
+# database (3_place.odb, after repair and legalization, before the clock tree): utilization at or
+# above the level's target and at most two points above it. The clock tree, hold repair, diodes
+# and the ECO add cells later; the floorplan targets are set on the placement.
+PART_PLACE_ODB ?= $(BUILD)/dmsc_part/3_place.odb
+TOP_PLACE_ODB ?= $(BUILD)/dmsc_top/3_place.odb
+FLOORPLAN_DIR := $(VERIFY)/floorplan
+floorplan_facts = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc DATABASE=$(2) FACTS=$(3) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(3).log 2>&1
+
+check-floorplan-final:
+	$(call need_file,$(PART_PLACE_ODB),CHECK-FLOORPLAN-FINAL)
+	$(call need_file,$(TOP_PLACE_ODB),CHECK-FLOORPLAN-FINAL)
+	mkdir -p $(FLOORPLAN_DIR)
+	@status=0; \
+	for entry in dmsc_part:$(PART_PLACE_ODB) dmsc_top:$(TOP_PLACE_ODB); do \
+		level=$${entry%%:*}; database=$${entry#*:}; facts=$(FLOORPLAN_DIR)/$$level.json; rm -f $$facts; \
+		$(call floorplan_facts,$$level,$$database,$$facts) || true; \
+		if $(PYTHON) flow/check_floorplan.py $$level $$facts --final > $$facts.txt 2>&1; then \
+			cat $$facts.txt; echo "CHECK-FLOORPLAN-FINAL PASS $$level: $$(tail -1 $$facts.txt)"; \
+		else \
+			cat $$facts.txt; echo "CHECK-FLOORPLAN-FINAL FAIL $$level: $$(tail -1 $$facts.txt)"; status=1; \
+		fi; \
+	done; exit $$status
 
 # SCAN SHIFT
 SCAN_DIR := $(VERIFY)/scan
@@ -149,8 +176,21 @@ check-flat-timing: flat-netlists
 # FAILURES ON BAD INPUTS
 expect_failure = $(PYTHON) tests/checks/expect_failure.py
 
-test-own-checks: test-check-scan test-check-xprop test-check-power-idle test-check-correlation test-check-margin \
+test-own-checks: test-check-floorplan-final test-check-scan test-check-xprop test-check-power-idle test-check-correlation test-check-margin \
 	test-check-flat-timing
+
+# The partition's facts from its placement, with a tenth of its cell area taken away or added
+test-check-floorplan-final:
+	$(call need_file,$(FLOORPLAN_DIR)/dmsc_part.json,TEST-CHECK-FLOORPLAN-FINAL)
+	mkdir -p $(VERIFY)/bad_floorplan
+	for scale in 0.9 1.1; do \
+		$(PYTHON) -c "import json,sys; f=json.load(open(sys.argv[1])); f['cell_area']*=float(sys.argv[3]); json.dump(f,open(sys.argv[2],'w'))" \
+			$(FLOORPLAN_DIR)/dmsc_part.json $(VERIFY)/bad_floorplan/dmsc_part_$$scale.json $$scale || exit 1; \
+	done
+	$(expect_failure) 'FAIL utilization [0-9.]+% below its target of 52.0%' -- \
+		$(PYTHON) flow/check_floorplan.py dmsc_part $(VERIFY)/bad_floorplan/dmsc_part_0.9.json --final
+	$(expect_failure) 'FAIL utilization [0-9.]+% over 54.0%' -- \
+		$(PYTHON) flow/check_floorplan.py dmsc_part $(VERIFY)/bad_floorplan/dmsc_part_1.1.json --final
 
 test-check-scan:
 	$(call need_file,$(PART_FINAL_ODB),TEST-CHECK-SCAN)

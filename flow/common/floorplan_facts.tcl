@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
     lappend macros "{\"name\": [quote [$inst getName]], \"master\": [quote [$master getName]], \"orient\": [quote [$inst getOrient]], \"box\": [box_json [$inst getBBox]], \"status\": [quote [$inst getPlacementStatus]]}"
     continue
   }
-  if {[$master isFiller]} continue
+  # Filler cells hold no logic; the kit's fill cells are not of the filler class in its LEF.
+  if {[$master isFiller] || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   set name [$master getName]
   if {[string match sg13g2_df* $name]} { incr flops }

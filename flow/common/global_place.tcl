@@ -22,10 +22,20 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 
 # SCAN CHAINS
-stitch_chains $scan_domains 200.0
+# The chains run up and down columns 200 um wide, or as wide as the level's scan_column_width.
+set column_width [expr {[info exists scan_column_width] ? $scan_column_width : 200.0}]
+stitch_chains $scan_domains $column_width
 if {$channels} {
   buffer_channel_ports
   fence_channels
+}
+
+# PORT CELLS
+# A level with ports.tcl fixes its port buffers next to their pins once the chains have their ports;
+# repair's legalization then moves the logic out of their way.
+if {[file exists $::env(FLOW_DIR)/$level/ports.tcl]} {
+  source $::env(FLOW_DIR)/$level/ports.tcl
+  place_port_cells
 }
 
 estimate_parasitics -placement

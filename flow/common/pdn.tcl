@@ -14,4 +14,6 @@ source $::env(FLOW_DIR)/$level/pdn.tcl
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+# A level may check its grid's own shapes once they are built (its pdn.tcl says what).
+if {[llength [info procs check_edge_rails]]} { check_edge_rails }
 write_stage 2_3_pdn

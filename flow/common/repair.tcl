@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage $build/3_1_global_place.odb
 read_constraints
+repair_slew_limit
 set_dont_use $dont_use
 estimate_parasitics -placement
 
@@ -9,7 +10,9 @@ set channels [file exists $::env(FLOW_DIR)/$level/channels.tcl]
 if {$channels} { source $::env(FLOW_DIR)/$level/channels.tcl }
 
 # DESIGN RULES
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+if {![file exists $::env(FLOW_DIR)/$level/ports.tcl]} {
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+}
 repair_design -slew_margin 20 -cap_margin 20
 if {$channels} { place_channel_cells }
 

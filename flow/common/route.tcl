@@ -21,6 +21,7 @@ proc repair_hold {} {
 if {$step eq "global"} {
   open_stage $build/4_cts.odb
   read_constraints
+  repair_slew_limit
   set_dont_use $dont_use
 
   source $::env(FLOW_DIR)/$level/diodes.tcl

@@ -1,17 +1,34 @@
 # OUTLINE
-# Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around the
-# band. The channel is a whole number of tracks so that every copy keeps its pins on them. The die
-# is 740 rows (2797.20 um), a band of 775.00 um. The die area goal allows 739 rows at this width,
-# whose band gives the north logic channel 7 rows and left 31 gcells over capacity there at global
-# route in the best of its attempts; one row more gives it 8 rows and routes with no overflow
-# (dmsc_top_place_5). The die area goal is then missed by 13,919 um2 (0.12%).
-set part_width 2020.32
-set part_height 1011.1
+# Two rows of partitions, each two partition widths and a 39.84 um plain channel wide, around a band
+# of whole rows. The channel is a whole number of tracks so that every copy keeps its pins on them.
+# The partition is a whole number of rows high, so the band's rows meet its edges. A row that abuts
+# a partition would put its rail on the partition's edge, over its Metal2 pins and inside its Metal1
+# obstruction, so the row on each side of the band next to the partitions stays empty, with no cells
+# and no rail: it is the partitions' halo. The band is then the two halo rows, 10 south channel rows,
+# the line buffer rows with their seam and halos (186 rows), and 9 north channel rows, 207 rows
+# (782.46 um). With 264-row partitions the die is 735 rows (2778.30 um).
+# Up to release 1.1 the partitions were 1011.1 um high (267.48 rows) and the die 740 rows; the 739
+# rows that the die area goal then allowed left the north channel 7 rows, which overflowed
+# (dmsc_top_place_5).
+set part_master [[ord::get_db] findMaster dmsc_part]
+set part_width [expr {[$part_master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set part_height [expr {[$part_master getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set part_rows [expr {round($part_height / $row_height)}]
+if {abs($part_rows * $row_height - $part_height) > 0.001} {
+  error "the partition is $part_height um high, not a whole number of $row_height um rows"
+}
 set channel 39.84
-set die_rows 740
+set halo_rows 1
+set south_rows 10
+set north_rows 9
+set buffer_rows 186
+set band_rows [expr {2 * $halo_rows + $south_rows + $buffer_rows + $north_rows}]
+set die_rows [expr {2 * $part_rows + $band_rows}]
 set width [expr {2 * $part_width + $channel}]
 set height [expr {$die_rows * $row_height}]
 set band [expr {$height - 2 * $part_height}]
+puts [format "outline %.2f x %.2f um, %d rows: partitions of %d rows, band of %d rows (%.2f um)" \
+  $width $height $die_rows $part_rows $band_rows $band]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $::env(TECH_DIR)/tracks.tcl
 
@@ -57,21 +74,29 @@ set seam 10.0
 set buffer_width 784.48
 set buffer_height 336.46
 
-# Pairs from west to east in each row. Both raw buffers face the south channel, which keeps three
-# rows more than the north one at 739 rows (10 and 7), two at 740 (10 and 8), since their read
-# capture is the largest wrapper logic. At 739 rows, 9 and 8 rows left 148 gcells over capacity in
-# the south channel at global route and 10 and 7 left 31 in the north one (dmsc_top_place_5).
+# Pairs from west to east in each row. Both raw buffers face the south channel, which keeps one
+# row more than the north one (10 and 9; up to release 1.1, 10 and 8 whole rows), since their read
+# capture is the largest wrapper logic. On the 739-row outline of release 1.1's partitions, 9 and 8
+# rows left 148 gcells over capacity in the south channel at global route and 10 and 7 left 31 in
+# the north one (dmsc_top_place_5).
 set pairs [dict create \
   south_west [list [buffer_named $buffers {*/g_guide\[0\].*}] [buffer_named $buffers {*/g_raw\[0\].*}]] \
   south_east [list [buffer_named $buffers {*/g_raw\[1\].*}] [buffer_named $buffers {*/g_guide\[1\].*}]] \
   north_west [list [buffer_named $buffers {*/g_guide\[2\].*}] [buffer_named $buffers {*/g_guide\[3\].*}]] \
   north_east [list [buffer_named $buffers {*/g_guide\[4\].*}] [buffer_named $buffers {*/g_guide\[5\].*}]]]
 
-# The south channel keeps whole rows between the partitions and the south row's halo.
-set first_row [expr {ceil($part_height / $row_height)}]
-set south_rows 10
+# The south channel keeps whole rows between the halo row and the south row's halo, and the buffer
+# rows must leave the north channel its rows below the north halo row.
+set first_row [expr {$part_rows + $halo_rows}]
 set south_row [expr {($first_row + $south_rows) * $row_height + $halo}]
 set north_row [expr {$south_row + $buffer_height + $seam}]
+set buffers_top [expr {$north_row + $buffer_height + $halo}]
+set north_channel_low [expr {$row_height * ceil($buffers_top / $row_height - 1e-6)}]
+set north_channel_high [expr {($die_rows - $part_rows - $halo_rows) * $row_height}]
+set north_channel_rows [expr {round(($north_channel_high - $north_channel_low) / $row_height)}]
+if {$north_channel_rows != $north_rows} {
+  error "the north channel has $north_channel_rows rows, $north_rows expected"
+}
 set west_x [list $halo [expr {$halo + $buffer_width + $halo}]]
 set east_x [list [expr {$width - 2 * ($buffer_width + $halo)}] [expr {$width - $buffer_width - $halo}]]
 dict for {pair names} $pairs {
@@ -94,6 +119,21 @@ puts [format "centre %.2f to %.2f um, %.2f um wide" $centre_low $centre_high [ex
 cut_rows -row_min_width 20 -halo_width_x 0 -halo_width_y 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The halo rows beside the partitions go, with the rails that would follow them.
+set halo_ys {}
+for {set row 0} {$row < $halo_rows} {incr row} {
+  lappend halo_ys [expr {round(($part_rows + $row) * $row_height * $dbu)}]
+  lappend halo_ys [expr {round(($die_rows - $part_rows - 1 - $row) * $row_height * $dbu)}]
+}
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] in $halo_ys} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "halo rows removed: $removed"
 foreach name $buffers {
   set box [[$block findInst $name] getBBox]
   set margin [expr {round($halo * $dbu)}]

@@ -22,13 +22,13 @@ add_pdn_connect -grid line_buffers -layers {Metal4 Metal5}
 add_pdn_connect -grid line_buffers -layers {Metal5 TopMetal1}
 
 # EDGE RAILS
-# The rails along the band's edges lie 1.94 um from the partitions, too near them for a via stack
-# to the TopMetal1 straps, which must keep their spacing to the partitions' TopMetal1. Short Metal4
-# straps join each edge rail to the next rail of its net, one midway between each pair of straps.
-# Without them each edge rail had one via stack over 4,080 um, and the row under the north one
-# dropped 3.64% on VSS at sign-off of route 9. Metal2 straps were tried first: placement keeps
-# cells from under upright Metal2 and Metal3 supply wires, but antenna repair put a diode there,
-# and the ECO's check of blocked layers stopped on it.
+# The band's outermost rails lie one empty halo row (3.78 um) from the partitions, and up to
+# release 1.1 1.94 um, too near them for a via stack to the TopMetal1 straps, which must keep their
+# spacing to the partitions' TopMetal1. Short Metal4 straps join each edge rail to the next rail of
+# its net, one midway between each pair of straps. Without them each edge rail had one via stack
+# over 4,080 um, and the row under the north one dropped 3.64% on VSS at sign-off of route 9.
+# Metal2 straps were tried first: placement keeps cells from under upright Metal2 and Metal3 supply
+# wires, but antenna repair put a diode there, and the ECO's check of blocked layers stopped on it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set metal4 [$tech findLayer Metal4]
@@ -49,17 +49,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-set edge_rails {}
+# The band's lowest and highest rows, whichever rows the floorplan left empty beside the partitions
+set lowest {}
+set highest {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set flipped [expr {[$row getOrient] eq "MX"}]
-  if {[$box yMin] >= $band_south && [$box yMin] - $row_height < $band_south} {
-    lappend edge_rails [$box yMin] [expr {$flipped ? "VDD" : "VSS"}] [expr {[$box yMin] + 2 * $row_height}]
-  }
-  if {[$box yMax] <= $band_north && [$box yMax] + $row_height > $band_north} {
-    lappend edge_rails [$box yMax] [expr {$flipped ? "VSS" : "VDD"}] [expr {[$box yMax] - 2 * $row_height}]
-  }
+  if {[$box yMin] < $band_south || [$box yMax] > $band_north} continue
+  if {$lowest eq "" || [$box yMin] < [[$lowest getBBox] yMin]} { set lowest $row }
+  if {$highest eq "" || [$box yMax] > [[$highest getBBox] yMax]} { set highest $row }
 }
+if {$lowest eq "" || $highest eq ""} { error "edge rails: no rows in the band" }
+set edge_rails {}
+set box [$lowest getBBox]
+set flipped [expr {[$lowest getOrient] eq "MX"}]
+lappend edge_rails [$box yMin] [expr {$flipped ? "VDD" : "VSS"}] [expr {[$box yMin] + 2 * $row_height}]
+set box [$highest getBBox]
+set flipped [expr {[$highest getOrient] eq "MX"}]
+lappend edge_rails [$box yMax] [expr {$flipped ? "VSS" : "VDD"}] [expr {[$box yMax] - 2 * $row_height}]
 
 set track_grid [$block findTrackGrid $metal4]
 set track_origin [lindex [$track_grid getGridX] 0]
@@ -83,4 +89,34 @@ foreach {edge_y net inner_y} $edge_rails {
     incr count
   }
   puts "edge rail $net at [expr {$edge_y / double($units)}] um: $count Metal4 straps to the rail at [expr {$inner_y / double($units)}] um"
+}
+
+# After the grid is built: each edge rail must run the full width of its row, as a Metal1 rail that
+# the grid generator has not cut back (route 9 lost one edge rail to the plain channel where it lay
+# inside the partitions' Metal1 obstruction). The stage stops otherwise.
+proc check_edge_rails {} {
+  global edge_rails lowest highest
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach {edge_y net inner_y} $edge_rails row [list $lowest $highest] {
+    set row_box [$row getBBox]
+    set spans {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+        if {[$box yMin] <= $edge_y && $edge_y <= [$box yMax]} { lappend spans [list [$box xMin] [$box xMax]] }
+      }
+    }
+    set reach [$row_box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$low > $reach} break
+      set reach [expr {max($reach, $high)}]
+    }
+    set from [expr {[$row_box xMin] / double($units)}]
+    set to [expr {$reach / double($units)}]
+    puts [format "edge rail %s at %.2f um: Metal1 from %.2f to %.2f um of a row from %.2f to %.2f um" \
+      $net [expr {$edge_y / double($units)}] $from $to $from [expr {[$row_box xMax] / double($units)}]]
+    if {$reach < [$row_box xMax]} { error "edge rail $net at [expr {$edge_y / double($units)}] um ends at $to um" }
+  }
 }
