@@ -25,6 +25,12 @@ set repair_max_transition 0.6
 # Port cells still movable before antenna repair, such as the clock gate and its diode, are fixed there (antenna.tcl).
 set fix_port_cells 1
 
+# With the port cells at the pins, the reset's path from rst_n through its fanout tree to the root
+# clock gate's enable read +0.096 ns at global route and +0.055 ns in the ECO's timing, which scales
+# the extracted capacitance as sign-off does (trial dmsc_part_route_10). The ECO mends setup to a
+# margin of 0.1 ns.
+set eco_repair_setup 0.1
+
 # Repair counts the banks in, 49% of the core. 76% stops it at about 56% of the free area.
 set max_utilization 76
 
