@@ -40,13 +40,16 @@ Level files
      - outline with ``initialize_floorplan``, then ``source $::env(TECH_DIR)/tracks.tcl``, macros with ``place_macro -exact``, keep-outs (``cut_rows``, halo blockages) and pins (``set_io_pin_constraint``, ``place_pin``, ``place_pins`` on the layers of ``LEVELS``)
    * - ``pdn.tcl``
      - ``2_3_pdn``, after the global supply connections and the voltage domain ``CORE``
-     - ``define_pdn_grid``, ``add_pdn_stripe`` and ``add_pdn_connect`` for the core grid and one macro grid a macro type; ``pdngen`` and ``check_power_grid`` on both nets follow
+     - ``define_pdn_grid``, ``add_pdn_stripe`` and ``add_pdn_connect`` for the core grid and one macro grid a macro type; ``pdngen`` and ``check_power_grid`` on both nets follow, then the level's ``check_edge_rails`` if it defines one (the top's stops the stage unless both band edge rails run the full width of their rows)
    * - ``clock.tcl``
      - ``4_cts``
      - builds the tree (``clock_tree_synthesis`` with ``$clock_buffers``) and anything the level needs around it, such as a fixed root gate or a branch of its own to the clock pins of placed blocks
    * - ``diodes.tcl``
      - ``5_1_grt``, before global routing
      - places antenna diodes on nets whose gates the kit's antenna check cannot see (the ports of a block, or both sides of a placed block's pins) and must set ``$diodes`` to their count; a level with none to place sets it to 0
+   * - ``ports.tcl``
+     - ``3_1_global_place``, after scan stitching, when it exists
+     - must define ``place_port_cells``, which buffers the ports (``buffer_ports``) and fixes the buffers, with an input's diode, next to their pins; repair then inserts no port buffers of its own
    * - ``channels.tcl``
      - ``3_1_global_place``, ``3_2_repair``, ``5_1_grt``, ``5_4_eco``, when it exists
      - plain channels between placed blocks; it must define ``buffer_channel_ports`` and ``fence_channels`` (global placement), ``place_channel_cells`` (repair) and ``channel_nets`` (the nets kept from repair at global route and in the ECO)
@@ -397,12 +400,16 @@ Make targets
    * - ``ci``
      - the test command: model checks, the top's sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, the partition's flow and floorplan checks, the checks' bad inputs, the partition placed, the top synthesized and the early sign-off of each
    * - ``signoff``
-     - both levels from a clean checkout to GDS, ``signoff run`` on each, then every own check on the final databases with the sign-off runs' parasitics; fails if a level's verdict is FAIL or ERROR or any own check fails
+     - both levels from a clean checkout to GDS, ``signoff run`` on each (the partition's on ``PART_SIGNOFF_JOBS`` threads, 4 by default, beside the top's back end, and the top's after ``power-sources``), then every own check on the final databases with the sign-off runs' parasitics, and the checksums of every stage's output in ``stage_checksums.txt``; fails if a level's verdict is FAIL or ERROR or any own check fails
+   * - ``power-sources``
+     - ``signoff/dmsc_top.power.toml``, the top's supply sources at both ends of each TopMetal2 strap of its final database
+   * - ``stage-checksums``
+     - the first 16 hex digits of the SHA-256 of each stage's output of both levels, in stage order, so that two runs can be compared stage by stage
    * - ``handoff``
      - GDS, LEF, netlist, the sign-off run's SPEF per corner, Liberty per corner timed on that SPEF by ``handoff_views.tcl`` and SDC per mode of each level under ``build/handoff``, with a manifest; stops unless each database and GDS is the one its sign-off run read
    * - ``images``
      - the layout pictures of the run records
    * - ``own-checks``, ``test-own-checks`` (``tests/checks.mk``)
-     - scan shift, four-state simulation, idle power, correlation, stage margin and flat timing, and each of them seen to fail on its bad input in ``tests/cases/checks``
+     - floorplan on the final placement (``3_place.odb`` of each level, utilization at or above the level's target and at most 2 points above it), scan shift, four-state simulation, idle power, correlation, stage margin and flat timing, and each of them seen to fail on its bad input in ``tests/cases/checks``
 
 ``THREADS`` sets the threads of every tool (8 by default) and ``BUILD`` the build folder.

@@ -640,14 +640,22 @@ The pixel input comes in at the west edge along the seam and the output leaves a
 Inside a partition the two banks sit side by side along the outer edge, pins facing a logic strip along the pin edge, with a logic column beside them.
 The bank output registers sit in the strip against the banks.
 
-The sizes follow from the placed cell area.
-Each partition is 2020.32 x 1011.1 um.
-Its width is 4,209 tracks of 0.48 um, so the mirrored copies keep their pins on the top's tracks, and its height holds the 626.7 um banks, their halos and the logic strip.
-The die is 4080.48 x 2797.20 um (740 rows, aspect 1.46), two partitions and a 39.84 um plain channel wide, and two partitions and a 775.00 um band high.
-The band holds the two 336.46 um line buffer rows, the seam, the two 10 um halos on the channel sides and the two channels: 10 rows (37.80 um) on the south side, where the raw buffers' read capture is, and 8 rows (30.24 um) on the north side.
-The die area goal (at most 11,400,000 um2) allows 739 rows, a 771.22 um band.
-The rows start at the die's edge and the partitions' inner edges fall mid-row, so that band holds 17 whole channel rows, 10 and 7 or 9 and 8, and neither routed: the best of ten attempts left 31 gcells over capacity in the 7-row north channel, and 9 and 8 rows left 148 in the south channel (run ``dmsc_top_place_5``).
-At 740 rows the die is 11,413,919 um2, 0.12% over the goal, which we list as a miss.
+The sizes follow from the placed cell area, and both outlines are whole numbers of 3.78 um rows.
+Each partition is 2020.32 x 997.92 um (264 rows, with 262 rows of core between one row kept at each edge).
+Its width is 4,209 tracks of 0.48 um, so the mirrored copies keep their pins on the top's tracks.
+Its height is the most rows that still hold at least 52.0% of the partition's free area: on release 1.1's placement (512,058 um2 of cells) 264 rows gave 52.35% and 265 rows 51.95%.
+Utilization rises as rows are taken out, so the rule is applied again on each final placement and can only lower the row count.
+The banks sit along the outer edge and leave a logic strip of 353 um at the pin edge.
+The partition's 201 signal pins stand at least four tracks apart, so they spread over the whole pin window (x = 1616.5 to 2000.5 um in the R0 copy), and each port's buffer, with an input's diode beside it, is fixed in the three rows next to its pin.
+
+The die is 4080.48 x 2778.30 um (735 rows, aspect 1.47, 11,336,802 um2), two partitions and a 39.84 um plain channel wide, and two partitions and a 207-row (782.46 um) band high.
+A row that abuts a partition would put its supply rail on the partition's edge, over the partition's Metal2 pins and inside its Metal1 obstruction, so the row on each side of the band next to the partitions is left out: no cells, no rail.
+These two halo rows count as halo in the utilization measure.
+Between them the band holds 10 channel rows (37.80 um) on the south side, where the raw buffers' read capture is, the two 336.46 um line buffer rows with the seam and the two 10 um halos on the channel sides (186 rows), and 9 channel rows (34.02 um) on the north side.
+The die area goal (at most 11,400,000 um2) is met with 63,198 um2 to spare.
+Up to release 1.1 the partitions were 1011.1 um high (267.48 rows), so their inner edges fell mid-row and the band lost most of a row at each edge; the 739 rows that the goal then allowed left the north channel 7 rows, and it did not route (run ``dmsc_top_place_5``).
+
+The top is fed at both ends of its TopMetal2 straps, which are spaced from the die's south edge, so the supply sources of its sign-off follow the die's height and are written from its final database before each sign-off.
 
 Each logic channel lies between a row of line buffers' pin edge halo and the partitions that the row faces, over the row's x-extent.
 Its depth is set by the nets that cross its busiest vertical cut through a line buffer.

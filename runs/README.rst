@@ -757,6 +757,30 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 0
      - 563,800
+   * - ``dmsc_part_route_9`` (8 threads, 264 rows, trial 8 adopted, 0.6 ns repair slew)
+     - ECO
+     - +0.443
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 580,887
+   * - ``dmsc_part_route_9``, sign-off ``signoff_part_12``
+     - sign-off (fails only the record of release 1.1's figures)
+     - +0.566
+     - 0
+     - +0.047
+     - not run
+     - 0
+     - 580,890
+   * - ``dmsc_part_route_10`` trial (6 threads, a099fc8, port cells at the pins)
+     - ECO, stopped there
+     - +0.055
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 582,299
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It

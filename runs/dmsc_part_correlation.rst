@@ -465,3 +465,47 @@ Not checked:
 
 The change is not in the flow. Adopting it builds the partition and then the whole top again, and
 the check would still fail, so it waits for the next clean-checkout run.
+
+Fifth attempt: routes 9 and 10, and release 1.2
+-----------------------------------------------
+
+Routes 9 and 10 (records ``dmsc_part_route_9.rst`` and ``dmsc_part_route_10.rst``) adopt trial 8 on
+the 264-row outline and fix the causes that its record left, each where it arises:
+
+* Weak cells on long wires: repair holds data slews to 0.6 ns in the repair stage and at global
+  route. The reset to the slot gates is now buffered, and ``_156_`` drives 15 fF.
+* Port cells moved by legalization: every port's buffer, and an input's diode beside it, is fixed
+  next to its pin after global placement (``flow/dmsc_part/ports.tcl``), and the pins spread over the
+  whole window at 4 tracks apart. The buffers now lie within 5.3 um of their pins in x, against a
+  median of 71 um on route 9.
+* The pin corner: with the port cells at the pins, the input nets run straight from pin to buffer
+  to register, and no input path misses any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - paths over 5%
+     - largest error
+     - mean error
+   * - ``dmsc_part_route_7`` (release 1.1)
+     - 48
+     - 32.79%
+     - 3.18%
+   * - trial ``dmsc_part_route_8``
+     - 32
+     - 21.70%
+     - 1.86%
+   * - ``dmsc_part_route_9``
+     - 46
+     - 12.16%
+     - 2.19%
+   * - trial ``dmsc_part_route_10``, ECO's extraction
+     - 3
+     - 9.44%
+     - 0.56%
+
+The estimate's wire R and C stay the kit's: no per-layer fit made on one level has passed on the
+other (section *Trials of the signal wire RC*), and the three paths left are the ones that such a
+fit would move, ``rst_n`` to the slot gates over 100 to 200 um repeater nets, with the estimate 8.4%
+to 9.4% slow. No path leaves the 200. The release 1.2 figure is in ``release_1_2.rst``.
