@@ -236,31 +236,50 @@ foreach net [$block getNets] {
   if {$driver eq "" || $worst <= 0.150} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   set master [[$driver getInst] getMaster]
+
+  # Groups of loads, each with the point where its buffer goes. Far loads more than 1,000 um apart
+  # on both sides of a buf_16 get a buffer each side: one buffer at their common centre, as for the
+  # two raw line buffers' clock pins 1,700 um apart with their driver between them, left the slew
+  # where it was (218 ps at typical). Loads nearer together keep one buffer.
   if {[$master getName] ne "sg13g2_buf_16"} {
-    set far $loads
-    set x $driver_x
-    set y $driver_y
+    set groups [list [list $loads $driver_x $driver_y]]
   } else {
-    set far {}
-    set sum_x 0
-    set sum_y 0
+    set members {}
     foreach load $loads {
       if {[lindex $load 1] <= 0.150 * 0.9} continue
       lassign [[lindex $load 0] getAvgXY] found x y
-      lappend far $load
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      lappend members [list $load $x $y]
     }
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+    set xs [lsort -integer [lmap member $members {lindex $member 1}]]
+    set split [expr {[lindex $xs end] - [lindex $xs 0] > 1000 * $dbu}]
+    set sides [dict create]
+    foreach member $members {
+      set x [lindex $member 1]
+      dict lappend sides [expr {$split && $x < $driver_x ? "west" : "east"}] $member
+    }
+    set groups {}
+    dict for {side members} $sides {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set count [llength $members]
+      lappend groups [list [lmap member $members {lindex $member 0}] \
+        [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]]
+    }
   }
-  set pins {}
-  foreach load $far { lappend pins [get_pins [[lindex $load 0] getName]] }
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
-    -buffer_name eco_clock_$clock_index -net_name eco_clock_net_$clock_index \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "eco: buf_16 on [$net getName] for [llength $pins] of [llength $loads] loads, worst slew [format %.3f $worst] ns"
-  incr clock_index
+  foreach group $groups {
+    lassign $group far x y
+    set pins {}
+    foreach load $far { lappend pins [get_pins [[lindex $load 0] getName]] }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+      -buffer_name eco_clock_$clock_index -net_name eco_clock_net_$clock_index \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco: buf_16 on [$net getName] for [llength $pins] of [llength $loads] loads, worst slew [format %.3f $worst] ns"
+    incr clock_index
+  }
 }
 
 set route_report $build/5_3_route.drc.rpt
