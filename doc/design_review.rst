@@ -120,7 +120,7 @@ Findings R15 to R17 come from a second reading of the plan and the requirements,
    * - R21
      - With 264-row partitions and a 205-row band (733 rows), the band's outer rails lie exactly on the partitions' inner edges (VSS at y 997.92 um, VDD at 1772.82 um). The edge-rail straps put their Via1 to Via3 stacks on those rails, and the stacks' Metal2 pads reach 0.105 um into the partition, onto its Metal2 pins (six supply-to-signal shorts at LVS). The rail also lies inside the partition's Metal1 obstruction, so the grid generator cuts it back to the plain channel, as on one edge rail of ``dmsc_top_route_9``, which dropped 3.64%.
      - serious
-     - The row on each side of the band next to the partitions stays empty, with no cells and no rail, as the partitions' halo, and the utilization measure counts it as halo. The band is 207 rows and the die 735 rows (4080.48 x 2778.30 um, 11,336,802 um2).
+     - The row on each side of the band next to the partitions stays empty, with no cells and no rail, as the partitions' halo, and the utilization measure counts it as halo. The band is 207 rows and the die 735 rows (4080.48 x 2778.30 um, 11,336,798 um2).
      - The floorplan removes the two halo rows, and the grid stage stops unless both edge rails run the full width of their rows (``check_edge_rails`` after ``check_power_grid``). The own floorplan check fails on a row in a halo row (``top_halo_row_placed``). Top LVS, routing and static drop per rail in ``signoff_top_13`` of the release 1.2 run.
    * - R22
      - The top's TopMetal2 straps are spaced from the die's south edge. On a lower die the northmost VSS strap no longer fits and is not built, while the sign-off configuration kept by hand still lists its supply sources, so the drop analysis feeds a strap that does not exist.

@@ -410,6 +410,6 @@ Make targets
    * - ``images``
      - the layout pictures of the run records
    * - ``own-checks``, ``test-own-checks`` (``tests/checks.mk``)
-     - floorplan on the final placement (``3_place.odb`` of each level, utilization at or above the level's target and at most 2 points above it), scan shift, four-state simulation, idle power, correlation, stage margin and flat timing, and each of them seen to fail on its bad input in ``tests/cases/checks``
+     - floorplan on the final placement (``3_place.odb`` of each level, utilization at or above the level's target and at most 2 points above it), scan shift, four-state simulation, idle power, correlation, stage margin and flat timing, and each of them seen to fail on a bad input (in ``tests/cases/checks``, or for the floorplan the partition's facts with a tenth of its cell area taken away or added)
 
 ``THREADS`` sets the threads of every tool (8 by default) and ``BUILD`` the build folder.

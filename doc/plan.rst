@@ -648,11 +648,11 @@ Utilization rises as rows are taken out, so the rule is applied again on each fi
 The banks sit along the outer edge and leave a logic strip of 353 um at the pin edge.
 The partition's 201 signal pins stand at least four tracks apart, so they spread over the whole pin window (x = 1616.5 to 2000.5 um in the R0 copy), and each port's buffer, with an input's diode beside it, is fixed in the three rows next to its pin.
 
-The die is 4080.48 x 2778.30 um (735 rows, aspect 1.47, 11,336,802 um2), two partitions and a 39.84 um plain channel wide, and two partitions and a 207-row (782.46 um) band high.
+The die is 4080.48 x 2778.30 um (735 rows, aspect 1.47, 11,336,798 um2), two partitions and a 39.84 um plain channel wide, and two partitions and a 207-row (782.46 um) band high.
 A row that abuts a partition would put its supply rail on the partition's edge, over the partition's Metal2 pins and inside its Metal1 obstruction, so the row on each side of the band next to the partitions is left out: no cells, no rail.
 These two halo rows count as halo in the utilization measure.
 Between them the band holds 10 channel rows (37.80 um) on the south side, where the raw buffers' read capture is, the two 336.46 um line buffer rows with the seam and the two 10 um halos on the channel sides (186 rows), and 9 channel rows (34.02 um) on the north side.
-The die area goal (at most 11,400,000 um2) is met with 63,198 um2 to spare.
+The die area goal (at most 11,400,000 um2) is met with 63,202 um2 to spare.
 Up to release 1.1 the partitions were 1011.1 um high (267.48 rows), so their inner edges fell mid-row and the band lost most of a row at each edge; the 739 rows that the goal then allowed left the north channel 7 rows, and it did not route (run ``dmsc_top_place_5``).
 
 The top is fed at both ends of its TopMetal2 straps, which are spaced from the die's south edge, so the supply sources of its sign-off follow the die's height and are written from its final database before each sign-off.
@@ -666,8 +666,10 @@ On the placement of ``dmsc_top_route_9`` (flow of d47aeea) the busiest cut carri
 The wrapper logic fills 62% of each south stretch (1578.72 x 37.80 um) and 67% of each north one (1578.72 x 30.40 um).
 213 nets join the south side of the band (south channel, south partitions and ports) to the north side; they cross in the centre on Metal2 and Metal4, about 3,680 vertical tracks of 0.48 um over its 882.56 um, or over the line buffers on TopMetal1.
 
-Utilization is the placed cell area over the core less the macros, the union of their halos clipped to the core, and the plain channels, so that a halo shared by two macros counts once.
-Measured this way, the logic fills 51.2% of the partition on the placement of ``dmsc_part_route_6`` (flow of 812fd8b) and 50.6% of the top on that of ``dmsc_top_route_9``.
+Utilization is the placed cell area over the core less the macros, the union of their halos clipped to the core, the plain channels and, at the top, the two halo rows, so that a halo shared by two macros counts once.
+It is taken on each level's final placement, the placement stage's database after repair and legalization, and must lie at or above the level's target and at most 2 points above it.
+On the release 1.2 run (``dmsc_part_route_11`` and ``dmsc_top_route_13``, commit 134a8ee) the top holds 50.42% (460,876 um2 of cells in 914,082 um2 free) and the partition 54.00% (528,243 um2 of cells in 978,151 um2 of free area), 0.004 points over its band.
+The partition's 0.6 ns repair slew added about 16,000 um2 to release 1.1's cells, and with that area the most rows that hold 52.0% would be 268, past the 266 rows that the die area goal allows, so the cell area has to come down for both rules to hold.
 
 Known deviations
 ----------------

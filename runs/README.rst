@@ -781,6 +781,30 @@ The top's route 1 read the views of the partition's route 3.
      - 0
      - 0
      - 582,299
+   * - ``dmsc_top_route_12`` (8 threads, a099fc8, 735 rows, on ``dmsc_part_route_9``)
+     - global route
+     - +1.716
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - 570,794
+   * - ``dmsc_top_route_12``
+     - mend
+     - +2.068
+     - 0
+     - +0.007
+     - not run
+     - 0, 0 antenna nets
+     - 576,159
+   * - ``dmsc_top_route_12``, sign-off ``signoff_top_12``
+     - sign-off (fails the partition run's verdict and the stale die area row)
+     - +1.725
+     - 0
+     - +0.023
+     - not run
+     - 0 (routing, DRC and LVS clean, no antenna net)
+     - 576,160
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -895,7 +919,17 @@ Metal2 straps stopped on placement's check of blocked layers. The clean-checkout
 clocks (110 ps worst at typical) and electrical, leaves 1 antenna net, and fails on one Metal2 short
 between VSS and a signal that the ECO's router left. Its partition, ``signoff_part_10``, passes.
 
+Partition routes 9 and 10 and top route 12 (records ``dmsc_part_route_9.rst``,
+``dmsc_part_route_10.rst`` and ``dmsc_top_route_12.rst``) take both outlines to whole rows: the
+partition to 264 rows with its port cells at its pins, and the top to 735 rows with an empty halo
+row on each side of the band. Route 12 routed with no overflow and no marker and met the die area
+goal. The release 1.2 run (record ``release_1_2.rst``) built partition route 11 and top route 13
+from a clean checkout of commit 134a8ee, after a first attempt at f37d20c stopped on one clock pin's
+slew.
+
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
 ``dmsc_part_route_5`` to ``dmsc_part_route_7`` and ``dmsc_top_route_1`` to ``dmsc_top_route_10``
-beside this file give the causes and fixes. The pictures ``dmsc_part_route.png`` (route 5 after the ECO),
-``dmsc_top_place.png`` (route 9 placed) and ``dmsc_top_route.png`` (route 10 after the ECO) are drawn by ``flow/layout_image.py``.
+beside this file give the causes and fixes. The pictures ``dmsc_part_place.png`` and
+``dmsc_part_route.png`` (partition route 11 placed and after the mend stage) and
+``dmsc_top_place.png`` and ``dmsc_top_route.png`` (top route 13 placed and after the mend stage)
+are drawn by ``flow/layout_image.py`` from the release 1.2 run's databases.

@@ -505,7 +505,39 @@ the 264-row outline and fix the causes that its record left, each where it arise
      - 9.44%
      - 0.56%
 
-The estimate's wire R and C stay the kit's: no per-layer fit made on one level has passed on the
-other (section *Trials of the signal wire RC*), and the three paths left are the ones that such a
-fit would move, ``rst_n`` to the slot gates over 100 to 200 um repeater nets, with the estimate 8.4%
-to 9.4% slow. No path leaves the 200. The release 1.2 figure is in ``release_1_2.rst``.
+The three paths left run from ``rst_n`` to the slot gates ``g_slot[0]`` to ``g_slot[2]``, with
+the estimate 8.4% to 9.4% slow. No path leaves the 200. The release 1.2 figure is in
+``release_1_2.rst``.
+
+A new fit of the signal wire R and C was made on each level and judged on both, with the check's
+own ``--extra-tcl`` (partition: the release run's ECO database against its slow extraction; top:
+``dmsc_top_route_12`` against ``signoff_top_12``'s slow extraction, with the same check at
+``--level dmsc_top``). Each fit is net R and C against the estimate's own horizontal (Metal3) and
+vertical (Metal2) Steiner lengths, by least squares over every routed signal net (31,846 in the
+partition, 19,072 in the top), with sign-off's capacitance scaling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal wire RC (ohm/um, fF/um, Metal3 then Metal2)
+     - partition: over 5%, largest, mean
+     - top: over 5%, largest, mean
+   * - kit set-up: 1.543, 0.183; 2.535, 0.169
+     - 3, 9.44%, 0.58%
+     - 14, 8.54%, 2.37%
+   * - fitted on the partition: 1.176, 0.181; 2.476, 0.157
+     - 3, 7.33%, 0.42%
+     - 42, 11.82%, 3.31%
+   * - fitted on the top: 0.746, 0.201; 0.960, 0.200
+     - 6, 15.74%, 0.90%
+     - 11, 7.97%, 2.41%
+
+Neither fit passes on the other level, nor on its own, so the estimate keeps the kit's values.
+Extracted resistance per Steiner um, cuts included, falls with length on both levels (about 9 ohm
+under 20 um, 2.5 at 100 to 200 um and 0.8 over 500 um), since long nets run mostly on Metal4 and
+Metal5, which the estimate does not use for signals, and the top's wires carry 0.20 to 0.23 fF/um
+against the partition's 0.17. No single value a layer serves both. The top's misses run both ways
+(13 paths from ``u_merge/read_pointer`` to ``m_axis_tdata``), so no scale would clear them. Via
+resistance (2 ohm a cut in the estimate, 20 in extraction) and the clock wires were not varied.
+The check's report gives arrivals to 4 significant digits, 10 ps at 10 ns and more, which can move a
+1.1 ns path's error by about 1%; no result here is that close to 5%.

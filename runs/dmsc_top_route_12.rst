@@ -72,7 +72,7 @@ VDD 1.618% (at ``u_linebuf/g_guide[2].u_sram/hold10408``, x 31.4 um, y 1742.9 um
 channel's lowest row at the west end) and VSS 0.144%, against 0.139% and 1.227% on route 11. The
 supply sources written from the database are the same 110 and 112 strap ends as route 11's, since
 the northmost straps (VSS at 2770 um, VDD at 2745 um) still fit under the 2778.30 um die. The die
-area goal passed at 11,336,802 um2. It failed two checks:
+area goal passed at 11,336,798 um2. It failed two checks:
 
 .. code-block:: text
 

@@ -124,6 +124,47 @@ the south row of line buffers four rows down, to a 22.68 um channel; the fourtee
 moved before put the row over the south partitions once the channel had 10 rows, and the check
 then failed on the halos and not on the depth.
 
+Utilization on the final placement
+----------------------------------
+
+Since release 1.2 the floorplan check takes a ``--final`` flag. With it, each level's utilization
+must lie at or above its target (52.0% in the partition, 50.0% at the top) and at most 2 points
+above it; without it, as in CI on the partition's global placement, where repair has not yet added
+its cells, the figure is printed and not judged. The partition's height must be a whole number of
+rows, and at the top no row may lie in the halo row beside either row of partitions, which counts
+as halo in the free area. ``make signoff`` runs it on each level's ``3_place.odb`` as the own check
+``check-floorplan-final``.
+
+The written facts stand for the 735-row top round 264-row partitions, and the check fails as it
+should on each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failure shown
+   * - ``partition_halos_shared`` (cell area 508,150 um2)
+     - utilization 51.95% below its target of 52.0%; a sum of halos would read 52.28%
+   * - ``partition_rows_short`` (533,100 um2)
+     - utilization 54.50% over 54.0%
+   * - ``top_halos_shared`` (450,000 um2)
+     - utilization 49.23% below its target of 50.0%; a sum of halos would read 51.85%
+   * - ``top_rows_short`` (476,000 um2)
+     - more than 2.0 points above its target
+   * - ``partition_off_rows``
+     - partition not a whole number of 3.78 um rows
+   * - ``top_halo_row_placed``
+     - 1 rows in the halo row from y 997.92 to 1001.70 um
+
+``test-check-floorplan-final`` takes the partition's facts from its placed database and scales the
+cell area by 0.9 and 1.1, and the check fails below and above the band. The database case
+``cells_removed.tcl`` reads the partition's global placement with ``--final``; that database also
+lies below the target when whole, so the case shows only that the flag reaches the check from a
+database.
+
+``chain_cut.tcl`` now follows ``scan_in[0]`` through the port buffer that the partition inserts at
+global placement before it cuts the chain.
+
 Unchecked
 ---------
 

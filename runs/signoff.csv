@@ -6,36 +6,36 @@ dmsc_part,bench_idle_to_ns,1.28368e+06
 dmsc_part,bench_load_from_ns,871951
 dmsc_part,bench_load_to_ns,1.25738e+06
 dmsc_part,bench_pixels_per_cycle,1
-dmsc_part,cell_area_um2,563643
-dmsc_part,core_area_um2,2.01414e+06
-dmsc_part,die_area_um2,2.04275e+06
+dmsc_part,cell_area_um2,582304
+dmsc_part,core_area_um2,1.99134e+06
+dmsc_part,die_area_um2,2.01612e+06
 dmsc_part,excepted_endpoints,0
 dmsc_part,exceptions,4
-dmsc_part,hold_slack_ns,0.032985
+dmsc_part,hold_slack_ns,0.04695
 dmsc_part,period_ns,11.428
-dmsc_part,power_mw,38.307
-dmsc_part,setup_slack_ns,0.412732
+dmsc_part,power_mw,39.0804
+dmsc_part,setup_slack_ns,0.220512
 dmsc_part,synth_cells,24344
 dmsc_part,timed_endpoints,14874
-dmsc_part,wire_length_um,1.5849e+06
-dmsc_top,bench_cycles,1.1263e+05
+dmsc_part,wire_length_um,1.45036e+06
+dmsc_top,bench_cycles,112627
 dmsc_top,bench_frame_overhead_cycles,90752
-dmsc_top,bench_idle_from_ns,1.2608e+06
-dmsc_top,bench_idle_to_ns,1.2837e+06
-dmsc_top,bench_load_from_ns,8.7195e+05
-dmsc_top,bench_load_to_ns,1.2574e+06
+dmsc_top,bench_idle_from_ns,1.26082e+06
+dmsc_top,bench_idle_to_ns,1.28368e+06
+dmsc_top,bench_load_from_ns,871951
+dmsc_top,bench_load_to_ns,1.25738e+06
 dmsc_top,bench_pixels_per_cycle,1
-dmsc_top,cell_area_um2,5.7389e+05
-dmsc_top,core_area_um2,1.1414e+07
-dmsc_top,die_area_um2,1.1414e+07
+dmsc_top,cell_area_um2,574499
+dmsc_top,core_area_um2,1.13368e+07
+dmsc_top,die_area_um2,1.13368e+07
 dmsc_top,excepted_endpoints,5142
 dmsc_top,exceptions,16
-dmsc_top,frames_per_second,37.732
-dmsc_top,hold_slack_ns,0.050059
+dmsc_top,frames_per_second,37.7322
+dmsc_top,hold_slack_ns,0.061352
 dmsc_top,max_delays_ns,51.428
 dmsc_top,period_ns,11.428
-dmsc_top,power_mw,190.43
-dmsc_top,setup_slack_ns,1.7227
+dmsc_top,power_mw,192.66
+dmsc_top,setup_slack_ns,1.52927
 dmsc_top,synth_cells,13119
 dmsc_top,timed_endpoints,26851
-dmsc_top,wire_length_um,2.9257e+06
+dmsc_top,wire_length_um,2.82221e+06
