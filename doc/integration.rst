@@ -5,12 +5,12 @@ Honiton-DMSC integration
 It holds four copies of the hardened partition ``dmsc_part``, eight line-buffer macros and the top's own logic, and runs on two clocks, ``clk`` and ``reg_clk``, which in test also shift the scan chains.
 The ports and registers are described in *Honiton-DMSC interface*, and the function in *Honiton-DMSC specification*.
 
-The partition is signed off: ``signoff_part_11`` on ``dmsc_part_route_7``, in the clean-checkout run of release 1.1 (commit 40f441b), ends in SIGNOFF PASS, as ``signoff_part_7`` and ``signoff_part_10`` did on the same database.
-The top is not.
-Its release database is ``dmsc_top_route_11`` (commit 40f441b), and its sign-off ``signoff_top_11`` passes every check but the die area goal, on which it is open (see *Open items*).
-Route 10 kept route 9's floorplan, pins, macros and clock structure, and changed the edge rails of the power grid, the antenna repair and a few clock nets; route 11 is route 10 with one net rerouted and one diode added after the ECO.
-Figures that name ``dmsc_top_route_9`` or ``signoff_top_9`` are route 9's and were not measured again, except where this note gives a later figure beside them.
-Every figure below names the run that made it, and a figure of the top is not a signed-off figure.
+Release 1.2 was built by ``make signoff`` from a clean checkout of commit 134a8ee: the partition ``dmsc_part_route_11`` with its sign-off ``signoff_part_14``, and the top ``dmsc_top_route_13`` with its sign-off ``signoff_top_13``.
+Both levels are signed off: on release commit e49c9c2, which adds the sign-off figures recorded from these databases, ``signoff run --release`` ends in SIGNOFF PASS on both.
+The runs inside ``make signoff`` had failed only on the figures recorded for release 1.1, which moved with the new outlines (record ``release_1_2.rst``).
+At release 1.1 (commit 40f441b) the partition was signed off (``signoff_part_11`` on ``dmsc_part_route_7``) and the top was open on the die area goal alone (``signoff_top_11`` on ``dmsc_top_route_11``).
+The outline, pins, macros, wire use, clocks, port budgets, supply straps, static drop, power and scan chains below are measured on the release 1.2 runs, and the other figures name the earlier runs that made them.
+Every figure below names the run that made it.
 
 Outline
 -------
@@ -19,37 +19,41 @@ The die is a horizontal band between two rows of partitions.
 The centre of the band is free of macros and holds the top's logic and the clock roots.
 The eight line buffers stand in pairs towards the band's ends, in two back-to-back rows, and a logic channel runs along each row between its pin edge and the partitions.
 A plain channel between the two partitions of each row carries supply straps and port buffers only.
+Both outlines are whole numbers of 3.78 um rows.
+The band's row next to each row of partitions is left empty, with no cells and no rail, because a rail on the partition's edge would lie over its Metal2 pins and inside its Metal1 obstruction.
 
-.. list-table:: Outline of ``dmsc_top_route_9`` (flow of d47aeea)
+.. list-table:: Outline of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - item
      - value
-   * - die
-     - 4080.48 x 2797.20 um (11,413,919 um2), origin at the south-west corner, aspect 1.46
+   * - die and core
+     - 4080.48 x 2778.30 um (11,336,798 um2), origin at the south-west corner, aspect 1.47, core equal to the die
    * - rows and sites
-     - 740 rows of 3.78 um, sites of 0.48 um
+     - 735 rows of 3.78 um, sites of 0.48 um; rows stand on 733 of them, all but the two halo rows
    * - partition
-     - 2020.32 x 1011.10 um, four copies
+     - 2020.32 x 997.92 um (264 rows), four copies
    * - plain channels
-     - x 2020.32 to 2060.16 um (39.84 um), y 0 to 1011.10 and 1786.10 to 2797.20 um
+     - x 2020.32 to 2060.16 um (39.84 um), y 0 to 997.92 and 1780.38 to 2778.30 um
    * - band
-     - y 1011.10 to 1786.10 um (775.00 um)
+     - y 997.92 to 1780.38 um (782.46 um, 207 rows)
+   * - halo rows, empty
+     - y 997.92 to 1001.70 um and 1776.60 to 1780.38 um, one row beside each row of partitions
+   * - logic channels
+     - south 10 rows, y 1001.70 to 1039.50 um, north 9 rows, y 1742.58 to 1776.60 um
    * - line-buffer rows
-     - south row y 1060.84 to 1397.30 um, north row y 1407.30 to 1743.76 um, 10 um seam between them
+     - south row y 1049.50 to 1385.96 um, north row y 1395.96 to 1732.42 um, 10 um seam between them; with their 10 um halos they fill the 186 rows from y 1039.50 to 1742.58 um
    * - line-buffer pairs
      - west x 10.00 to 1588.96 um, east x 2491.52 to 4070.48 um
    * - centre free of macros
      - x 1598.96 to 2481.52 um (882.56 um between the halos)
-   * - logic channels
-     - south 10 rows, y 1013.04 to 1050.84 um, north 8 rows, y 1753.92 to 1784.16 um
    * - utilization
-     - 50.6% of the free area at placement (own floorplan check)
+     - 50.4% of the free area on the final placement (cell area over the core less the partitions, the plain channels, the halo rows and the line buffers with their halos; own floorplan check, which passes)
 
 Pins
 ~~~~
 
-.. list-table:: Pins of ``dmsc_top_route_9``
+.. list-table:: Pins of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - ports
@@ -67,19 +71,19 @@ Pins
    * - ``s_axis_*`` (20 pins)
      - west
      - Metal5
-     - y 1398.18 to 1406.58, along the seam
+     - y 1386.84 to 1395.24, along the seam
    * - ``m_axis_tdata[0]`` to ``[127]``
      - east
      - Metal5
-     - y 1739.64 down to 1414.98, over the north row
+     - y 1728.30 down to 1403.64, over the north row
    * - ``m_axis_tdata[128]`` to ``[255]``
      - east
      - Metal5
-     - y 1393.14 down to 1068.48, over the south row
+     - y 1381.80 down to 1057.14, over the south row
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tuser``, ``m_axis_tlast``
      - east
      - Metal5
-     - y 1399.02 to 1405.74, along the seam
+     - y 1387.68 to 1394.40, along the seam
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (42 pins)
      - south
      - Metal2
@@ -96,8 +100,9 @@ Partitions and line buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition has its pin edge on the band and its signal pins at the end nearest the die's vertical centre line.
+In ``dmsc_part_route_11`` the 201 signal pins are on Metal2, 4 tracks (1.92 um) apart, and spread over the whole pin window at the south edge of the R0 copy (x 1616.54 to 2000.54 um, lower pin edges).
 
-.. list-table:: Macros of ``dmsc_top_route_9``
+.. list-table:: Macros of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - instance
@@ -105,10 +110,10 @@ Each partition has its pin edge on the band and its signal pins at the end neare
      - lower-left corner (um)
    * - ``u_part0``
      - R0
-     - 0, 1786.10 (north-west)
+     - 0, 1780.38 (north-west)
    * - ``u_part1``
      - MY
-     - 2060.16, 1786.10 (north-east)
+     - 2060.16, 1780.38 (north-east)
    * - ``u_part2``
      - MX
      - 0, 0 (south-west)
@@ -117,10 +122,10 @@ Each partition has its pin edge on the band and its signal pins at the end neare
      - 2060.16, 0 (south-east)
    * - ``u_linebuf/g_guide[0]``, ``g_raw[0]``, ``g_raw[1]``, ``g_guide[1]``
      - R0
-     - x 10.00, 804.48, 2491.52 and 3286.00, y 1060.84
+     - x 10.00, 804.48, 2491.52 and 3286.00, y 1049.50
    * - ``u_linebuf/g_guide[2]`` to ``g_guide[5]``
      - MX
-     - x 10.00, 804.48, 2491.52 and 3286.00, y 1407.30
+     - x 10.00, 804.48, 2491.52 and 3286.00, y 1395.96
 
 Each line buffer is an ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` of 784.48 x 336.46 um, and each partition holds two ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` banks along its outer edge.
 
@@ -129,6 +134,7 @@ Keep-outs and routing layers
 
 * Every line buffer keeps a 10 um halo, drawn as a hard placement blockage, and every partition bank keeps one inside the partition.
 * The plain channels are hard blockages during global placement and exclusive regions afterwards, which hold only the port buffers that the flow fixes there.
+* The band's two halo rows, next to the partitions, carry no placement row, so neither cells nor rails are placed there.
 * The pins of the north and south edges keep 0.5 um clear of the core grid's TopMetal1 straps, whose via stacks reach the edge rows.
 * The flow defines no keep-out outside the die.
 
@@ -149,7 +155,7 @@ Keep-outs and routing layers
      - Metal1 rails, Metal5 over the line buffers, TopMetal1 over the band and the plain channels, TopMetal2 straps (its supply pins)
 
 The block leaves no signal layer free above it.
-In ``dmsc_top_route_9`` the top's signal wire is 0.58 m on Metal2, 1.16 m on Metal3, 0.36 m on Metal4, 0.80 m on Metal5 and 0.03 m on TopMetal1, counted from its DEF, and none on TopMetal2.
+In ``dmsc_top_route_13`` (clean-checkout run of 134a8ee) the top's signal wire, clock nets included, is 0.57 m on Metal2, 1.11 m on Metal3, 0.34 m on Metal4, 0.77 m on Metal5 and 0.04 m on TopMetal1, counted from the NETS section of its final DEF, and none on Metal1 or TopMetal2.
 TopMetal2 carries only the supply straps, 10 um wide with gaps of 15 um between neighbours.
 The partition's abstract obstructs Metal1 to TopMetal1 over its core.
 The top's abstract in the hand-off of release 1.1 obstructs every layer from Metal1 to TopMetal2 over the whole block, so it leaves the TopMetal2 gaps closed to the chip's router.
@@ -177,9 +183,9 @@ In shift mode ``scan_en`` opens every clock gate, so the same trees clock the ch
 
 The flow's own clock report reads every register clock pin of the final tree with extracted wires, at the late arrival with the 5% derate.
 It counts the registers on paths from or to the top's ports as port registers and holds each within 0.5 ns of its own clock's mean.
-On route 11 it passes and writes ``6_final.clock.txt``.
+On ``dmsc_top_route_13`` it passes and writes ``6_final.clock.txt``.
 
-.. list-table:: Own clock report of ``dmsc_top_route_11`` (final tree, clean-checkout run of 40f441b)
+.. list-table:: Own clock report of ``dmsc_top_route_13`` (final tree, clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - clock
@@ -193,60 +199,60 @@ On route 11 it passes and writes ``6_final.clock.txt``.
    * - ``clk``
      - slow
      - 4,527
-     - 3.679
-     - 0.730
-     - 91
-     - 0.164
-     - 153
+     - 3.689
+     - 0.575
+     - 90
+     - 0.187
+     - 107
    * - ``clk``
      - typical
      - 4,527
-     - 2.395
-     - 0.546
-     - 91
-     - 0.090
-     - 110
+     - 2.413
+     - 0.403
+     - 90
+     - 0.107
+     - 86
    * - ``clk``
      - fast
      - 4,527
-     - 1.681
-     - 0.415
-     - 91
-     - 0.062
-     - 98
+     - 1.702
+     - 0.285
+     - 90
+     - 0.080
+     - 76
    * - ``reg_clk``
      - slow
      - 693
-     - 1.919
-     - 0.339
+     - 1.883
+     - 0.309
      - 353
-     - 0.203
-     - 94
+     - 0.183
+     - 73
    * - ``reg_clk``
      - typical
      - 693
-     - 1.246
-     - 0.217
+     - 1.229
+     - 0.200
      - 353
-     - 0.130
-     - 65
+     - 0.120
+     - 50
    * - ``reg_clk``
      - fast
      - 693
-     - 0.865
-     - 0.153
+     - 0.853
+     - 0.144
      - 353
-     - 0.091
-     - 47
+     - 0.086
+     - 36
 
-The worst slew at typical, 110 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
-The partitions' clock pins arrive at 1.497 to 1.511 ns at the slow corner, and with the partition's own insertion of 2.210 ns they capture at 3.707 to 3.721 ns, against the ``clk`` register mean of 3.679 ns.
-The partition's own report on ``dmsc_part_route_7`` passes with a mean of 2.210, 1.458 and 1.030 ns at the slow, typical and fast corners, a spread of 0.469 ns and its 227 port registers within 0.171 ns of the mean at the slow corner (worst slew 115 ps at typical).
+The worst slew at typical, 86 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
+The partitions' clock pins arrive at 1.358 to 1.361 ns at the slow corner, and with the partition's own insertion of 2.399 ns they capture at 3.757 to 3.760 ns, against the ``clk`` register mean of 3.689 ns.
+The partition's own report on ``dmsc_part_route_11`` passes with a mean of 2.399, 1.579 and 1.115 ns at the slow, typical and fast corners, a spread of 0.520 ns and its 227 port registers within 0.194 ns of the mean at the slow corner (worst slew 105 ps at typical).
 
 Sign-off takes each register's arrival midway between early and late and counts the port registers in its own way.
 Its mean arrival is the reference of every port budget.
 
-.. list-table:: Clocks at ``signoff_top_11`` (both modes)
+.. list-table:: Clocks at ``signoff_top_13`` (both modes, clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - clock
@@ -257,42 +263,42 @@ Its mean arrival is the reference of every port budget.
      - limit (ns), functional and shift
    * - ``clk``
      - slow
-     - 3.533
+     - 3.560
      - 862
-     - 0.153
+     - 0.163
      - 0.5, 1.2
    * - ``clk``
      - typical
-     - 2.253
+     - 2.271
      - 862
-     - 0.089
+     - 0.103
      - 0.5, 1.2
    * - ``clk``
      - fast
-     - 1.546
+     - 1.559
      - 862
-     - 0.068
+     - 0.084
      - 0.5, 1.2
    * - ``reg_clk``
      - slow
-     - 1.866
+     - 1.837
      - 349
-     - 0.198
+     - 0.180
      - 1.2, 1.2
    * - ``reg_clk``
      - typical
-     - 1.171
+     - 1.154
      - 349
-     - 0.122
+     - 0.115
      - 1.2, 1.2
    * - ``reg_clk``
      - fast
-     - 0.784
+     - 0.770
      - 349
-     - 0.082
+     - 0.080
      - 1.2, 1.2
 
-The clock slew check of ``signoff_top_11`` passes, worst 109.68 ps at typical on ``u_linebuf/odd_word[43]_reg/CLK``, 0 of 5,220 pins over.
+The clock slew check of ``signoff_top_13`` passes, worst 85.68 ps at typical on ``u_linebuf/odd_word[69]_reg/CLK``, 0 of 5,220 pins over.
 
 Port budgets
 ------------
@@ -305,7 +311,7 @@ The minimum delays are 0 ns, so a neighbour's data must not change before the bl
 The budgets of the pixel and register ports are the specification's.
 The scan ports' functional budget of 4.0 ns is the project's own entry, since the specification leaves them to the design.
 
-.. list-table:: Port budgets and slack at ``signoff_top_9``
+.. list-table:: Port budgets and slack at ``signoff_top_13`` (clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - ports
@@ -318,56 +324,55 @@ The scan ports' functional budget of 4.0 ns is the project's own entry, since th
      - ``clk``
      - 4.6
      - 5.7
-     - +2.507
-     - +0.226
+     - +2.524
+     - +0.183
    * - ``s_axis_tready``
      - ``clk``
      - 4.6
      - 5.7
-     - +5.080
-     - +0.403
+     - +4.911
+     - +0.467
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
      - ``clk``
      - 5.7
      - 5.7
-     - +1.723
-     - +0.296
+     - +1.529
+     - +0.289
    * - ``m_axis_tready``
      - ``clk``
      - 5.7
      - 5.7
-     - +2.853
-     - at least +0.173
+     - +3.070
+     - +0.320
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - ``reg_clk``
      - 18.0
      - 18.0
-     - +15.257
-     - +0.093
+     - +15.603
+     - +0.100
    * - ``csr_ack``, ``csr_rdata``
      - ``reg_clk``
      - 18.0
      - 18.0
-     - +19.592
-     - +0.232
+     - +19.515
+     - +0.253
    * - ``scan_in`` (chain 19 on ``reg_clk``, the others on ``clk``)
      - ``clk``, ``reg_clk``
      - 4.0
      - 10.0
-     - +4.925
-     - +0.106
+     - +4.793
+     - +0.123
    * - ``scan_out`` (likewise)
      - ``clk``, ``reg_clk``
      - 4.0
      - 10.0
-     - +4.146
-     - +0.449
+     - +4.518
+     - +0.409
 
 The slacks are the worst of the paths that sign-off lists from or to each group, one path for each endpoint.
-No path in either mode misses, since sign-off's worst is +1.723 ns for setup and +0.050 ns for hold.
-No listed hold path starts at ``m_axis_tready``, so its row gives the worst hold slack of the four skid-buffer registers that it reaches.
-In shift mode the scan ports read +26.837 ns (``scan_in``) and +26.058 ns (``scan_out``) of setup at the slow corner.
-The port slacks are timed with the partitions' Liberty views, and the flat check across the hierarchy has not been run on route 9.
+No path in either mode misses, since sign-off's worst is +1.529 ns for setup and +0.061 ns for hold.
+In shift mode the scan ports read +26.705 ns (``scan_in``) and +26.430 ns (``scan_out``) of setup at the slow corner.
+The port slacks are timed with the partitions' Liberty views; the flat check across the hierarchy is not given here for release 1.2.
 
 ``test_mode`` and ``scan_en`` are constant in each mode.
 In the functional mode ``rst_n`` and ``reg_rst_n`` reach only their synchronizers and are bounded to one ``clk`` period with no hold check.
@@ -420,9 +425,9 @@ Power
 
 The block has one supply pair, ``VDD`` at 1.2 V nominal and ``VSS``.
 Its supply pins are the ends of 55 ``VDD`` and 56 ``VSS`` straps on TopMetal2, each 10 um wide and running the whole width of the die.
-The ``VSS`` straps are centred at y = 20 + 50k um (k = 0 to 55) and the ``VDD`` straps at y = 45 + 50k um (k = 0 to 54), on ``dmsc_top_route_9``.
+The ``VSS`` straps are centred at y = 20 + 50k um (k = 0 to 55) and the ``VDD`` straps at y = 45 + 50k um (k = 0 to 54) in ``dmsc_top_route_13`` (clean-checkout run of 134a8ee), so the highest strap, a ``VSS`` strap, ends 3.30 um below the die's north edge.
 
-Below them the top's grid has Metal1 rails on every row, vertical TopMetal1 straps (5 um wide, a ``VDD`` and a ``VSS`` strap every 50 um) over the band and the plain channels, and Metal5 straps over the line buffers' Metal4 supply pins.
+Below them the top's grid has Metal1 rails on every row but the two halo rows, vertical TopMetal1 straps (5 um wide, a ``VDD`` and a ``VSS`` strap every 50 um) over the band and the plain channels, and Metal5 straps over the line buffers' Metal4 supply pins.
 The top's TopMetal2 straps cross each partition's TopMetal1 straps, which are the partition's supply pins.
 
 The chip's grid must join both ends of every TopMetal2 strap, at x 5.00 um on the west edge and x 4075.48 um on the east edge.
@@ -442,14 +447,16 @@ The chip's own drop up to the strap ends comes on top of that.
      - run, commit
    * - ``dmsc_part``
      - 1%
-     - passes; 0.035% (0.42 mV) in ``signoff_part_6n``
-     - passes; 0.023% (0.28 mV) in ``signoff_part_6n``
-     - ``signoff_part_7`` on ``dmsc_part_route_7``, 3a88305; ``signoff_part_6n`` on ``dmsc_part_route_6``, 812fd8b, whose grid and placement route 7 keeps
+     - 0.023% (0.271 mV)
+     - 0.042% (0.499 mV)
+     - ``signoff_part_14`` on ``dmsc_part_route_11``, 134a8ee
    * - ``dmsc_top``
      - 2%
-     - 0.140% (1.68 mV, at ``clkbuf_0_pipe_clk``)
-     - 3.636% (43.6 mV, at ``u_linebuf/guide_wdata[134]_reg``, 79.6, 1783.9 um), fails
-     - ``signoff_top_9`` on ``dmsc_top_route_9``, d47aeea
+     - 1.981% (23.8 mV, at ``u_linebuf/g_guide[5].u_sram/hold10827``, 4016.8, 1742.9 um)
+     - 0.140% (1.67 mV, at ``clkbuf_leaf_174_pipe_clk_regs``, 2107.9, 1133.6 um)
+     - ``signoff_top_13`` on ``dmsc_top_route_13``, 134a8ee
+
+The top's ``VDD`` drop in ``signoff_top_13``, 1.981%, is within 0.02 points of its 2% limit.
 
 .. list-table:: Power
    :header-rows: 1
@@ -459,20 +466,20 @@ The chip's own drop up to the strap ends comes on top of that.
      - corner and activity
      - run, commit
    * - whole block, full load
-     - 190.4 mW, of which 161.3 mW in macros (the line buffers, and the four partitions at 38.31 mW each from their own run) and 29.1 mW in the top's cells (12.8 mW clock, 9.6 mW sequential, 6.8 mW combinational)
+     - 192.7 mW, of which 164.4 mW in macros (the line buffers, and the four partitions at 39.08 mW each from their own run) and 28.3 mW in the top's cells (12.4 mW clock, 9.5 mW sequential, 6.4 mW combinational)
      - typical (1.2 V, 25 C), functional mode, bench run ``workload`` at 87.5 MHz with a sample on every clock, no glitch power
-     - ``signoff_top_9`` on ``dmsc_top_route_9``, d47aeea
+     - ``signoff_top_13`` on ``dmsc_top_route_13``, 134a8ee
    * - one partition, full load
-     - 38.31 mW
+     - 39.08 mW
      - the same
-     - ``signoff_part_7`` on ``dmsc_part_route_7``, 3a88305
+     - ``signoff_part_14`` on ``dmsc_part_route_11``, 134a8ee
    * - standard cells of the whole block, idle against full load (estimate)
      - 2.07 mW against 95.11 mW (2.18%, target 15%)
      - typical, placement parasitics, the ``workload`` run's windows of 2,000 clocks without pixels and of its second frame
      - own check at 450e26e on the placed databases of ``dmsc_part_route_6`` and ``dmsc_top_route_3``
 
 The partitions' share of the full-load figure is their own run's figure and is not annotated from the top's activity.
-The own check in the clean-checkout run of release 1.1 (commit 40f441b) on the routed databases (``dmsc_part_route_7`` and ``dmsc_top_route_11``), with the extracted typical parasitics of ``signoff_part_11`` and ``signoff_top_11`` and the ``workload`` run's activity, reads 5.76 mW idle against 166.08 mW at full load for the standard cells, 3.47%, as at release 1.0; the row above is the last figure on placed databases. ``signoff_top_11`` reads 190.5 mW for the whole block at full load.
+The own check in the clean-checkout run of release 1.2 (commit 134a8ee) on the routed databases (``dmsc_part_route_11`` and ``dmsc_top_route_13``), with the extracted typical parasitics of ``signoff_part_14`` and ``signoff_top_13`` and the ``workload`` run's activity, reads 5.86 mW idle against 168.61 mW at full load for the standard cells, 3.48% (3.47% at release 1.1); the row above is the last figure on placed databases. ``signoff_top_13`` reads 192.66 mW for the whole block at full load.
 Idle power with the macros has not been measured.
 
 Test
@@ -483,7 +490,7 @@ In shift mode ``test_mode`` and ``scan_en`` are high, the reset synchronizers ar
 The chains are stitched in location order after global placement, and none ends on a synchronizer's first stage.
 The top's chains run branch by branch of their clock tree, with a lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) at each change of branch.
 
-.. list-table:: Scan chains of ``dmsc_top_route_9``
+.. list-table:: Scan chains of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
    :header-rows: 1
 
    * - chains
@@ -507,11 +514,12 @@ The top's chains run branch by branch of their clock tree, with a lockup latch (
      - 673
      - 20
 
-The lengths were counted by tracing the final netlists of ``dmsc_top_route_9`` and ``dmsc_part_route_7`` from each ``scan_in`` to its ``scan_out``, and the scan check on the routed netlists of ``dmsc_top_route_11`` shifts the same lengths.
-The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains on the routed netlists of ``dmsc_top_route_11`` and ``dmsc_part_route_7`` in the clean-checkout run of release 1.1.
+The lengths were counted by tracing the final netlists of ``dmsc_top_route_13`` and ``dmsc_part_route_11`` from each ``scan_in`` to its ``scan_out``.
+Every scan flop of both levels lies on one of the chains.
+The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains with these lengths on the routed netlists of ``dmsc_top_route_13`` and ``dmsc_part_route_11`` in the clean-checkout run of 134a8ee, as it did on ``dmsc_top_route_11`` and ``dmsc_part_route_7`` at release 1.1.
 
 The tester runs both clocks at 40 ns, applies ``scan_in`` and strobes ``scan_out`` 10 ns from the edge.
-In ``signoff_top_9`` the shift mode meets setup (worst +15.257 ns at the slow corner, on a register-port path) and hold (worst +0.053 ns at the fast corner), and its scan ports meet both (hold +0.106 ns on ``scan_in`` and +0.449 ns on ``scan_out`` at the fast corner).
+In ``signoff_top_13`` the shift mode meets setup (worst +15.603 ns at the slow corner, on a register-port path) and hold (worst +0.068 ns at the fast corner), and its scan ports meet both (hold +0.123 ns on ``scan_in`` and +0.409 ns on ``scan_out`` at the fast corner).
 Only the functional and shift modes are constrained, so capture with ``test_mode`` high and ``scan_en`` low has no timing of its own.
 
 Flow results
@@ -532,17 +540,16 @@ Both run on the partition, at the slow corner and with the functional constraint
      - run, commit
    * - correlation, 200 worst setup paths
      - every path within 5%
-     - 48 of 200 over 5%, largest 32.79% (0.207 ns estimated against 0.308 ns extracted at ``out_guide_q[15]_reg/D``), mean 3.18%
-     - own check in the clean-checkout run of 40f441b on ``dmsc_part_route_7``, against ``signoff_part_11``
+     - 3 of 200 over 5%, largest 9.44% (1.171 ns estimated against 1.070 ns extracted at ``g_slot[0].u_slot_gate/u_cell/GATE``), mean 0.58%
+     - own check in the clean-checkout run of 134a8ee on ``dmsc_part_route_11``, against ``signoff_part_14``
    * - stage margin against sign-off
      - no endpoint lost
-     - partition 0 of 7,579 (worst 0.270 ns at sign-off), top 0 of 13,733 (worst 1.440 ns)
-     - own check in the clean-checkout run of 40f441b on ``dmsc_part_route_7`` and ``dmsc_top_route_11``, against ``signoff_part_11`` and ``signoff_top_11``
+     - partition 0 of 7,579 (worst 0.040 ns at sign-off), top 0 of 13,733 (worst 1.660 ns)
+     - own check in the clean-checkout run of 134a8ee on ``dmsc_part_route_11`` and ``dmsc_top_route_13``, against ``signoff_part_14`` and ``signoff_top_13``
 
-The 128 SRAM read paths among the 200 agree whatever the wire model, and the misses are broadcast inputs and ``px_data`` paths along the pin edge, where port diodes away from their buffers and scan branches on weak output registers add load that the estimate cannot see.
+The 128 SRAM read paths among the 200 agree whatever the wire model. With the port buffers and their diodes fixed beside the pins, every input path agrees within 5%, and the three misses run from ``rst_n`` over repeater nets of 100 to 200 um to a slot clock gate, with the estimate slower.
 No per-layer R and C fitted on one level passes on the other, so the technology set-up was not changed.
-On route 6 the same check read 39 of 200 paths over 5%; route 7's ECO changed the paths that it reads.
-The partition trial ``dmsc_part_route_8`` put each port diode beside the cell that it guards and stitched the scan chains in 25 um columns, which brought the check to 32 of 200 paths over 5% (largest 21.70%, mean 1.86%); it is not in release 1.1.
+At release 1.1 the check read 48 of 200 paths over 5% on ``dmsc_part_route_7`` (record ``dmsc_part_correlation.rst``).
 
 Hand-off views
 --------------
@@ -581,14 +588,14 @@ Hand-off views
      - functional, shift
      - copies of ``constraints/``; they source ``/opt/signoff/sdc.tcl`` for the mean clock arrival
 
-The views of release 1.1 were written by ``make handoff`` at commit 83b6929 in the clone of the clean-checkout run, from ``dmsc_part_route_7`` and ``dmsc_top_route_11`` and their sign-off runs ``signoff_part_11`` (PASS) and ``signoff_top_11`` (OPEN on the die area goal), as the manifest names them.
+The views of release 1.2 were written by ``make handoff SIGNOFF_OUT=build/signoff_release`` at commit e49c9c2 in the clone of the clean-checkout run of 134a8ee, from ``dmsc_part_route_11`` and ``dmsc_top_route_13`` and their release runs, both SIGNOFF PASS, as the manifest names them.
 
 The timing models in the build folder, which the top's flow and sign-off read for the partition, are characterized on the flow's nominal extraction, and the hand-off's models differ from them by sign-off's scaling of the capacitance.
 
 Open items
 ----------
 
-These are the rows of the project's pending list at release 1.1, each unmet.
+These are the rows of the project's pending list at release 1.2. Both are the project's own checks; sign-off passes on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -596,15 +603,15 @@ These are the rows of the project's pending list at release 1.1, each unmet.
 
    * - item
      - what is open
-   * - top die area
-     - 11,413,919 um2 (4080.48 x 2797.20 um, 740 rows) against the specification's goal of at most 11,400,000 um2, 0.12% over. The 739-row outline that the goal allows did not route globally in ten attempts. It is the only item on which ``signoff_top_11`` is open.
+   * - partition utilization on its placement
+     - 54.004% of the free area (528,243 um2 of cells in 978,151 um2 at 264 rows), 0.004 points over the band of 52.0% to 54.0%, on ``dmsc_part_route_11`` (commit 134a8ee).
    * - correlation
-     - 48 of 200 partition paths over 5% (see *Flow results*).
+     - 3 of 200 partition paths over 5% between the placement estimate and extraction, all from ``rst_n`` to a slot clock gate (largest 9.44%), on ``dmsc_part_route_11``.
 
-Route 10 closed the static drop (``VSS`` 1.227% and ``VDD`` 0.139%), the clock pin slew at typical (109.7 ps worst), the clock fanout and the capacitance pin (596.2 fF of 600 fF, the narrowest margin of the electrical checks).
-Route 11's mend stage closed the last router short and the last antenna net, so routing, LVS and the antenna check pass in ``signoff_top_11``.
+The top's die area, open at release 1.1 (11,413,919 um2 at 740 rows), is met at release 1.2 (11,336,798 um2 at 735 rows, ``signoff_top_13``).
+Its static drop on ``VDD`` is 1.981%, within 0.02 points of the 2% share, at the north channel's lowest row above the line buffers' halo.
 
 Some points are open outside that list.
 
-* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports 25 markers under ``Ant.b`` on the GDS of ``dmsc_top_route_11``: five gate polygons inside ``u_part0`` and ``u_part2``, each on Metal3 to TopMetal2, with ratios of 0.11 and 0.18 in the report's own fields. Sign-off's antenna check passes on both levels, and these markers were not traced to their nets.
-* Several figures in this note (outline, pins, macros, wire use by layer and port budgets) were measured on ``dmsc_top_route_9``. Routes 10 and 11 keep its floorplan, pins, macros and clock structure, and those figures were not measured again.
+* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports on the GDS of ``dmsc_top_route_13`` one gate inside every partition: the SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]``, tied low, at a cumulative ratio of 202.7 against 200 from Metal4 up. Sign-off's antenna check passes on both levels. The markers of release 1.1's GDS were traced to two real violations, of which the partition port net is gone at release 1.2 (record ``release_1_2.rst``).
+* The flow results and the hand-off views in this note are those named beside them.

@@ -805,6 +805,38 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 0 (routing, DRC and LVS clean, no antenna net)
      - 576,160
+   * - ``dmsc_part_route_11`` (clean checkout, 8 threads, 134a8ee)
+     - ECO
+     - +0.040
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 582,305
+   * - ``dmsc_part_route_11``, sign-off ``signoff_part_14`` (release bars)
+     - sign-off
+     - +0.221
+     - 0
+     - +0.047
+     - not run
+     - 0 (routing, DRC, LVS and antennas clean)
+     - 582,304
+   * - ``dmsc_top_route_13`` (clean checkout, 8 threads, 134a8ee)
+     - mend
+     - +1.774
+     - 0
+     - +0.046
+     - 0
+     - 0, 0 antenna nets
+     - 574,499
+   * - ``dmsc_top_route_13``, sign-off ``signoff_top_13`` (release bars)
+     - sign-off
+     - +1.529
+     - 0
+     - +0.061
+     - not run
+     - 0 (routing, DRC, LVS and antennas clean)
+     - 574,499
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
