@@ -5,7 +5,7 @@ module dmsc_cfg_cdc
   input  logic reg_clk,
   input  logic reg_rst_n,
   input  logic scan_en,
-  input  logic core_ready,                      // core out of reset, seen on reg_clk
+  input  logic core_ready,                      // core out of reset, cleared asynchronously by rst_n
   input  config_t reg_set,
   input  logic apply_request,
   output logic apply_grant,
@@ -24,7 +24,7 @@ module dmsc_cfg_cdc
   output logic start_enable
 );
 
-  logic link_rst_n;
+  logic core_seen;
 
   logic transfer_clk;
   config_t transfer;
@@ -43,6 +43,8 @@ module dmsc_cfg_cdc
   logic clear_req_seen;
   logic clear_ack_seen;
   logic clear_started;
+  logic clear_done;
+  logic reg_running;
   logic start_clear;
   logic [2:0] cleared;
   logic [2:0] status;
@@ -52,9 +54,17 @@ module dmsc_cfg_cdc
   logic active_clk;
   config_t pending;
 
-  // The request lines drop as soon as the core enters reset, so the core never sees a request
-  // left over from before its reset while the transfer register changes.
-  assign link_rst_n = reg_rst_n && core_ready;
+  // CORE RESET VIEW
+  // core_ready falls at any time when rst_n asserts, so every register-side decision takes the core
+  // reset from this synchronizer and changes only on reg_clk edges. It has no reset of its own: a
+  // register reset must not make the core look reset, or an APPLY waiting behind a transfer would be
+  // granted at once while the core may still be capturing.
+  dmsc_sync u_core_seen_sync (
+    .clk(reg_clk),
+    .rst_n(1'b1),
+    .d(core_ready),
+    .q(core_seen)
+  );
 
   // SET TRANSFER, REGISTER SIDE
   dmsc_sync #(.RESET_VALUE(1'b1)) u_transfer_ack_sync (
@@ -65,8 +75,8 @@ module dmsc_cfg_cdc
   );
 
   assign transfer_idle = !transfer_req && !transfer_ack_seen;
-  assign apply_grant = apply_request && (!core_ready || transfer_idle);
-  assign start_replay = core_ready && transfer_idle && replay && transfer_valid && !apply_request;
+  assign apply_grant = apply_request && (!core_seen || transfer_idle);
+  assign start_replay = core_seen && transfer_idle && replay && transfer_valid;
   assign busy = transfer_req || transfer_ack_seen || (replay && transfer_valid);
 
   // Kept through the register reset, so that a core reset can still be followed by a replay
@@ -89,7 +99,7 @@ module dmsc_cfg_cdc
       if (apply_grant) begin
         transfer_valid <= 1'b1;
       end
-      if (!core_ready) begin
+      if (!core_seen) begin
         replay <= 1'b1;
       end else if (transfer_idle) begin
         replay <= 1'b0;
@@ -97,18 +107,22 @@ module dmsc_cfg_cdc
     end
   end
 
-  always_ff @(posedge reg_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      transfer_req <= 1'b0;
-    end else if ((apply_grant && core_ready) || start_replay) begin
+  // The request has no asynchronous reset, so that neither reset can open the transfer gate between
+  // clock edges. It drops on the first edge of a register reset, where the acknowledge synchronizer
+  // reads 1, and on the first edge that sees the core in reset. An APPLY granted together with a
+  // replay sends the newer set in its place.
+  always_ff @(posedge reg_clk) begin
+    if ((apply_grant && core_seen) || start_replay) begin
       transfer_req <= 1'b1;
-    end else if (transfer_ack_seen) begin
+    end else if (transfer_ack_seen || !core_seen) begin
       transfer_req <= 1'b0;
     end
   end
 
   // SET TRANSFER, CORE SIDE
-  dmsc_sync u_transfer_req_sync (
+  // ack and the synchronizer of req come out of reset high, so a request raised before a core reset
+  // is never captured, and the core first waits for req to be seen low.
+  dmsc_sync #(.RESET_VALUE(1'b1)) u_transfer_req_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(transfer_req),
@@ -119,7 +133,7 @@ module dmsc_cfg_cdc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      transfer_ack <= 1'b0;
+      transfer_ack <= 1'b1;
     end else if (capture) begin
       transfer_ack <= 1'b1;
     end else if (!transfer_req_seen) begin
@@ -174,8 +188,8 @@ module dmsc_cfg_cdc
     .q(clear_ack_seen)
   );
 
-  assign start_clear = clear_request && core_ready && !clear_started && !clear_ack_seen;
-  assign clear_grant = clear_request && (!core_ready || (clear_started && !clear_req && !clear_ack_seen));
+  assign start_clear = clear_request && core_seen && !clear_started && !clear_ack_seen;
+  assign clear_grant = clear_request && (!core_seen || (clear_started && !clear_req && !clear_ack_seen));
 
   always_ff @(posedge reg_clk) begin
     if (start_clear) begin
@@ -183,25 +197,34 @@ module dmsc_cfg_cdc
     end
   end
 
-  always_ff @(posedge reg_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      clear_req <= 1'b0;
-      clear_started <= 1'b0;
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_running <= 1'b0;
     end else begin
-      if (start_clear) begin
-        clear_req <= 1'b1;
-        clear_started <= 1'b1;
-      end else if (clear_req && clear_ack_seen) begin
-        clear_req <= 1'b0;
-      end
-      if (clear_grant) begin
-        clear_started <= 1'b0;
-      end
+      reg_running <= 1'b1;
+    end
+  end
+
+  // Like transfer_req, these change on clock edges only, and a register reset clears the mark of a
+  // withdrawn write through reg_running. clear_started stays set through the cycle of csr_ack, because a register reset in
+  // that cycle drops csr_ack and presents the served write again before the acknowledge synchronizer
+  // reads 1.
+  always_ff @(posedge reg_clk) begin
+    clear_done <= clear_grant;
+    if (start_clear) begin
+      clear_req <= 1'b1;
+    end else if ((clear_req && clear_ack_seen) || !core_seen) begin
+      clear_req <= 1'b0;
+    end
+    if (start_clear) begin
+      clear_started <= 1'b1;
+    end else if (clear_done || !reg_running || !core_seen) begin
+      clear_started <= 1'b0;
     end
   end
 
   // STATUS, CORE SIDE
-  dmsc_sync u_clear_req_sync (
+  dmsc_sync #(.RESET_VALUE(1'b1)) u_clear_req_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(clear_req),
@@ -212,7 +235,7 @@ module dmsc_cfg_cdc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_ack <= 1'b0;
+      clear_ack <= 1'b1;
       status <= '0;
     end else begin
       status <= (status & ~cleared) | events;

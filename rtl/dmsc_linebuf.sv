@@ -5,6 +5,7 @@ module dmsc_linebuf
   input  logic pipe_clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  position_t read_position,              // stage 0
   input  logic [15:0] gained,                   // stage 3
   input  position_t gained_position,            // stage 3
@@ -207,6 +208,22 @@ module dmsc_linebuf
     end
   end
 
+  // ASSERTION ENABLE
+  // Scan leaves every schedule below in an arbitrary state, so the checks are off while test_mode or
+  // scan_en is high and stay off until the next reset.
+  logic scanned;
+  logic checks_on;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanned <= 1'b0;
+    end else if (test_mode || scan_en) begin
+      scanned <= 1'b1;
+    end
+  end
+
+  assign checks_on = !test_mode && !scan_en && !scanned;
+
   // RAW RING ORDER CHECK
   logic [RAW_MACROS-1:0][1:0][1:0][8:0] read_history;
   logic [RAW_MACROS-1:0][1:0][1:0] read_history_valid;
@@ -221,9 +238,11 @@ module dmsc_linebuf
           read_history_valid[m][raw_addr[9]] <= {read_history_valid[m][raw_addr[9]][0], 1'b1};
         end
         if (raw_enable[m] && raw_write) begin
-          assert ((read_history_valid[m][raw_addr[9]][0] && read_history[m][raw_addr[9]][0] == raw_addr[8:0])
-                  || (read_history_valid[m][raw_addr[9]][1] && read_history[m][raw_addr[9]][1] == raw_addr[8:0]))
-            else $error("raw ring write to macro %0d address %0d before the read of the row it replaces", m, raw_addr);
+          if (checks_on) begin
+            assert ((read_history_valid[m][raw_addr[9]][0] && read_history[m][raw_addr[9]][0] == raw_addr[8:0])
+                    || (read_history_valid[m][raw_addr[9]][1] && read_history[m][raw_addr[9]][1] == raw_addr[8:0]))
+              else $error("raw ring write to macro %0d address %0d before the read of the row it replaces", m, raw_addr);
+          end
           for (int age = 0; age < 2; age++) begin
             if (read_history[m][raw_addr[9]][age] == raw_addr[8:0]) begin
               read_history_valid[m][raw_addr[9]][age] <= 1'b0;

@@ -5,6 +5,7 @@ module dmsc_part_bank
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
+  input  logic                              test_mode,
   input  logic [1:0]                        phase,
   input  logic                              frame_start,
   input  logic                              ws_read,
@@ -135,6 +136,22 @@ module dmsc_part_bank
   assign bank_a_data = bank_data[0];
   assign bank_b_data = bank_data[1];
 
+  // ASSERTION ENABLE
+  // Scan leaves every schedule below in an arbitrary state, so the checks are off while test_mode or
+  // scan_en is high and stay off until the next reset.
+  logic scanned;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanned <= 1'b0;
+    end else if (test_mode || scan_en) begin
+      scanned <= 1'b1;
+    end
+  end
+
+  assign checks_on = !test_mode && !scan_en && !scanned;
+
   // COEFFICIENT READ CHECK
   // Each band's writes arrive in raster order, so the last write position gives the newest row in every column and parity.
   logic [3:0] band_written;
@@ -174,7 +191,7 @@ module dmsc_part_bank
       end else if (phase == 2'd1 && |coef_written) begin
         band_written[wc_write_band] <= 1'b1;
       end
-      if (phase[1] && wc_read) begin
+      if (phase[1] && wc_read && checks_on) begin
         for (int bank = 0; bank < 2; bank++) begin
           assert (newest_row(band_written[read_band[bank]], band_row[read_band[bank]], band_column[read_band[bank]],
                              wc_read_column, first_row[bank][0]) == $signed({2'b0, first_row[bank]}))

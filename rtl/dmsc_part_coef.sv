@@ -5,6 +5,8 @@ module dmsc_part_coef
   input  logic                     clk,
   input  logic [3:0]               slot_clk,  // clk gated to one slot of each group
   input  logic                     rst_n,
+  input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic [1:0]               phase,
   input  logic                     line_start,
   input  logic                     task_valid,
@@ -43,6 +45,22 @@ module dmsc_part_coef
   logic [31:0] write_data_q;
   logic line_pending;
 
+  // ASSERTION ENABLE
+  // Scan leaves every schedule below in an arbitrary state, so the checks are off while test_mode or
+  // scan_en is high and stay off until the next reset.
+  logic scanned;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanned <= 1'b0;
+    end else if (test_mode || scan_en) begin
+      scanned <= 1'b1;
+    end
+  end
+
+  assign checks_on = !test_mode && !scan_en && !scanned;
+
   // TASKS IN FLIGHT
   // Tasks move one entry per group, so a task is in the entry before the oldest when its quotient arrives.
   always_ff @(posedge slot_clk[2] or negedge rst_n) begin
@@ -70,7 +88,7 @@ module dmsc_part_coef
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (quotient_valid == (phase == 2'd2 && entry_valid[OLDEST-1]))
         else $error("quotient valid %0b does not match its task in slot %0d", quotient_valid, phase);
     end
@@ -102,7 +120,7 @@ module dmsc_part_coef
     if (!rst_n) begin
       line_pending <= 1'b0;
     end else begin
-      if (line_start) begin
+      if (line_start && checks_on) begin
         assert (!line_pending) else $error("last coefficient write of the line has not landed at the line start");
       end
       if (task_valid && task_last) begin

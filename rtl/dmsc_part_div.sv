@@ -5,6 +5,7 @@ module dmsc_part_div
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           test_mode,
   input  logic                           task_valid,
   input  logic [TILE_WIDTH-1:0]          task_column,
   input  logic signed [MOMENT_WIDTH-1:0] numerator,
@@ -20,6 +21,22 @@ module dmsc_part_div
   logic [DIVISOR_WIDTH-1:0] dividend;
   logic zero;
   logic saturate;
+
+  // ASSERTION ENABLE
+  // Scan leaves every schedule below in an arbitrary state, so the checks are off while test_mode or
+  // scan_en is high and stay off until the next reset.
+  logic scanned;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanned <= 1'b0;
+    end else if (test_mode || scan_en) begin
+      scanned <= 1'b1;
+    end
+  end
+
+  assign checks_on = !test_mode && !scan_en && !scanned;
 
   // RANGE
   // Outside 0 < N < 4M the quotient is fixed, and inside it the remainder stays below 4M.
@@ -166,7 +183,9 @@ module dmsc_part_div
           pending <= 1'b0;
         end else begin
           if (start) begin
-            assert (!busy[unit]) else $error("divider %0d is given a task while busy", unit);
+            if (checks_on) begin
+              assert (!busy[unit]) else $error("divider %0d is given a task while busy", unit);
+            end
             count <= COUNT_WIDTH'(DIV_LATENCY - 1);
             pending <= 1'b1;
           end else begin

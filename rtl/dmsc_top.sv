@@ -189,6 +189,7 @@ module dmsc_top
     .pipe_clk(pipe_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .read_position(sample_position),
     .gained(gained),
     .gained_position(gained_position),

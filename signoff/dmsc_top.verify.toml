@@ -32,7 +32,7 @@ reason = "reg_rst_n is asserted asynchronously and released through the reset sy
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage_reg", "u_core_reset.second_stage_reg", "u_core_view.first_stage_reg", "u_core_view.second_stage_reg"]
-reason = "rst_n is asserted asynchronously and released through the core clock's reset synchroniser, and through a second one in reg_clk that tells the register side the core is out of reset"
+reason = "rst_n is asserted asynchronously and released through the core clock's reset synchroniser, and through u_core_view in reg_clk, which holds a core reset of any length for the register side; its output reaches the register side's decisions only through the two-stage synchroniser u_cfg_cdc.u_core_seen_sync, which no reset clears, so they see the core reset assert and release on reg_clk edges"
 
 [[crossing]]
 scheme = "qualified"

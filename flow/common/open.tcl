@@ -45,11 +45,15 @@ proc read_constraints {} {
 
 # A level may hold repair to a slew below the kit's limit (its setup.tcl says why). Only the repair
 # stages set it: in global placement the timing-driven mode keeps its virtual buffers, and there the
-# tighter limit cost the partition 3% of cell area.
+# tighter limit cost the partition 3% of cell area. The proc returns repair's slew margin in percent:
+# the level's own slew is already the target that its setup.tcl derives, so it takes none, and the
+# kit's limit keeps 20%.
 proc repair_slew_limit {} {
   if {[info exists ::repair_max_transition]} {
     set_max_transition $::repair_max_transition [current_design]
+    return 0
   }
+  return 20
 }
 
 # Cells added by repair and placement join the supply nets here.

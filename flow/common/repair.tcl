@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage $build/3_1_global_place.odb
 read_constraints
-repair_slew_limit
+set slew_margin [repair_slew_limit]
 set_dont_use $dont_use
 estimate_parasitics -placement
 
@@ -13,7 +13,7 @@ if {$channels} { source $::env(FLOW_DIR)/$level/channels.tcl }
 if {![file exists $::env(FLOW_DIR)/$level/ports.tcl]} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 if {$channels} { place_channel_cells }
 
 # SETUP

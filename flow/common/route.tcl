@@ -21,7 +21,7 @@ proc repair_hold {} {
 if {$step eq "global"} {
   open_stage $build/4_cts.odb
   read_constraints
-  repair_slew_limit
+  set slew_margin [repair_slew_limit]
   set_dont_use $dont_use
 
   source $::env(FLOW_DIR)/$level/diodes.tcl
@@ -60,7 +60,7 @@ if {$step eq "global"} {
   report_worst_slack -min
 
   # REPAIR ON ROUTED WIRES
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $slew_margin -cap_margin 20
   route_incremental
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::backend_utilization

@@ -1,3 +1,3 @@
 # file dmsc_cfg_cdc.sv
 # fails withdraw
-s/^      clear_started <= 1'b0;$/      clear_started <= clear_started \&\& reg_rst_n;/
+s/^    end else if (clear_done || !reg_running || !core_seen) begin$/    end else if (clear_done || !reg_running) begin/
