@@ -1,6 +1,7 @@
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 YOSYS ?= yosys
 THREADS ?= 8
 BUILD ?= build
@@ -101,24 +102,39 @@ check-flow: $(BUILD)/dmsc_part/3_1_global_place.odb
 
 ci-flow: check-flow
 
-# Held to the floorplan targets: the partition at global placement in CI, both levels once placed.
-FLOORPLAN_STAGE ?= 3_1_global_place
+# Each level held to its floorplan targets on its placement, utilization included. An earlier
+# FLOORPLAN_STAGE is read without the utilization band.
+FLOORPLAN_STAGE ?= 3_place
+floorplan_final = $(if $(filter 3_place,$(FLOORPLAN_STAGE)),--final)
+
+# PART_UTILIZATION_CEILING (a percentage, empty by default) holds the placed partition to that figure
+# in place of its band's top. It must be the figure of the partition's utilization miss in
+# signoff/pending, and is refused while no such miss is listed.
+PART_UTILIZATION_CEILING ?=
+part_ceiling = $(if $(PART_UTILIZATION_CEILING),--ceiling $(PART_UTILIZATION_CEILING))
+ceiling_listed = $(if $(PART_UTILIZATION_CEILING),listed=$$(grep -E "^check-floorplan-final +dmsc_part " signoff/pending \
+	| grep -Eo "utilization [0-9.]+%" | head -1 | tr -dc "0-9."); test "$$listed" = "$(PART_UTILIZATION_CEILING)" \
+	|| { echo "$(1) FAIL PART_UTILIZATION_CEILING $(PART_UTILIZATION_CEILING) is not the listed miss ($${listed:-none})"; exit 1; },:)
+
 check-floorplan: $(BUILD)/dmsc_part/$(FLOORPLAN_STAGE).odb
+	@$(call ceiling_listed,CHECK-FLOORPLAN)
 	rm -f $(BUILD)/dmsc_part/floorplan.json
 	-LEVEL=dmsc_part BUILD_DIR=$(BUILD)/dmsc_part SDC=$(SDC_dmsc_part) DATABASE=$< FACTS=$(BUILD)/dmsc_part/floorplan.json \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/dmsc_part/floorplan_facts.log 2>&1
-	$(PYTHON) flow/check_floorplan.py dmsc_part $(BUILD)/dmsc_part/floorplan.json
+	$(PYTHON) flow/check_floorplan.py dmsc_part $(BUILD)/dmsc_part/floorplan.json $(floorplan_final) $(part_ceiling)
 
 check-floorplan-top: $(BUILD)/dmsc_top/$(FLOORPLAN_STAGE).odb
 	rm -f $(BUILD)/dmsc_top/floorplan.json
 	-LEVEL=dmsc_top BUILD_DIR=$(BUILD)/dmsc_top SDC=$(SDC_dmsc_top) DATABASE=$< FACTS=$(BUILD)/dmsc_top/floorplan.json \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/floorplan_facts.tcl > $(BUILD)/dmsc_top/floorplan_facts.log 2>&1
-	$(PYTHON) flow/check_floorplan.py dmsc_top $(BUILD)/dmsc_top/floorplan.json
+	$(PYTHON) flow/check_floorplan.py dmsc_top $(BUILD)/dmsc_top/floorplan.json $(floorplan_final)
 
-# The top's bad cases need its placement, and with it the partition's back end, so they run apart.
-test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb
+# The partition's utilization cases read its placement, the others its global placement. The top's
+# bad cases need its placement, and with it the partition's back end, so they run apart.
+test-flow-checks: $(BUILD)/dmsc_part/3_1_global_place.odb $(BUILD)/dmsc_part/3_place.odb
+	@$(call ceiling_listed,TEST-FLOW-CHECKS)
 	$(PYTHON) flow/test_flow_checks.py facts $(BUILD)/cases/facts
-	$(PYTHON) flow/test_flow_checks.py dmsc_part $(BUILD)/dmsc_part
+	PART_UTILIZATION_CEILING=$(PART_UTILIZATION_CEILING) $(PYTHON) flow/test_flow_checks.py dmsc_part $(BUILD)/dmsc_part
 
 .PHONY: test-flow-checks-top
 test-flow-checks-top: $(BUILD)/dmsc_top/3_1_global_place.odb
@@ -127,8 +143,10 @@ test-flow-checks-top: $(BUILD)/dmsc_top/3_1_global_place.odb
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure ends the run. The top's placement reads the
 # routed partition's views, so CI places the partition only and gives the top's early sign-off its
-# synthesized netlist. The top's floorplan check and its bad cases on a database are left to
-# check-floorplan-top and test-flow-checks-top, after make dmsc_top.
+# synthesized netlist. The partition's floorplan check, utilization included, and its utilization
+# cases read its placement, 3_place.odb, which the early sign-off reads too. The top's floorplan
+# check and its bad cases on a database are left to check-floorplan-top and test-flow-checks-top,
+# after make dmsc_top.
 SIGNOFF_PART ?= signoff/dmsc_part.toml
 SIGNOFF_TOP ?= signoff/dmsc_top.toml
 
@@ -136,11 +154,11 @@ ci:
 	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(PYTHON) tests/test_model.py
 	signoff run signoff/dmsc_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/top
 	$(MAKE) ci-flow
-	$(MAKE) check-floorplan
+	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/1_synth.v
+	$(MAKE) check-floorplan FLOORPLAN_STAGE=3_place
 	$(MAKE) test-flow-checks
 	$(MAKE) test-clock-report
 	$(MAKE) test-top
-	$(MAKE) $(BUILD)/dmsc_part/3_place.odb $(BUILD)/dmsc_top/1_synth.v
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/1_synth.v -j $(THREADS) --out $(BUILD)/ci/early_top
 
@@ -225,6 +243,18 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 MANIFEST := $(HANDOFF)/manifest.txt
 manifest_row = printf "%-30s %-31s %s\n" $(1) $(2) $(3) >> $(MANIFEST)
 
+# HAND-OFF CONSTRAINTS
+# The flow's SDCs propagate the clocks only inside the flow, after its clock tree stage, so the
+# delivered ones are written with the clocks always propagated. Each is read in a fresh session with
+# the delivered netlist, the kit's slow Liberty and the delivered slow Liberty of the level's blocks,
+# and every clock must come out propagated. The flow's own functional SDC must fail that check.
+HANDOFF_SDC_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+HANDOFF_BLOCKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach block,$(BLACKBOXES_$(level)),$(level):$(block)))
+handoff_sdc_check = $(PYTHON) flow/handoff_sdc.py check --sta $(STA) --top $$level --netlist $(HANDOFF)/$$level/$$level.v \
+	$(foreach lib,$(HANDOFF_SDC_LIBERTY),--liberty $(lib)) $$blocks
+
 handoff:
 	@for level in $(HANDOFF_LEVELS); do for file in 6_final.odb 6_final.gds; do \
 		$(call signed_off,$(BUILD)/$$level/$$file,$(SIGNOFF_OUT)/$$level,HANDOFF); \
@@ -260,9 +290,17 @@ handoff:
 			cp $$spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 			$(call manifest_row,$$level/$${level}_$$corner.spef,"$$name C_UNIT $$unit",$$spef); \
 		done; \
+		blocks=""; \
+		for pair in $(HANDOFF_BLOCKS); do \
+			if [ $${pair%%:*} = $$level ]; then blocks="$$blocks --liberty $(HANDOFF)/$${pair#*:}/$${pair#*:}_slow.lib"; fi; \
+		done; \
+		$(handoff_sdc_check) --sdc constraints/$$level.func.sdc --log $(BUILD)/$$level/handoff_sdc_flow.log --expect-ideal \
+			|| exit 1; \
 		for mode in func shift; do \
-			cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/ || exit 1; \
-			$(call manifest_row,$$level/$$level.$$mode.sdc,$$mode,constraints/$$level.$$mode.sdc); \
+			$(PYTHON) flow/handoff_sdc.py write constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc || exit 1; \
+			$(handoff_sdc_check) --sdc $(HANDOFF)/$$level/$$level.$$mode.sdc --log $(BUILD)/$$level/handoff_sdc_$$mode.log \
+				|| exit 1; \
+			$(call manifest_row,$$level/$$level.$$mode.sdc,$$mode,"flow/handoff_sdc.py from constraints/$$level.$$mode.sdc"); \
 		done; \
 	done
 	cat $(MANIFEST)

@@ -394,11 +394,11 @@ Make targets
    * - ``views``
      - the partition's Liberty models and LEF
    * - ``check-flow``, ``check-floorplan``, ``check-floorplan-top``
-     - constraints, macros and supplies of the partition, and each level held to its floorplan targets (``FLOORPLAN_STAGE`` picks the database)
+     - constraints, macros and supplies of the partition, and each level held to its floorplan targets on its placement, utilization band included (an earlier ``FLOORPLAN_STAGE`` is read without the band, and ``PART_UTILIZATION_CEILING``, empty by default, holds the partition to the utilization miss listed in ``signoff/pending`` in place of the band's top)
    * - ``test-flow-checks``, ``test-flow-checks-top``, ``test-clock-report``
      - each flow check and the clock report seen to fail on its bad inputs in ``tests/cases/flow``
    * - ``ci``
-     - the test command: model checks, the top's sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, the partition's flow and floorplan checks, the checks' bad inputs, the partition placed, the top synthesized and the early sign-off of each
+     - the test command: model checks, the top's sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, the partition's flow checks, the partition placed and the top synthesized, the partition's floorplan check on its placement, the checks' bad inputs and the early sign-off of each
    * - ``signoff``
      - both levels from a clean checkout to GDS, ``signoff run`` on each (the partition's on ``PART_SIGNOFF_JOBS`` threads, 4 by default, beside the top's back end, and the top's after ``power-sources``), then every own check on the final databases with the sign-off runs' parasitics, and the checksums of every stage's output in ``stage_checksums.txt``; fails if a level's verdict is FAIL or ERROR or any own check fails
    * - ``power-sources``
@@ -406,7 +406,7 @@ Make targets
    * - ``stage-checksums``
      - the first 16 hex digits of the SHA-256 of each stage's output of both levels, in stage order, so that two runs can be compared stage by stage
    * - ``handoff``
-     - GDS, LEF, netlist, the sign-off run's SPEF per corner, Liberty per corner timed on that SPEF by ``handoff_views.tcl`` and SDC per mode of each level under ``build/handoff``, with a manifest; stops unless each database and GDS is the one its sign-off run read
+     - GDS, LEF, netlist, the sign-off run's SPEF per corner, Liberty per corner timed on that SPEF by ``handoff_views.tcl`` and SDC per mode of each level, written by ``flow/handoff_sdc.py`` with the clocks propagated, under ``build/handoff``, with a manifest; stops unless each database and GDS is the one its sign-off run read and a fresh OpenSTA session finds every clock of each delivered SDC propagated, where the flow's own functional SDC must leave them ideal
    * - ``images``
      - the layout pictures of the run records
    * - ``own-checks``, ``test-own-checks`` (``tests/checks.mk``)

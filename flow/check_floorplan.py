@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a level's placed database to its floorplan, pin, scan and layer targets."""
 
+import argparse
 import fnmatch
 import json
 import math
@@ -148,19 +149,28 @@ def chains(check, facts, count, through_partitions, synchronizers):
 ABOVE = 2.0
 
 
-def utilization(check, facts, taken, target, final):
+def utilization(check, facts, taken, target, final, ceiling=None):
     """Cell area over the core less the union of macros, halos and plain channels in it.
 
     Held to its band only on the final placement (the placement stage's database, after repair and
     legalization): before repair the cell area is not yet the outline's."""
     free_area = area(facts["core"]) - union_area(taken, facts["core"])
     value = 100.0 * facts["cell_area"] / free_area
-    if final:
-        check.expect(value >= target, f"utilization {value:.2f}% below its target of {target}%")
-        check.expect(value <= target + ABOVE,
-                     f"utilization {value:.2f}% over {target + ABOVE}%, more than {ABOVE} points above its target")
-    else:
-        check.notes.append(f"utilization {value:.2f}% not held to {target}% to {target + ABOVE}% before the final placement")
+    top = target + ABOVE
+    if not final:
+        check.notes.append(f"utilization {value:.2f}% not held to {target}% to {top}% before the final placement")
+        return value
+    check.expect(value >= target, f"utilization {value:.2f}% below its target of {target}%")
+    if ceiling is None:
+        check.notes.append(f"utilization {value:.3f}% held to its band of {target}% to {top}%")
+        check.expect(value <= top, f"utilization {value:.2f}% over {top}%, more than {ABOVE} points above its target")
+        return value
+
+    # A listed miss is held no worse than its figure, which the list gives to three decimals.
+    check.notes.append(f"utilization {value:.3f}% held to {target}% and the ceiling of {ceiling}%, "
+                       f"in place of its band's top of {top}%")
+    check.expect(ceiling > top, f"ceiling {ceiling}% is not above the band's top of {top}%")
+    check.expect(round(value, 3) <= ceiling, f"utilization {value:.3f}% over the ceiling of {ceiling}%")
     return value
 
 
@@ -218,7 +228,7 @@ def logic_channels(check, facts, halo):
     return figures
 
 
-def partition(check, facts, final):
+def partition(check, facts, final, ceiling):
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(on_grid(width, TRACK), f"partition width {width} not a multiple of {TRACK} um")
@@ -241,10 +251,10 @@ def partition(check, facts, final):
     check.expect(all(pin["layer"] == "TopMetal1" for pin in supply), "supply pins off TopMetal1")
     chains(check, facts, 4, 0, synchronizers=False)
     halos = [grow(bank["box"], 10.0) for bank in banks]
-    return {"utilization_pct": utilization(check, facts, halos, 52.0, final)}
+    return {"utilization_pct": utilization(check, facts, halos, 52.0, final, ceiling)}
 
 
-def top(check, facts, final):
+def top(check, facts, final, ceiling):
     die = facts["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(1.4 <= width / height <= 1.6, f"aspect {width / height:.2f}, near 1.5 expected")
@@ -320,24 +330,29 @@ def top(check, facts, final):
         check.expect(not near, f"{len(near)} rows in the halo row from y {halo_row[1]:.2f} to {halo_row[3]:.2f} um "
                      "beside the partitions")
     taken = [grow(b["box"], 10.0) for b in buffers] + [p["box"] for p in parts] + channels + halo_rows
-    figures["utilization_pct"] = utilization(check, facts, taken, 50.0, final)
+    figures["utilization_pct"] = utilization(check, facts, taken, 50.0, final, ceiling)
     return figures
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
-    final = "--final" in sys.argv[1:]
-    if len(arguments) != 2 or arguments[0] not in ("dmsc_part", "dmsc_top"):
-        sys.exit("usage: check_floorplan.py dmsc_part|dmsc_top FACTS_JSON [--final]")
-    level = arguments[0]
+    parser = argparse.ArgumentParser(prog="check_floorplan.py")
+    parser.add_argument("level", choices=["dmsc_part", "dmsc_top"])
+    parser.add_argument("facts")
+    parser.add_argument("--final", action="store_true", help="the placement stage's database: hold utilization to its band")
+    parser.add_argument("--ceiling", type=float, help="upper bound in percent in place of the band's top, with --final")
+    arguments = parser.parse_args()
+    if arguments.ceiling is not None and not arguments.final:
+        parser.error("--ceiling needs --final")
+    level, final = arguments.level, arguments.final
     try:
-        with open(arguments[1]) as handle:
+        with open(arguments.facts) as handle:
             facts = json.load(handle)
     except (OSError, ValueError) as error:
         sys.exit(f"check_floorplan.py: {error}")
     check = Check()
+    judge = partition if level == "dmsc_part" else top
     try:
-        figures = partition(check, facts, final) if level == "dmsc_part" else top(check, facts, final)
+        figures = judge(check, facts, final, arguments.ceiling)
     except (KeyError, IndexError, TypeError, ValueError) as error:
         sys.exit(f"check_floorplan.py: facts incomplete ({error!r})")
     for fault in check.faults:

@@ -11,7 +11,8 @@ from pathlib import Path
 
 CASES = Path("tests/cases/flow")
 
-# level, case file, checker, the text that its failure must show
+# level, case file (none: the database as it stands), checker, the text that its failure must show (none: it
+# must pass)
 FLOW_CASES = [
     ("dmsc_part", "unmatched_port.sdc", "check_flow", "constraint matches nothing"),
     ("dmsc_part", "unconstrained_outputs.sdc", "check_flow", "unconstrained endpoints"),
@@ -20,8 +21,8 @@ FLOW_CASES = [
     ("dmsc_part", "bank_flipped.tcl", "floorplan", "its pins must face the pin edge"),
     ("dmsc_part", "pin_north.tcl", "floorplan", "pin px_data[0] on the top edge"),
     ("dmsc_part", "pin_off_track.tcl", "floorplan", "pin bc_raw[3] off the"),
-    # Utilization is judged on final placements only. This case reads the global placement as one, where
-    # the good database also lies below the target; the written facts below show the band itself.
+    # Utilization is judged on the final placement, 3_place.odb, which must pass as it stands.
+    ("dmsc_part", None, "floorplan_final", None),
     ("dmsc_part", "cells_removed.tcl", "floorplan_final", "below its target of 52.0%"),
     ("dmsc_part", "cell_in_halo.tcl", "floorplan", "cells within 10.0 um of"),
     ("dmsc_part", "chain_cut.tcl", "floorplan", "complete scan chains"),
@@ -194,7 +195,8 @@ def add_halo_row(facts):
     facts["rows"].append([0.0, round(3.78 * 264, 2), 4080.48, round(3.78 * 265, 2)])
 
 
-# name, level, facts, edit, the text that the check's failure must show (none: it must pass)
+# name, level, facts, edit, the text that the check's failure must show (none: it must pass), further arguments
+LISTED_MISS = ["--ceiling", "54.004"]
 FACTS_CASES = [
     ("top_pairs", "dmsc_top", pairs_top, None, None),
     ("partition_banks", "dmsc_part", banks_partition, None, None),
@@ -214,6 +216,13 @@ FACTS_CASES = [
      "south logic channel 15.12 um deep gives 118 tracks to 124 nets"),
     ("top_centre_narrow", "dmsc_top", pairs_top, close_centre(50.0), "spine 30.0 um of placeable width"),
     ("top_die_off_rows", "dmsc_top", pairs_top, raise_die(1.89), "not a whole number of 3.78 um rows"),
+    # The partition's listed miss, 528,243 um2 of cells at 54.004%, and the ceiling that may hold it there
+    ("partition_listed_miss", "dmsc_part", banks_partition, set_cell_area(528243.0), "utilization 54.00% over 54.0%"),
+    ("partition_listed_miss_ceiling", "dmsc_part", banks_partition, set_cell_area(528243.0), None, LISTED_MISS),
+    ("partition_over_ceiling", "dmsc_part", banks_partition, set_cell_area(528247.0),
+     "utilization 54.005% over the ceiling of 54.004%", LISTED_MISS),
+    ("partition_ceiling_in_band", "dmsc_part", banks_partition, None, "ceiling 53.5% is not above the band's top of 54.0%",
+     ["--ceiling", "53.5"]),
 ]
 
 
@@ -229,42 +238,57 @@ def judge(name, result, text):
         + result.stdout[-2000:]
 
 
-def run_facts_case(out, name, level, build, edit, text):
+def run_facts_case(out, name, level, build, edit, text, arguments=()):
     facts = build()
     if edit:
         edit(facts)
     path = out / f"{name}.json"
     path.write_text(json.dumps(facts))
     # The facts stand for final placements, whose utilization is held to its band.
-    result = subprocess.run([sys.executable, "flow/check_floorplan.py", level, str(path), "--final"],
+    result = subprocess.run([sys.executable, "flow/check_floorplan.py", level, str(path), "--final", *arguments],
                             capture_output=True, text=True, check=False)
     return judge(name, result, text)
 
 
 def run_flow_case(build, threads, level, case, checker, text):
     out = build / "cases"
-    log = out / f"{case}.log"
+    final = checker == "floorplan_final"
+    database = build / ("3_place.odb" if final else "3_1_global_place.odb")
+    label = case or f"unedited {database.name}"
+    stem = case or f"unedited_{database.stem}"
+    log = out / f"{stem}.log"
     env = dict(os.environ, LEVEL=level, BUILD_DIR=str(build), SDC=f"constraints/{level}.func.sdc",
-               DATABASE=str(build / "3_1_global_place.odb"), FLOW_DIR="flow",
+               DATABASE=str(database), FLOW_DIR="flow",
                TECH_DIR=os.environ.get("TECH_DIR", "build/tech"), THREADS=str(threads))
-    if case.endswith(".sdc"):
+    env.pop("EDIT", None)
+    if case and case.endswith(".sdc"):
         env["SDC"] = str(CASES / case)
-    else:
+    elif case:
         env["EDIT"] = str(CASES / case)
     if checker == "check_flow":
         script = "check_flow.tcl"
         command = [sys.executable, "flow/check_flow.py", str(log)]
     else:
-        facts = out / f"{case}.json"
+        facts = out / f"{stem}.json"
         facts.unlink(missing_ok=True)
         env["FACTS"] = str(facts)
         script = "floorplan_facts.tcl"
-        command = [sys.executable, "flow/check_floorplan.py", level, str(facts)] + (["--final"] if checker == "floorplan_final" else [])
+        command = [sys.executable, "flow/check_floorplan.py", level, str(facts)]
+        if final:
+            command += ["--final"] + ceiling_arguments(level)
+    if not database.is_file():
+        return False, f"FAIL {level} {label}: missing {database}"
     with open(log, "w") as handle:
         subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), f"flow/common/{script}"],
                        env=env, stdout=handle, stderr=subprocess.STDOUT, check=False, timeout=1800)
     result = subprocess.run(command, capture_output=True, text=True, check=False)
-    return judge(f"{level} {case}", result, text)
+    return judge(f"{level} {label}", result, text)
+
+
+def ceiling_arguments(level):
+    """The make variable PART_UTILIZATION_CEILING, as check-floorplan applies it to the partition."""
+    ceiling = os.environ.get("PART_UTILIZATION_CEILING", "")
+    return ["--ceiling", ceiling] if level == "dmsc_part" and ceiling else []
 
 
 def main():
@@ -277,7 +301,7 @@ def main():
         results = [run_facts_case(out, *case) for case in FACTS_CASES]
     else:
         cases = [case for case in FLOW_CASES if case[0] == kind]
-        missing = [case for _, case, _, _ in cases if not (CASES / case).is_file()]
+        missing = [case for _, case, _, _ in cases if case and not (CASES / case).is_file()]
         if missing:
             sys.exit(f"test_flow_checks.py: missing cases {missing}")
 
