@@ -129,8 +129,10 @@ Utilization on the final placement
 
 Since release 1.2 the floorplan check takes a ``--final`` flag. With it, each level's utilization
 must lie at or above its target (52.0% in the partition, 50.0% at the top) and at most 2 points
-above it; without it, as in CI on the partition's global placement, where repair has not yet added
-its cells, the figure is printed and not judged. The partition's height must be a whole number of
+above it; without it, on a global placement, where repair has not yet added its cells, the figure
+is printed and not judged. CI first ran the check on the partition's global placement without the
+flag, so it no longer held utilization; it now runs it with ``--final`` on the partition's
+``3_place.odb``, which CI builds anyway for the early sign-off. The partition's height must be a whole number of
 rows, and at the top no row may lie in the halo row beside either row of partitions, which counts
 as halo in the free area. ``make signoff`` runs it on each level's ``3_place.odb`` as the own check
 ``check-floorplan-final``.
@@ -158,9 +160,10 @@ should on each of them:
 
 ``test-check-floorplan-final`` takes the partition's facts from its placed database and scales the
 cell area by 0.9 and 1.1, and the check fails below and above the band. The database case
-``cells_removed.tcl`` reads the partition's global placement with ``--final``; that database also
-lies below the target when whole, so the case shows only that the flag reaches the check from a
-database.
+``cells_removed.tcl`` first read the partition's global placement with ``--final``, which lies
+below the target when whole, so it showed nothing. It now reads ``3_place.odb``, which must pass
+unedited (53.27% on the partition trial of commit 64ec9d6), and fails at 47.94% once a tenth of the
+cell area is removed.
 
 ``chain_cut.tcl`` now follows ``scan_in[0]`` through the port buffer that the partition inserts at
 global placement before it cuts the chain.
