@@ -179,6 +179,7 @@ Clocks
      - 40 ns, unrelated to ``clk``
      - port buffer at the north end of the centre
 
+Either clock may run slower than rated, in any ratio to the other.
 In shift mode ``scan_en`` opens every clock gate, so the same trees clock the chains.
 
 The flow's own clock report reads every register clock pin of the final tree with extracted wires, at the late arrival with the 5% derate.
@@ -414,7 +415,7 @@ The RTL does not depend on the order of the releases, but every bench run releas
    * - ``rst_n``
      - The core runs on the defaults (2048 x 1088, gains 1.0, enable 1) until the replay of the last applied set has arrived. Software reads BUSY until it is 0 before the first frame, or that frame runs on the defaults and the applied set takes effect after it.
    * - ``reg_rst_n``
-     - A request may be held across the release. It starts at the earliest at the third rising edge of ``reg_clk`` and is acknowledged at the next. Reads of APPLY and STATUS in the first two cycles return BUSY 1 and STATUS 0, and with the core out of reset APPLY and STATUS writes started then wait until those two cycles have passed.
+     - A request may be held across the release. It starts at the earliest at the third rising edge of ``reg_clk`` and is acknowledged at the next. Reads of APPLY and STATUS in the first two cycles return BUSY 1 and STATUS 0, and with the core seen out of reset APPLY and STATUS writes started then wait until those two cycles have passed.
    * - ``reg_rst_n`` then ``rst_n``
      - The core keeps its defaults until the next APPLY.
 
@@ -486,6 +487,9 @@ Test
 ----
 
 Scan is full, and each chain is in one clock domain.
+``test_mode`` is high only for scan test.
+The function is not specified while it is high, and both resets are applied after scan test before the block is used.
+The design's assertions are off while ``test_mode`` or ``scan_en`` is high and until the next core reset.
 In shift mode ``test_mode`` and ``scan_en`` are high, the reset synchronizers are bypassed, every clock gate is open and the SRAM wrappers hold the memory enables low.
 The chains are stitched in location order after global placement, and none ends on a synchronizer's first stage.
 The top's chains run branch by branch of their clock tree, with a lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) at each change of branch.
@@ -586,9 +590,13 @@ Hand-off views
    * - constraints
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - functional, shift
-     - copies of ``constraints/``; they source ``/opt/signoff/sdc.tcl`` for the mean clock arrival
+     - ``flow/handoff_sdc.py`` from ``constraints/``, with the clocks propagated; they source ``/opt/signoff/sdc.tcl`` for the mean clock arrival
+
+The flow's own SDCs propagate the clocks only after its clock tree stage, so the delivered SDCs propagate them unconditionally, ahead of the port budgets, which then count from the routed tree's mean arrival (see *Port budgets*).
+``make handoff`` stops if a fresh OpenSTA session that reads a delivered SDC with the delivered netlist leaves any clock ideal.
 
 The views of release 1.2 were written by ``make handoff SIGNOFF_OUT=build/signoff_release`` at commit e49c9c2 in the clone of the clean-checkout run of 134a8ee, from ``dmsc_part_route_11`` and ``dmsc_top_route_13`` and their release runs, both SIGNOFF PASS, as the manifest names them.
+The SDCs of that hand-off are plain copies of ``constraints/`` and leave the clocks ideal outside the flow.
 
 The timing models in the build folder, which the top's flow and sign-off read for the partition, are characterized on the flow's nominal extraction, and the hand-off's models differ from them by sign-off's scaling of the capacitance.
 

@@ -135,7 +135,7 @@ Top ports
      - 32
      - reg_clk
      - north
-     - read data, valid with ``csr_ack``, zero otherwise
+     - read data in the ``csr_ack`` cycle of a read, zero in every other cycle
    * - ``test_mode``
      - in
      - 1
@@ -174,6 +174,7 @@ While no frame is in progress the active set takes the pending set on every cloc
 A source may present a sample at any time, including the first clock after a reset, and it is taken once ``s_axis_tready`` is high.
 
 Between frames a sample with ``s_axis_tuser`` low is taken and discarded, and the DROPPED status bit is set.
+Its ``s_axis_tlast`` is not checked, so only DROPPED is set.
 A sample with ``s_axis_tuser`` high inside a frame is held until the current frame has been completed with zero samples and padded, and then starts the next frame (SOF_EARLY).
 ``s_axis_tlast`` is checked against the count of W and only sets EOL_ERR when it differs.
 
@@ -181,7 +182,7 @@ A frame occupies the sequencer for (H + 10)(W + 64) advances, its line gaps and 
 "Inside a frame" means before the frame's last sample has been taken.
 The first sample of the next frame may be offered as soon as that last sample has been taken.
 It waits in the input FIFO, ``s_axis_tready`` falls once the FIFO holds 4 samples, and the sample starts the next frame when the padding has ended, with no status bit (runs ``workload``, which sends two frames back to back, and ``enable``, which offers a frame during the previous one's padding and reads STATUS as 0 afterwards).
-A sample with ``s_axis_tuser`` low offered after a frame's last sample waits in the FIFO in the same way and is discarded with DROPPED when the padding has ended.
+A sample with ``s_axis_tuser`` low offered after a frame's last sample waits in the FIFO in the same way and is discarded with DROPPED when the padding has ended, also while the pending enable is 0.
 The top bench run ``stray_padding`` offers one such sample, then three followed by the next frame's first sample, and reads STATUS as 0 until the sequencer is idle and as DROPPED afterwards, and ``stray_16x8`` checks the frames that follow such samples pixel by pixel.
 
 While ``s_axis_tready`` is low for a disabled engine, no sample is taken, so none is dropped.
@@ -216,6 +217,8 @@ Reads return ``csr_rdata`` in the ``csr_ack`` cycle.
 An ordinary access raises ``csr_ack`` right after the edge where it starts, so the master sees it at the next rising edge.
 A next access presented at the acknowledging edge starts at the edge after it, so the port serves at most one access every two cycles (every run).
 APPLY and STATUS writes may wait longer, until their transfer to the core is done (see below).
+At the rated clocks a transfer or clear handshake returns to idle 6 ``reg_clk`` cycles after it starts, or up to 10 where its synchronizers resolve late.
+From that edge BUSY reads 0, and a STATUS write, or an APPLY held behind the transfer, is served there and seen acknowledged at the next edge.
 ``csr_ack`` is low while ``reg_rst_n`` is asserted, and a request held across the release is served once the register domain is out of reset.
 
 Registers
@@ -283,15 +286,17 @@ APPLY acts on bit 0 and STATUS on bits 2..0 only (top bench run ``write_bits``, 
 
 Reading a register returns the register-side set, not the set the core is running on.
 BUSY is high from an apply until its handshake has returned to idle, and while a replay is waiting or in flight.
+It is also high while the core's acknowledge is seen high, which a core reset sets until the core has seen ``req`` low after the release.
 A write of 0 to APPLY does nothing and is acknowledged at once (run ``config_idle``).
 A write to STATUS with bits 2..0 all 0 does nothing and is acknowledged at once (top bench run ``write_bits``, with all three flags set).
 
+The core sets a flag on the clock where the sequencer takes, discards or holds back the sample that causes it.
 STATUS is read through a two-stage synchronizer on ``reg_clk``, so a read may see a flag that the core has set or cleared up to four ``reg_clk`` edges late.
 Top bench run ``status_delay`` reads STATUS back to back while the core sets flags and core resets clear them, and checks every read against the core's flags at the edge where ``csr_ack`` is seen.
 The check is a bound only, so a read that sees a change earlier also passes.
 
 In the first two ``reg_clk`` cycles after the register domain leaves reset, BUSY reads 1 and STATUS reads 0 whatever their state, because the synchronizers of the core's acknowledge and flags restart from their reset values.
-An APPLY or a STATUS write started in those cycles, while the core is out of reset, is held until they have passed.
+An APPLY or a STATUS write started in those cycles, while the register side sees the core out of reset, is held until they have passed.
 Top bench run ``reg_release`` covers both.
 A request held across the release gives the first cycle, and the run starts reads in the first, second and third cycles and APPLY and STATUS writes in the first and second.
 It checks that the APPLY is acknowledged no earlier than the edge after the third cycle starts, and that the core clears its flags only after that cycle has started.
@@ -306,6 +311,10 @@ It then withdraws STATUS writes two cycles after they start, before and after a 
 
 Where requests meet
 -------------------
+
+The register side takes the core reset from ``rst_n`` through a reset synchronizer of its own on ``reg_clk`` (``u_core_view``), which holds a reset of any length, followed by the two-stage synchronizer ``u_cfg_cdc.u_core_seen_sync``, which no reset clears.
+Every grant of an APPLY or STATUS write and every start of a transfer, clear or replay reads only this view.
+It falls on the second ``reg_clk`` edge after ``rst_n`` asserts and rises on the fourth after ``rst_n`` is released.
 
 The last column names the bench run that covers each case.
 
@@ -326,13 +335,13 @@ The last column names the bench run that covers each case.
      - ``csr_ack`` is held until the handshake is idle, then the new set is copied and sent
      - ``config_frame``
    * - APPLY while a replay waits or runs after a core reset
-     - held like any APPLY behind a transfer, or sent in place of the replay if it arrives first; the core ends on the newer set
+     - held like any APPLY behind a transfer, or sent in place of the replay if it is granted before or on the edge where the replay would start; the core ends on the newer set
      - none
-   * - APPLY while the core is in reset, or before the register side has seen the core's release (two ``reg_clk`` cycles)
+   * - APPLY while the register side sees the core in reset
      - acknowledged at once; the set is sent when the register side sees the core out of reset
-     - ``reset_core`` in reset; none in the two cycles after the release
+     - ``reset_core`` in reset; none after the release
    * - ``rst_n`` asserted while an APPLY waits behind a transfer
-     - acknowledged at once; the transfer in flight is dropped, and the waiting APPLY's set is copied and sent as the replay
+     - acknowledged once the register side sees the core in reset; the transfer in flight is dropped, and the waiting APPLY's set is copied and sent as the replay
      - none
    * - ``reg_rst_n`` asserted while an APPLY waits behind a transfer
      - the access ends without ``csr_ack`` and copies nothing; the transfer in flight is complete in the pending set or not captured
@@ -343,11 +352,11 @@ The last column names the bench run that covers each case.
    * - APPLY in the first two cycles of the register domain after a register reset
      - held until the core's acknowledge has been seen low
      - top bench ``reg_release``
-   * - STATUS write while the core is in reset, or before the register side has seen the core's release
+   * - STATUS write while the register side sees the core in reset
      - acknowledged at once and clears nothing; the core reset has cleared every flag, and a flag that the core sets in the clocks after its release stays set
      - ``reset_core`` in reset; none after the release
    * - ``rst_n`` asserted while a STATUS write waits for its handshake
-     - acknowledged at once; the core reset clears every flag
+     - acknowledged once the register side sees the core in reset; the core reset clears every flag
      - none
    * - ``reg_rst_n`` asserted while a STATUS write waits for its handshake
      - the access ends without ``csr_ack``; the flags are cleared if the request had reached the core's synchronizer, and kept otherwise
@@ -455,7 +464,7 @@ Partition ports
 
 The broadcast fields and the ``LATENCY`` from a word to its pixel on ``px_data`` are defined in the specification under *Broadcast rows*.
 ``px_data`` holds a defined pixel only ``LATENCY`` advances after a word of an output position, and may hold anything in other clocks.
-The partition does not read ``test_mode``, which keeps its test ports equal to the top's.
+The partition's logic does not use ``test_mode``, which keeps its test ports equal to the top's; its RTL reads it only to switch off its assertions.
 The bench sees the partitions only through the top's output beats.
 
 Bench runs

@@ -488,6 +488,10 @@ A set is the sixteen gains, lambda, the frame width and height and the enable.
 * A four-phase handshake (``req`` from the register side, ``ack`` from the core, each side starting only when it sees the other's signal low) moves the transfer register into the pending set on ``clk``.
   The register side's synchronizer of ``ack`` resets to 1, so after a register reset no transfer starts before the core's ``ack`` has been seen low.
   The core captures the transfer register only after it has synchronized ``req``, and the transfer register does not change until the handshake is over.
+  The core's ``ack`` and its synchronizer of ``req`` also reset to 1, so after a core reset the core first waits to see ``req`` low, and a request raised before the core reset is never captured.
+  ``req`` has no asynchronous reset, so no reset opens the transfer register's clock gate between clock edges.
+  It drops on the first ``reg_clk`` edge of a register reset, where the synchronizer of ``ack`` reads 1, and on the first edge that sees the core in reset.
+  The ``req`` of the STATUS handshake and its mark of a started clear drop in the same way.
 * The core copies the pending set into the active set in one clock whenever the sequencer has no frame in progress, including the clock of the advance that takes a frame's first sample.
   So a frame always runs on one complete set, old or new, and a frame start never waits for the register domain.
   A later apply that arrives before the pending set became active replaces it.
@@ -516,6 +520,7 @@ Resets
 
 Both resets assert asynchronously and release synchronously through ``dmsc_reset_sync`` in their own domain.
 ``rst_n`` resets the core on ``clk`` and ``reg_rst_n`` the register domain on ``reg_clk``.
+A pulse of one period of its own clock gives either reset its full effect, and the register side sees every such core reset.
 In ``test_mode`` the reset synchronizers are bypassed.
 
 .. list-table::
@@ -525,8 +530,8 @@ In ``test_mode`` the reset synchronizers are bypassed.
      - core on ``clk``
      - register domain on ``reg_clk``
    * - ``rst_n`` alone
-     - pipeline, FIFO and skid buffer emptied, ``s_axis_tready`` and ``m_axis_tvalid`` low, sequencer idle, pending and active sets at their defaults, status flags cleared, handshake ``ack`` low
-     - register set kept; the register side sees the core in reset through its own synchronizer of ``rst_n``, drops its ``req`` and ends any transfer; once it sees the core out of reset it sends the last applied set again if the valid flag is set
+     - pipeline, FIFO and skid buffer emptied, ``s_axis_tready`` and ``m_axis_tvalid`` low, sequencer idle, pending and active sets at their defaults, status flags cleared, the ``ack`` of both handshakes high
+     - register set kept; the register side sees the core in reset through its own synchronized view of ``rst_n``, drops its ``req`` and ends any transfer; once it sees the core out of reset it sends the last applied set again if the valid flag is set
    * - ``reg_rst_n`` alone
      - active and pending sets kept, pixels keep flowing; a transfer in flight is either complete in the pending set or not captured at all
      - register set at its defaults, valid flag cleared, ``req`` low, ``csr_ack`` low while in reset; the status flags live on the core side and are kept
