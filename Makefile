@@ -159,6 +159,7 @@ ci:
 	$(MAKE) test-flow-checks
 	$(MAKE) test-clock-report
 	$(MAKE) test-top
+	$(MAKE) test-reset-race
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/1_synth.v -j $(THREADS) --out $(BUILD)/ci/early_top
 

@@ -229,3 +229,12 @@ test-check-margin:
 test-check-flat-timing: flat-netlists
 	$(expect_failure) 'CHECK-FLAT-TIMING FAIL .*func_slow: setup slack' -- \
 		$(flat_check) --work $(VERIFY)/bad_flat --mode func=tests/cases/checks/flat_timing_uncertainty.sdc
+
+# RESET CROSSINGS OF THE REGISTER SIDE
+# The register side placed with its own clock tree and simulated with its delays while a core or
+# register reset asserts across a reg_clk edge, on the RTL in RESET_RACE_RTL.
+RESET_RACE_RTL ?= rtl
+
+.PHONY: test-reset-race
+test-reset-race: $(TECH)
+	TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) tests/reset_race/run.sh --rtl $(RESET_RACE_RTL) --build $(BUILD)/reset_race
