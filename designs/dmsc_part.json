@@ -59,7 +59,8 @@
       "+test=malformed",
       "+test=enable",
       "+test=powerup",
-      "+test=corners"
+      "+test=corners",
+      "+test=scan_entry"
     ]
   },
   "spec": "doc/plan.rst",

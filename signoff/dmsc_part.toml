@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "test_mode bypasses reset synchronizers, and the partition has none; the port keeps the partition's test interface equal to the top's"
+reason = "test_mode bypasses reset synchronizers, and the partition has none; its RTL reads the port only to switch off the assertions, which synthesis removes, and the port keeps the partition's test interface equal to the top's"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

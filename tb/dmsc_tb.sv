@@ -60,6 +60,9 @@ module dmsc_tb;
   logic [31:0] csr_wdata = '0;
   logic csr_ack;
   logic [31:0] csr_rdata;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
 
   dmsc_top dut (
@@ -83,9 +86,9 @@ module dmsc_tb;
     .csr_wdata,
     .csr_ack,
     .csr_rdata,
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(20'd0),
+    .test_mode,
+    .scan_en,
+    .scan_in,
     .scan_out
   );
 
@@ -146,6 +149,7 @@ module dmsc_tb;
   // The bench keeps its own generators so that a reseeded $urandom changes no stimulus.
   logic [31:0] input_random = 32'h1234_5678;
   logic [31:0] output_random = 32'h9ABC_DEF1;
+  logic [31:0] scan_random = 32'h2545_F491;
 
   function automatic logic [31:0] xorshift(logic [31:0] state);
     state ^= state << 13;
@@ -162,6 +166,11 @@ module dmsc_tb;
   function automatic logic [31:0] output_draw();
     output_random = xorshift(output_random);
     return output_random;
+  endfunction
+
+  function automatic logic [31:0] scan_draw();
+    scan_random = xorshift(scan_random);
+    return scan_random;
   endfunction
 
   // FAILURES
@@ -260,7 +269,7 @@ module dmsc_tb;
   end
 
   // OUTPUT READY
-  int ready_mode = 0;  // 0 always high, 1 random
+  int ready_mode = 0;  // 0 always high, 1 random, 2 held low
   int stall_percent = 0;
   int long_stall_permille = 0;
   int stall_left = 0;
@@ -270,6 +279,8 @@ module dmsc_tb;
     draw = output_draw();
     if (ready_mode == 0) begin
       m_axis_tready <= 1'b1;
+    end else if (ready_mode == 2) begin
+      m_axis_tready <= 1'b0;
     end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready <= 1'b0;
@@ -279,6 +290,13 @@ module dmsc_tb;
     end else begin
       m_axis_tready <= (draw >> 12) % 100 >= stall_percent;
     end
+  end
+
+  // SCAN INPUTS
+  always @(posedge clk) begin : scan_driver
+    logic [31:0] draw;
+    draw = scan_draw();
+    scan_in <= test_mode ? draw[19:0] : '0;
   end
 
   // EXPECTED FRAMES
@@ -335,6 +353,7 @@ module dmsc_tb;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
   bit monitor_on = 1'b0;
+  bit scan_mode = 1'b0;  // from test mode entry until both resets are asserted
   bit after_release = 1'b0;
   bit hold_pending = 1'b0;
   logic [257:0] held_beat;
@@ -431,7 +450,9 @@ module dmsc_tb;
       $error("%s: watchdog", test_name);
       $finish;
     end
-    if (!rst_n) begin
+    if (scan_mode) begin
+      hold_pending = 1'b0;
+    end else if (!rst_n) begin
       if (monitor_on && s_axis_tready) fail("s_axis_tready high in core reset");
       if (monitor_on && m_axis_tvalid) fail("m_axis_tvalid high in core reset");
       after_release = 1'b1;
@@ -457,7 +478,7 @@ module dmsc_tb;
   always @(posedge reg_clk) begin : csr_monitor
     reg_cycle++;
     if (reg_cycle == 3) reg_monitor_on = 1'b1;
-    if (reg_monitor_on) begin
+    if (reg_monitor_on && !scan_mode) begin
       if (!reg_rst_n && csr_ack) fail("csr_ack high in register reset");
       if (csr_ack && !csr_req) fail("csr_ack with no request");
       if (csr_ack && ack_previous) fail("csr_ack high for two cycles");
@@ -1256,6 +1277,82 @@ module dmsc_tb;
     wait_frames_done(30000, "corner frames");
   endtask
 
+  // In shift mode the ports carry no protocol, so the monitors and the output check pause from
+  // test mode entry until both resets are asserted.
+  task automatic run_scan_entry();
+    int running;
+    int fresh;
+    int slot;
+    int entry;
+    int shift;
+    int lead;
+    int taken;
+    int beats;
+    watchdog_cycles = 40000;
+    power_up();
+    for (int round = 0; round < outputs_count() / 2; round++) begin
+      running = 2 * round;
+      fresh = running + 1;
+      entry = extra_word(3 * round);
+      shift = extra_word(3 * round + 1);
+      lead = extra_word(3 * round + 2);
+
+      // Frame running at entry
+      apply_set(running);
+      slot = expect_frame(running, -1, 1'b1);
+      taken = taken_count;
+      push_input(running);
+      wait_taken(taken + 1, 200, "first sample before shift");
+      wait_clocks(entry);
+      ready_mode = 2;
+      abort_input();
+      #1;
+      test_mode = 1'b1;
+      scan_mode = 1'b1;
+      beats = exp_beats[slot];
+      if (lead > 0) begin
+        wait_clocks(lead);
+        #1;
+      end
+      scan_en = 1'b1;
+
+      // Shift, then capture for 3 clocks
+      wait_clocks(shift);
+      #1;
+      scan_en = 1'b0;
+      wait_clocks(3);
+      #1;
+      test_mode = 1'b0;
+
+      // Both resets
+      @(posedge clk);
+      #(clk_period * 0.37);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      #1;
+      if (s_axis_tready) fail("s_axis_tready high 1 ns after rst_n asserted");
+      flush_expected();
+      scan_mode = 1'b0;
+      ready_mode = 0;
+      repeat (8) @(posedge reg_clk);
+      reg_reset_release();
+      wait_clocks(6);
+      core_reset_release();
+      wait_clocks(20);
+      $display("INFO scan_entry: entry %0d clocks after the first sample, %0d beats out, %0d shift clocks",
+               entry, beats, shift);
+
+      // A fresh set and frame
+      expect_defaults($sformatf("after shift %0d", round));
+      reg_expect(REG_APPLY, 32'd0, $sformatf("BUSY after shift %0d", round));
+      reg_expect(REG_STATUS, 32'd0, $sformatf("STATUS after shift %0d", round));
+      apply_set(fresh);
+      slot = expect_frame(fresh);
+      push_input(fresh);
+      wait_frames_done(frame_clocks(slot) + 2000, $sformatf("frame after shift %0d", round));
+    end
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1285,6 +1382,7 @@ module dmsc_tb;
       "enable": run_enable();
       "powerup": run_powerup();
       "corners": run_corners();
+      "scan_entry": run_scan_entry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
