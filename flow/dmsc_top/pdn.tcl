@@ -34,6 +34,8 @@ set tech [ord::get_db_tech]
 set metal4 [$tech findLayer Metal4]
 set stack [lmap name {Via1_XX Via2_XX Via3_XX} {$tech findVia $name}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set units [$block getDbUnitsPerMicron]
+set rail_half_width [expr {round(0.22 * $units)}]
 
 set core [$block getCoreArea]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -67,18 +69,64 @@ set box [$highest getBBox]
 set flipped [expr {[$highest getOrient] eq "MX"}]
 lappend edge_rails [$box yMax] [expr {$flipped ? "VSS" : "VDD"}] [expr {[$box yMax] - 2 * $row_height}]
 
+# Each stubbed rail as its y, net, the y of the next rail of its net away from the cells' edge, and
+# the x span to stub
+set stubbed_rails {}
+foreach {edge_y net inner_y} $edge_rails {
+  lappend stubbed_rails [list $edge_y $net $inner_y [$core xMin] [$core xMax]]
+}
+
+# HALO EDGE RAILS
+# The channel rail nearest a line buffer's halo edge lies partly inside the 10 um halo of the
+# buffers' grid, so the grid generator puts no via stack on it over the buffers' width, and the
+# channel row beside the halo draws its current along Metal1 from the centre. On route 13 that row
+# dropped 1.981% on VDD at the north channel's east end. Such a rail gets the same Metal4 straps to
+# the next rail of its net, away from the buffer.
+set halo_rails {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} { continue }
+  set box [$inst getBBox]
+  set halo_width [expr {round(10.0 * $units)}]
+  foreach {halo_edge outward} [list [expr {[$box yMin] - $halo_width}] -1 [expr {[$box yMax] + $halo_width}] 1] {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set flipped [expr {[$row getOrient] eq "MX"}]
+      foreach {rail_y net} [list [$row_box yMin] [expr {$flipped ? "VDD" : "VSS"}] [$row_box yMax] [expr {$flipped ? "VSS" : "VDD"}]] {
+        if {abs($rail_y - $halo_edge) >= $rail_half_width} continue
+        set key [list $rail_y $net [expr {$rail_y + $outward * 2 * $row_height}]]
+        dict lappend halo_rails $key [list [expr {[$box xMin] - $halo_width}] [expr {[$box xMax] + $halo_width}]]
+      }
+    }
+  }
+}
+dict for {key spans} $halo_rails {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lappend stubbed_rails [list {*}$key {*}$span]
+  }
+}
+
 set track_grid [$block findTrackGrid $metal4]
 set track_origin [lindex [$track_grid getGridX] 0]
 set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
-set units [$block getDbUnitsPerMicron]
 set strap_pitch [expr {round([dict get $core_straps pitch] * $units)}]
 set gap_centre [expr {round(([dict get $core_straps offset] + ([dict get $core_straps width] + [dict get $core_straps spacing]) / 2.0) * $units)}]
 set stub_half_width [expr {round(0.15 * $units)}]
 set stub_end [expr {round(0.15 * $units)}]
-foreach {edge_y net inner_y} $edge_rails {
+foreach rail $stubbed_rails {
+  lassign $rail edge_y net inner_y x_low x_high
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set count 0
   for {set x [expr {[$core xMin] + $gap_centre}]} {$x < [$core xMax]} {incr x $strap_pitch} {
+    if {$x < $x_low || $x > $x_high} continue
     set x_track [expr {$track_origin + round(double($x - $track_origin) / $track_pitch) * $track_pitch}]
     odb::dbSBox_create $swire $metal4 [expr {$x_track - $stub_half_width}] [expr {min($edge_y, $inner_y) - $stub_end}] \
       [expr {$x_track + $stub_half_width}] [expr {max($edge_y, $inner_y) + $stub_end}] STRIPE
@@ -88,7 +136,7 @@ foreach {edge_y net inner_y} $edge_rails {
     }
     incr count
   }
-  puts "edge rail $net at [expr {$edge_y / double($units)}] um: $count Metal4 straps to the rail at [expr {$inner_y / double($units)}] um"
+  puts "rail $net at [expr {$edge_y / double($units)}] um from x [expr {$x_low / double($units)}] to [expr {$x_high / double($units)}] um: $count Metal4 straps to the rail at [expr {$inner_y / double($units)}] um"
 }
 
 # After the grid is built: each edge rail must run the full width of its row, as a Metal1 rail that
