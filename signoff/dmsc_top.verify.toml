@@ -14,7 +14,7 @@ reason = "csr_addr is a byte address of word registers, and the interface notes 
 # Clock-domain crossings between reg_clk and clk, all in u_cfg_cdc, and the raw resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.transfer_req_reg", "u_cfg_cdc.transfer_ack_reg", "u_cfg_cdc.clear_req_reg", "u_cfg_cdc.clear_ack_reg", "u_cfg_cdc.status[*]_reg"]
+from = ["u_cfg_cdc.transfer_req_reg", "u_cfg_cdc.transfer_ack", "u_cfg_cdc.clear_req_reg", "u_cfg_cdc.clear_ack", "u_cfg_cdc.status[*]_reg"]
 reason = "the transfer and clear handshakes' request and acknowledge flags and the three sticky status flags, each bit through a two-stage dmsc_sync; the status bits are independent event flags, so no bit needs another's value"
 
 [[crossing]]
