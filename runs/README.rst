@@ -837,6 +837,38 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 0 (routing, DRC, LVS and antennas clean)
      - 574,499
+   * - ``dmsc_part_route_12`` (clean checkout, 8 threads, d921c38)
+     - ECO
+     - +0.454
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 574,114
+   * - ``dmsc_part_route_12``, sign-off ``signoff_part_15`` (release bars)
+     - sign-off
+     - +0.456
+     - 0
+     - +0.047
+     - not run
+     - 0 (routing, DRC, LVS and antennas clean)
+     - 574,114
+   * - ``dmsc_top_route_14`` (clean checkout, 8 threads, d921c38)
+     - mend
+     - +2.018
+     - 0
+     - +0.027
+     - 0
+     - 0, 0 antenna nets
+     - 573,076
+   * - ``dmsc_top_route_14``, sign-off ``signoff_top_14`` (release bars)
+     - sign-off
+     - +1.479
+     - 0
+     - +0.048
+     - not run
+     - 0 (routing, DRC, LVS and antennas clean)
+     - 573,076
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -965,3 +997,9 @@ beside this file give the causes and fixes. The pictures ``dmsc_part_place.png``
 ``dmsc_part_route.png`` (partition route 11 placed and after the mend stage) and
 ``dmsc_top_place.png`` and ``dmsc_top_route.png`` (top route 13 placed and after the mend stage)
 are drawn by ``flow/layout_image.py`` from the release 1.2 run's databases.
+
+The release 1.3 run (record ``release_1_3.rst``) built partition route 12 and top route 14 from a
+clean checkout of commit d921c38, with the register side's synchronized core reset view, repair to
+the partition's own slew without margin and straps on the channel rails at the line buffers' halo
+edges. A first attempt at 64ec9d6 built the same partition up to its detailed route and was stopped
+in the top's detailed route once the grid probe had found the two rails without via stacks.
