@@ -5,11 +5,11 @@ Honiton-DMSC integration
 It holds four copies of the hardened partition ``dmsc_part``, eight line-buffer macros and the top's own logic, and runs on two clocks, ``clk`` and ``reg_clk``, which in test also shift the scan chains.
 The ports and registers are described in *Honiton-DMSC interface*, and the function in *Honiton-DMSC specification*.
 
-Release 1.2 was built by ``make signoff`` from a clean checkout of commit 134a8ee: the partition ``dmsc_part_route_11`` with its sign-off ``signoff_part_14``, and the top ``dmsc_top_route_13`` with its sign-off ``signoff_top_13``.
-Both levels are signed off: on release commit e49c9c2, which adds the sign-off figures recorded from these databases, ``signoff run --release`` ends in SIGNOFF PASS on both.
-The runs inside ``make signoff`` had failed only on the figures recorded for release 1.1, which moved with the new outlines (record ``release_1_2.rst``).
-At release 1.1 (commit 40f441b) the partition was signed off (``signoff_part_11`` on ``dmsc_part_route_7``) and the top was open on the die area goal alone (``signoff_top_11`` on ``dmsc_top_route_11``).
-The outline, pins, macros, wire use, clocks, port budgets, supply straps, static drop, power and scan chains below are measured on the release 1.2 runs, and the other figures name the earlier runs that made them.
+Release 1.3 was built by ``make signoff THREADS=8`` from a clean checkout of commit d921c38: the partition ``dmsc_part_route_12`` with its sign-off ``signoff_part_15``, and the top ``dmsc_top_route_14`` with its sign-off ``signoff_top_14``.
+Both levels are signed off: on release commit c3865de, which adds the sign-off figures recorded from these databases, ``signoff run --release`` ends in SIGNOFF PASS on both (30 checks passed on the partition, 31 on the top).
+The runs inside ``make signoff`` had failed only on the figures recorded for release 1.2 and, on the top, on the crossing entry of the core's two acknowledge flags, which synthesis now names differently (record ``release_1_3.rst``).
+At release 1.2 (commit 134a8ee, release commit e49c9c2) both levels were signed off (``signoff_part_14`` on ``dmsc_part_route_11``, ``signoff_top_13`` on ``dmsc_top_route_13``).
+The outline, pins, macros, wire use, clocks, port budgets, supply straps, static drop, power, scan chains and flow results below are measured on the release 1.3 runs, and the other figures name the earlier runs that made them.
 Every figure below names the run that made it.
 
 Outline
@@ -22,7 +22,7 @@ A plain channel between the two partitions of each row carries supply straps and
 Both outlines are whole numbers of 3.78 um rows.
 The band's row next to each row of partitions is left empty, with no cells and no rail, because a rail on the partition's edge would lie over its Metal2 pins and inside its Metal1 obstruction.
 
-.. list-table:: Outline of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
+.. list-table:: Outline of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
    :header-rows: 1
 
    * - item
@@ -48,12 +48,12 @@ The band's row next to each row of partitions is left empty, with no cells and n
    * - centre free of macros
      - x 1598.96 to 2481.52 um (882.56 um between the halos)
    * - utilization
-     - 50.4% of the free area on the final placement (cell area over the core less the partitions, the plain channels, the halo rows and the line buffers with their halos; own floorplan check, which passes)
+     - 50.5% of the free area on the final placement (cell area over the core less the partitions, the plain channels, the halo rows and the line buffers with their halos; own floorplan check, which passes)
 
 Pins
 ~~~~
 
-.. list-table:: Pins of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
+.. list-table:: Pins of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
    :header-rows: 1
 
    * - ports
@@ -100,9 +100,9 @@ Partitions and line buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition has its pin edge on the band and its signal pins at the end nearest the die's vertical centre line.
-In ``dmsc_part_route_11`` the 201 signal pins are on Metal2, 4 tracks (1.92 um) apart, and spread over the whole pin window at the south edge of the R0 copy (x 1616.54 to 2000.54 um, lower pin edges).
+In ``dmsc_part_route_12`` the 201 signal pins are on Metal2, 4 tracks (1.92 um) apart, and spread over the whole pin window at the south edge of the R0 copy (x 1616.54 to 2000.54 um, lower pin edges).
 
-.. list-table:: Macros of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
+.. list-table:: Macros of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
    :header-rows: 1
 
    * - instance
@@ -152,13 +152,13 @@ Keep-outs and routing layers
    * - ``dmsc_top``
      - Metal2 to TopMetal1
      - Metal3 to TopMetal1
-     - Metal1 rails, Metal5 over the line buffers, TopMetal1 over the band and the plain channels, TopMetal2 straps (its supply pins)
+     - Metal1 rails, short Metal4 straps at the band's and the halos' edges, Metal5 over the line buffers, TopMetal1 over the band and the plain channels, TopMetal2 straps (its supply pins)
 
 The block leaves no signal layer free above it.
-In ``dmsc_top_route_13`` (clean-checkout run of 134a8ee) the top's signal wire, clock nets included, is 0.57 m on Metal2, 1.11 m on Metal3, 0.34 m on Metal4, 0.77 m on Metal5 and 0.04 m on TopMetal1, counted from the NETS section of its final DEF, and none on Metal1 or TopMetal2.
+In ``dmsc_top_route_14`` (clean-checkout run of d921c38) the top's signal wire, clock nets included, is 0.59 m on Metal2, 1.12 m on Metal3, 0.34 m on Metal4, 0.76 m on Metal5 and 0.03 m on TopMetal1, counted from the NETS section of its final DEF, and none on Metal1 or TopMetal2.
 TopMetal2 carries only the supply straps, 10 um wide with gaps of 15 um between neighbours.
 The partition's abstract obstructs Metal1 to TopMetal1 over its core.
-The top's abstract in the hand-off of release 1.1 obstructs every layer from Metal1 to TopMetal2 over the whole block, so it leaves the TopMetal2 gaps closed to the chip's router.
+The top's abstract in the hand-off of release 1.3 obstructs every layer from Metal1 to TopMetal2 over the whole block, so it leaves the TopMetal2 gaps closed to the chip's router.
 
 Clocks
 ------
@@ -184,9 +184,9 @@ In shift mode ``scan_en`` opens every clock gate, so the same trees clock the ch
 
 The flow's own clock report reads every register clock pin of the final tree with extracted wires, at the late arrival with the 5% derate.
 It counts the registers on paths from or to the top's ports as port registers and holds each within 0.5 ns of its own clock's mean.
-On ``dmsc_top_route_13`` it passes and writes ``6_final.clock.txt``.
+On ``dmsc_top_route_14`` it passes and writes ``6_final.clock.txt``.
 
-.. list-table:: Own clock report of ``dmsc_top_route_13`` (final tree, clean-checkout run of 134a8ee)
+.. list-table:: Own clock report of ``dmsc_top_route_14`` (final tree, clean-checkout run of d921c38)
    :header-rows: 1
 
    * - clock
@@ -200,60 +200,60 @@ On ``dmsc_top_route_13`` it passes and writes ``6_final.clock.txt``.
    * - ``clk``
      - slow
      - 4,527
-     - 3.689
-     - 0.575
+     - 3.307
+     - 0.692
      - 90
-     - 0.187
-     - 107
+     - 0.112
+     - 129
    * - ``clk``
      - typical
      - 4,527
-     - 2.413
-     - 0.403
+     - 2.157
+     - 0.461
      - 90
-     - 0.107
-     - 86
+     - 0.103
+     - 109
    * - ``clk``
      - fast
      - 4,527
-     - 1.702
-     - 0.285
+     - 1.510
+     - 0.334
      - 90
-     - 0.080
-     - 76
+     - 0.081
+     - 99
    * - ``reg_clk``
      - slow
-     - 693
-     - 1.883
-     - 0.309
-     - 353
-     - 0.183
-     - 73
+     - 697
+     - 1.685
+     - 0.253
+     - 354
+     - 0.132
+     - 65
    * - ``reg_clk``
      - typical
-     - 693
-     - 1.229
-     - 0.200
-     - 353
-     - 0.120
-     - 50
+     - 697
+     - 1.091
+     - 0.158
+     - 354
+     - 0.082
+     - 45
    * - ``reg_clk``
      - fast
-     - 693
-     - 0.853
-     - 0.144
-     - 353
-     - 0.086
-     - 36
+     - 697
+     - 0.747
+     - 0.112
+     - 354
+     - 0.057
+     - 33
 
-The worst slew at typical, 86 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
-The partitions' clock pins arrive at 1.358 to 1.361 ns at the slow corner, and with the partition's own insertion of 2.399 ns they capture at 3.757 to 3.760 ns, against the ``clk`` register mean of 3.689 ns.
-The partition's own report on ``dmsc_part_route_11`` passes with a mean of 2.399, 1.579 and 1.115 ns at the slow, typical and fast corners, a spread of 0.520 ns and its 227 port registers within 0.194 ns of the mean at the slow corner (worst slew 105 ps at typical).
+The worst slew at typical, 109 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
+The partitions' clock pins arrive at 1.109 to 1.118 ns at the slow corner, and with the partition's own insertion of 2.284 ns they capture at 3.393 to 3.402 ns, against the ``clk`` register mean of 3.307 ns.
+The partition's own report on ``dmsc_part_route_12`` passes with a mean of 2.284, 1.504 and 1.061 ns at the slow, typical and fast corners, a spread of 0.443 ns and its 227 port registers within 0.153 ns of the mean at the slow corner (worst slew 91 ps at typical).
 
 Sign-off takes each register's arrival midway between early and late and counts the port registers in its own way.
 Its mean arrival is the reference of every port budget.
 
-.. list-table:: Clocks at ``signoff_top_13`` (both modes, clean-checkout run of 134a8ee)
+.. list-table:: Clocks at ``signoff_top_14`` (both modes, clean-checkout run of d921c38)
    :header-rows: 1
 
    * - clock
@@ -264,42 +264,42 @@ Its mean arrival is the reference of every port budget.
      - limit (ns), functional and shift
    * - ``clk``
      - slow
-     - 3.560
+     - 3.177
      - 862
-     - 0.163
+     - 0.135
      - 0.5, 1.2
    * - ``clk``
      - typical
-     - 2.271
+     - 2.027
      - 862
-     - 0.103
+     - 0.096
      - 0.5, 1.2
    * - ``clk``
      - fast
-     - 1.559
+     - 1.386
      - 862
-     - 0.084
+     - 0.058
      - 0.5, 1.2
    * - ``reg_clk``
      - slow
-     - 1.837
-     - 349
-     - 0.180
+     - 1.628
+     - 350
+     - 0.127
      - 1.2, 1.2
    * - ``reg_clk``
      - typical
-     - 1.154
-     - 349
-     - 0.115
+     - 1.023
+     - 350
+     - 0.080
      - 1.2, 1.2
    * - ``reg_clk``
      - fast
-     - 0.770
-     - 349
-     - 0.080
+     - 0.679
+     - 350
+     - 0.055
      - 1.2, 1.2
 
-The clock slew check of ``signoff_top_13`` passes, worst 85.68 ps at typical on ``u_linebuf/odd_word[69]_reg/CLK``, 0 of 5,220 pins over.
+The clock slew check of ``signoff_top_14`` passes, worst 108.81 ps at typical on ``u_linebuf/even_word[71]_reg/CLK``, 0 of 5,224 pins over.
 
 Port budgets
 ------------
@@ -312,7 +312,7 @@ The minimum delays are 0 ns, so a neighbour's data must not change before the bl
 The budgets of the pixel and register ports are the specification's.
 The scan ports' functional budget of 4.0 ns is the project's own entry, since the specification leaves them to the design.
 
-.. list-table:: Port budgets and slack at ``signoff_top_13`` (clean-checkout run of 134a8ee)
+.. list-table:: Port budgets and slack at ``signoff_top_14`` (clean-checkout run of d921c38)
    :header-rows: 1
 
    * - ports
@@ -325,55 +325,57 @@ The scan ports' functional budget of 4.0 ns is the project's own entry, since th
      - ``clk``
      - 4.6
      - 5.7
-     - +2.524
-     - +0.183
+     - +2.789
+     - +0.221
    * - ``s_axis_tready``
      - ``clk``
      - 4.6
      - 5.7
-     - +4.911
-     - +0.467
+     - +5.119
+     - +0.429
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
      - ``clk``
      - 5.7
      - 5.7
-     - +1.529
-     - +0.289
+     - +1.479
+     - +0.300
    * - ``m_axis_tready``
      - ``clk``
      - 5.7
      - 5.7
-     - +3.070
-     - +0.320
+     - +3.173
+     - +0.285
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - ``reg_clk``
      - 18.0
      - 18.0
-     - +15.603
-     - +0.100
+     - +15.971
+     - +0.121
    * - ``csr_ack``, ``csr_rdata``
      - ``reg_clk``
      - 18.0
      - 18.0
-     - +19.515
-     - +0.253
+     - +19.458
+     - +0.313
    * - ``scan_in`` (chain 19 on ``reg_clk``, the others on ``clk``)
      - ``clk``, ``reg_clk``
      - 4.0
      - 10.0
-     - +4.793
-     - +0.123
+     - +4.903
+     - +0.122
    * - ``scan_out`` (likewise)
      - ``clk``, ``reg_clk``
      - 4.0
      - 10.0
-     - +4.518
-     - +0.409
+     - +4.695
+     - +0.491
 
 The slacks are the worst of the paths that sign-off lists from or to each group, one path for each endpoint.
-No path in either mode misses, since sign-off's worst is +1.529 ns for setup and +0.061 ns for hold.
-In shift mode the scan ports read +26.705 ns (``scan_in``) and +26.430 ns (``scan_out``) of setup at the slow corner.
-The port slacks are timed with the partitions' Liberty views; the flat check across the hierarchy is not given here for release 1.2.
+No path in either mode misses, since sign-off's worst is +1.479 ns for setup and +0.048 ns for hold.
+In shift mode the scan ports read +26.815 ns (``scan_in``) and +26.607 ns (``scan_out``) of setup at the slow corner.
+The port slacks are timed with the partitions' Liberty views.
+The own flat check times the top with the partition's routed netlist in all four instances and the extracted slow and fast parasitics of both levels.
+In the clean-checkout run of d921c38 it passes on ``dmsc_top_route_14`` and ``dmsc_part_route_12``, with worst setup +0.917 ns in the functional and +15.754 ns in the shift mode at the slow corner, and worst hold +0.026 ns in both modes at the fast corner.
 
 ``test_mode`` and ``scan_en`` are constant in each mode.
 In the functional mode ``rst_n`` and ``reg_rst_n`` reach only their synchronizers and are bounded to one ``clk`` period with no hold check.
@@ -383,8 +385,8 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and are released through a two-stage synchronizer in their own clock.
-The register side also synchronizes ``rst_n`` to ``reg_clk``, so that it can see the core in reset.
-In ``test_mode`` the synchronizers are bypassed.
+The register side also takes ``rst_n`` through a reset synchronizer and a two-stage synchronizer of its own in ``reg_clk``, so it sees the core in reset from the second ``reg_clk`` edge after ``rst_n`` asserts until the fourth after its release.
+In ``test_mode`` the reset synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +428,10 @@ Power
 
 The block has one supply pair, ``VDD`` at 1.2 V nominal and ``VSS``.
 Its supply pins are the ends of 55 ``VDD`` and 56 ``VSS`` straps on TopMetal2, each 10 um wide and running the whole width of the die.
-The ``VSS`` straps are centred at y = 20 + 50k um (k = 0 to 55) and the ``VDD`` straps at y = 45 + 50k um (k = 0 to 54) in ``dmsc_top_route_13`` (clean-checkout run of 134a8ee), so the highest strap, a ``VSS`` strap, ends 3.30 um below the die's north edge.
+The ``VSS`` straps are centred at y = 20 + 50k um (k = 0 to 55) and the ``VDD`` straps at y = 45 + 50k um (k = 0 to 54) in ``dmsc_top_route_14`` (clean-checkout run of d921c38), so the highest strap, a ``VSS`` strap, ends 3.30 um below the die's north edge.
 
 Below them the top's grid has Metal1 rails on every row but the two halo rows, vertical TopMetal1 straps (5 um wide, a ``VDD`` and a ``VSS`` strap every 50 um) over the band and the plain channels, and Metal5 straps over the line buffers' Metal4 supply pins.
+Short Metal4 straps, one every 50 um between the TopMetal1 straps, join the band's two outermost rails over the whole width, and the channel rails at the edges of the line buffers' halos over each pair of buffers, to the next rail of their net.
 The top's TopMetal2 straps cross each partition's TopMetal1 straps, which are the partition's supply pins.
 
 The chip's grid must join both ends of every TopMetal2 strap, at x 5.00 um on the west edge and x 4075.48 um on the east edge.
@@ -448,16 +451,14 @@ The chip's own drop up to the strap ends comes on top of that.
      - run, commit
    * - ``dmsc_part``
      - 1%
-     - 0.023% (0.271 mV)
-     - 0.042% (0.499 mV)
-     - ``signoff_part_14`` on ``dmsc_part_route_11``, 134a8ee
+     - 0.025% (0.305 mV)
+     - 0.035% (0.423 mV)
+     - ``signoff_part_15`` on ``dmsc_part_route_12``, d921c38
    * - ``dmsc_top``
      - 2%
-     - 1.981% (23.8 mV, at ``u_linebuf/g_guide[5].u_sram/hold10827``, 4016.8, 1742.9 um)
-     - 0.140% (1.67 mV, at ``clkbuf_leaf_174_pipe_clk_regs``, 2107.9, 1133.6 um)
-     - ``signoff_top_13`` on ``dmsc_top_route_13``, 134a8ee
-
-The top's ``VDD`` drop in ``signoff_top_13``, 1.981%, is within 0.02 points of its 2% limit.
+     - 0.196% (2.35 mV, at ``delaybuf_42_clk``, 2683.0, 1039.0 um)
+     - 0.139% (1.67 mV, at ``eco_clock_2011493``, 2059.0, 1391.4 um)
+     - ``signoff_top_14`` on ``dmsc_top_route_14``, d921c38
 
 .. list-table:: Power
    :header-rows: 1
@@ -467,20 +468,19 @@ The top's ``VDD`` drop in ``signoff_top_13``, 1.981%, is within 0.02 points of i
      - corner and activity
      - run, commit
    * - whole block, full load
-     - 192.7 mW, of which 164.4 mW in macros (the line buffers, and the four partitions at 39.08 mW each from their own run) and 28.3 mW in the top's cells (12.4 mW clock, 9.5 mW sequential, 6.4 mW combinational)
+     - 191.7 mW, of which 163.2 mW in macros (the line buffers, and the four partitions at 38.78 mW each from their own run) and 28.5 mW in the top's cells (12.5 mW clock, 9.5 mW sequential, 6.4 mW combinational)
      - typical (1.2 V, 25 C), functional mode, bench run ``workload`` at 87.5 MHz with a sample on every clock, no glitch power
-     - ``signoff_top_13`` on ``dmsc_top_route_13``, 134a8ee
+     - ``signoff_top_14`` on ``dmsc_top_route_14``, d921c38
    * - one partition, full load
-     - 39.08 mW
+     - 38.78 mW
      - the same
-     - ``signoff_part_14`` on ``dmsc_part_route_11``, 134a8ee
-   * - standard cells of the whole block, idle against full load (estimate)
-     - 2.07 mW against 95.11 mW (2.18%, target 15%)
-     - typical, placement parasitics, the ``workload`` run's windows of 2,000 clocks without pixels and of its second frame
-     - own check at 450e26e on the placed databases of ``dmsc_part_route_6`` and ``dmsc_top_route_3``
+     - ``signoff_part_15`` on ``dmsc_part_route_12``, d921c38
+   * - standard cells of the whole block, idle against full load
+     - 5.81 mW against 167.13 mW (3.47%, target 15%)
+     - typical, the extracted parasitics of ``signoff_part_15`` and ``signoff_top_14``, the ``workload`` run's windows of 2,000 clocks without pixels and of its second frame
+     - own check in the clean-checkout run of d921c38 on ``dmsc_part_route_12`` and ``dmsc_top_route_14``
 
 The partitions' share of the full-load figure is their own run's figure and is not annotated from the top's activity.
-The own check in the clean-checkout run of release 1.2 (commit 134a8ee) on the routed databases (``dmsc_part_route_11`` and ``dmsc_top_route_13``), with the extracted typical parasitics of ``signoff_part_14`` and ``signoff_top_13`` and the ``workload`` run's activity, reads 5.86 mW idle against 168.61 mW at full load for the standard cells, 3.48% (3.47% at release 1.1); the row above is the last figure on placed databases. ``signoff_top_13`` reads 192.66 mW for the whole block at full load.
 Idle power with the macros has not been measured.
 
 Test
@@ -494,7 +494,7 @@ In shift mode ``test_mode`` and ``scan_en`` are high, the reset synchronizers ar
 The chains are stitched in location order after global placement, and none ends on a synchronizer's first stage.
 The top's chains run branch by branch of their clock tree, with a lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) at each change of branch.
 
-.. list-table:: Scan chains of ``dmsc_top_route_13`` (clean-checkout run of 134a8ee)
+.. list-table:: Scan chains of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
    :header-rows: 1
 
    * - chains
@@ -515,22 +515,22 @@ The top's chains run branch by branch of their clock tree, with a lockup latch (
    * - 19
      - the top's ``reg_clk`` flops
      - ``reg_clk``
-     - 673
+     - 677
      - 20
 
-The lengths were counted by tracing the final netlists of ``dmsc_top_route_13`` and ``dmsc_part_route_11`` from each ``scan_in`` to its ``scan_out``.
+The lengths were counted by tracing the final netlists of ``dmsc_top_route_14`` and ``dmsc_part_route_12`` from each ``scan_in`` to its ``scan_out``.
 Every scan flop of both levels lies on one of the chains.
-The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains with these lengths on the routed netlists of ``dmsc_top_route_13`` and ``dmsc_part_route_11`` in the clean-checkout run of 134a8ee, as it did on ``dmsc_top_route_11`` and ``dmsc_part_route_7`` at release 1.1.
+The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains with these lengths on the routed netlists of ``dmsc_top_route_14`` and ``dmsc_part_route_12`` in the clean-checkout run of d921c38, and the partition's four chains on its own.
 
 The tester runs both clocks at 40 ns, applies ``scan_in`` and strobes ``scan_out`` 10 ns from the edge.
-In ``signoff_top_13`` the shift mode meets setup (worst +15.603 ns at the slow corner, on a register-port path) and hold (worst +0.068 ns at the fast corner), and its scan ports meet both (hold +0.123 ns on ``scan_in`` and +0.409 ns on ``scan_out`` at the fast corner).
+In ``signoff_top_14`` the shift mode meets setup (worst +15.971 ns at the slow corner, on a register-port path) and hold (worst +0.048 ns at the fast corner), and its scan ports meet both (hold +0.122 ns on ``scan_in`` and +0.491 ns on ``scan_out`` at the fast corner).
 Only the functional and shift modes are constrained, so capture with ``test_mode`` high and ``scan_en`` low has no timing of its own.
 
 Flow results
 ------------
 
 Two own checks judge the flow rather than the block.
-Both run on the partition, at the slow corner and with the functional constraints, against the slow extraction of its sign-off.
+Both run at the slow corner with the functional constraints, against the slow extraction of their level's sign-off: correlation on the partition, stage margin on both levels.
 
 * Correlation ranks the 200 worst functional setup paths on the routed partition with sign-off's extracted parasitics, finds the same start and end points again on the flow's placement estimate (the per-layer R and C of the technology set-up), and compares each path's delay from the launching clock pin or input port to the endpoint. A path whose delays differ by more than 5% of the extracted one fails. In the functional mode the check switches off the scan-data checks and sets the paths to ``scan_out`` aside.
 * Stage margin takes every endpoint that met the clock tree stage's setup margin of 0.1 ns on the placement estimate, and fails if any of them misses setup on the extracted wires, or if more than 1% of them are missing from that report.
@@ -544,14 +544,14 @@ Both run on the partition, at the slow corner and with the functional constraint
      - run, commit
    * - correlation, 200 worst setup paths
      - every path within 5%
-     - 3 of 200 over 5%, largest 9.44% (1.171 ns estimated against 1.070 ns extracted at ``g_slot[0].u_slot_gate/u_cell/GATE``), mean 0.58%
-     - own check in the clean-checkout run of 134a8ee on ``dmsc_part_route_11``, against ``signoff_part_14``
+     - 4 of 200 over 5%, largest 6.25% (1.735 ns estimated against 1.633 ns extracted at ``g_slot[2].u_slot_gate/u_cell/GATE``), mean 0.64%
+     - own check in the clean-checkout run of d921c38 on ``dmsc_part_route_12``, against ``signoff_part_15``
    * - stage margin against sign-off
      - no endpoint lost
-     - partition 0 of 7,579 (worst 0.040 ns at sign-off), top 0 of 13,733 (worst 1.660 ns)
-     - own check in the clean-checkout run of 134a8ee on ``dmsc_part_route_11`` and ``dmsc_top_route_13``, against ``signoff_part_14`` and ``signoff_top_13``
+     - partition 0 of 7,579 (worst 0.450 ns at sign-off), top 0 of 13,738 (worst 1.900 ns)
+     - own check in the clean-checkout run of d921c38 on ``dmsc_part_route_12`` and ``dmsc_top_route_14``, against ``signoff_part_15`` and ``signoff_top_14``
 
-The 128 SRAM read paths among the 200 agree whatever the wire model. With the port buffers and their diodes fixed beside the pins, every input path agrees within 5%, and the three misses run from ``rst_n`` over repeater nets of 100 to 200 um to a slot clock gate, with the estimate slower.
+The 128 SRAM read paths among the 200 agree whatever the wire model. Three misses run from ``rst_n`` over the repeaters of its net to a slot clock gate, with the estimate slower. With the port buffers and their diodes fixed beside the pins, the other input paths agree within 5% but for the fourth miss, the 0.16 ns path from ``bc_raw[10]`` to ``raw_q[10]_reg``, whose two delays are 9 ps apart.
 No per-layer R and C fitted on one level passes on the other, so the technology set-up was not changed.
 At release 1.1 the check read 48 of 200 paths over 5% on ``dmsc_part_route_7`` (record ``dmsc_part_correlation.rst``).
 
@@ -595,15 +595,14 @@ Hand-off views
 The flow's own SDCs propagate the clocks only after its clock tree stage, so the delivered SDCs propagate them unconditionally, ahead of the port budgets, which then count from the routed tree's mean arrival (see *Port budgets*).
 ``make handoff`` stops if a fresh OpenSTA session that reads a delivered SDC with the delivered netlist leaves any clock ideal.
 
-The views of release 1.2 were written by ``make handoff SIGNOFF_OUT=build/signoff_release`` at commit e49c9c2 in the clone of the clean-checkout run of 134a8ee, from ``dmsc_part_route_11`` and ``dmsc_top_route_13`` and their release runs, both SIGNOFF PASS, as the manifest names them.
-The SDCs of that hand-off are plain copies of ``constraints/`` and leave the clocks ideal outside the flow.
+The views of release 1.3 were written by ``make handoff SIGNOFF_OUT=build/signoff_release`` at commit c3865de in the clone of the clean-checkout run of d921c38, from ``dmsc_part_route_12`` and ``dmsc_top_route_14`` and their release runs ``signoff_part_15`` and ``signoff_top_14``, both SIGNOFF PASS, as the manifest names them.
 
 The timing models in the build folder, which the top's flow and sign-off read for the partition, are characterized on the flow's nominal extraction, and the hand-off's models differ from them by sign-off's scaling of the capacitance.
 
 Open items
 ----------
 
-These are the rows of the project's pending list at release 1.2. Both are the project's own checks; sign-off passes on both levels.
+This is the only row of the project's pending list at release 1.3. It is one of the project's own checks; sign-off passes on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -611,15 +610,12 @@ These are the rows of the project's pending list at release 1.2. Both are the pr
 
    * - item
      - what is open
-   * - partition utilization on its placement
-     - 54.004% of the free area (528,243 um2 of cells in 978,151 um2 at 264 rows), 0.004 points over the band of 52.0% to 54.0%, on ``dmsc_part_route_11`` (commit 134a8ee).
    * - correlation
-     - 3 of 200 partition paths over 5% between the placement estimate and extraction, all from ``rst_n`` to a slot clock gate (largest 9.44%), on ``dmsc_part_route_11``.
+     - 4 of 200 partition paths over 5% between the placement estimate and extraction, three from ``rst_n`` to a slot clock gate (largest 6.25%) and one from ``bc_raw[10]``, on ``dmsc_part_route_12`` (commit d921c38).
 
-The top's die area, open at release 1.1 (11,413,919 um2 at 740 rows), is met at release 1.2 (11,336,798 um2 at 735 rows, ``signoff_top_13``).
-Its static drop on ``VDD`` is 1.981%, within 0.02 points of the 2% share, at the north channel's lowest row above the line buffers' halo.
+The top's die area, open at release 1.1 (11,413,919 um2 at 740 rows), is met at release 1.3 (11,336,798 um2 at 735 rows, ``signoff_top_14``).
 
 Some points are open outside that list.
 
-* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports on the GDS of ``dmsc_top_route_13`` one gate inside every partition: the SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]``, tied low, at a cumulative ratio of 202.7 against 200 from Metal4 up. Sign-off's antenna check passes on both levels. The markers of release 1.1's GDS were traced to two real violations, of which the partition port net is gone at release 1.2 (record ``release_1_2.rst``).
+* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, was run on release 1.2's GDS only, and not on release 1.3's. On the GDS of ``dmsc_top_route_13`` it reports one gate inside every partition: the SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]``, tied low, at a cumulative ratio of 202.7 against 200 from Metal4 up. Sign-off's antenna check passes on both levels of release 1.3. The markers of release 1.1's GDS were traced to two real violations, of which the partition port net is gone at release 1.2 (record ``release_1_2.rst``).
 * The flow results and the hand-off views in this note are those named beside them.
