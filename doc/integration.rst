@@ -617,5 +617,5 @@ The top's die area, open at release 1.1 (11,413,919 um2 at 740 rows), is met at 
 
 Some points are open outside that list.
 
-* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, was run on release 1.2's GDS only, and not on release 1.3's. On the GDS of ``dmsc_top_route_13`` it reports one gate inside every partition: the SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]``, tied low, at a cumulative ratio of 202.7 against 200 from Metal4 up. Sign-off's antenna check passes on both levels of release 1.3. The markers of release 1.1's GDS were traced to two real violations, of which the partition port net is gone at release 1.2 (record ``release_1_2.rst``).
+* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports four gates on the top's GDS of ``dmsc_top_route_14``, at cumulative ratios of 200.1 to 204.1 against 200, within the 220 that may stand: one inside ``u_part2`` at (802.6, 372.0) um (204.1), and three in the top at (1949.6, 1692.1), (3564.7, 1002.4) and (2269.6, 1030.2) um (200.1 to 200.7). Their nets were not traced. On release 1.2's GDS it reported the tied-low SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]`` inside every partition at 202.7. Sign-off's antenna check passes on both levels of release 1.3.
 * The flow results and the hand-off views in this note are those named beside them.

@@ -1,5 +1,5 @@
 Release 1.3: register-side reset view, halo edge rails, clean-checkout sign-off run
-==================================================================================
+===================================================================================
 
 Release 1.3 is the design and flow of commit d921c38 with the records and sign-off configuration
 that its run asked for (release commit c3865de). It differs from release 1.2 by the register side's
@@ -174,5 +174,15 @@ the kit's layer RC stays in the estimate (``dmsc_part_correlation.rst``).
 Unchecked
 ---------
 
-* The strict antenna deck was not run on this GDS.
+* The strict antenna deck (the kit's deck with a driver joined only through a higher metal counted
+  as absent) ran on the top's GDS in 24 minutes and reports 38 markers on four gates, all within the
+  220 that may stand; their nets were not traced:
+
+  .. code-block:: text
+
+     Ant.b_Metal3..TopMetal2   (802.6, 372.0)    sum_m1_tm2 204.1   inside u_part2
+     Ant.b_Metal3..TopMetal2   (3564.7, 1002.4)  sum_m1_tm2 200.7
+     Ant.b_Metal4..TopMetal2   (2269.6, 1030.2)  sum_m1_tm2 200.7
+     Ant.b_Metal3..TopMetal2   (1949.6, 1692.1)  sum_m1_tm2 200.1
+
 * The partition's ECO stage differs between two runs of equal inputs (above).

@@ -1,5 +1,5 @@
 RTL change: register-side decisions on reg_clk edges, assertions off in scan
-===========================================================================
+============================================================================
 
 Core reset on the register side
 -------------------------------

@@ -67,7 +67,7 @@ Open (with its figure in signoff/pending):
 
 Weaknesses, not in the pending list:
 - The partition's ECO stage kept the wires of 32,127 unchanged nets in one run and 32,123 in another from an equal detailed route, with equal timing and markers, so that stage does not repeat exactly; not traced (runs/release_1_3.rst).
-- The stricter antenna deck (a driver joined only through a higher metal counts as absent) was run on release 1.2's GDS, where it flags one SRAM input tied low inside each partition at 202.7 against 200, within the 220 that may stand; it was not run on release 1.3's.
+- The stricter antenna deck (a driver joined only through a higher metal counts as absent) reports four gates on release 1.3's top GDS at cumulative ratios of 200.1 to 204.1 against 200, within the 220 that may stand, one inside a partition and three in the top; their nets were not traced (runs/release_1_3.rst).
 - The register-reset sweeps of `make test-reset-race` never reach the case where the core has not yet seen the request, and the STATUS handshake is reasoned, not simulated (runs/rtl_fix_reset_crossing.rst).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
