@@ -105,4 +105,4 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make power-sources` | the top's supply sources in signoff/dmsc_top.power.toml, from its final database |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff, the SDCs written with the clocks propagated and checked so in a fresh OpenSTA session |
 
-`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A fresh clone of commit f37d20c ran `.ci/run` with an empty HOME in 1,367 s at two threads, while the release run shared the machine.
+`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A fresh clone of commit 7b0636b ran `.ci/run` with an empty HOME in 1,502 s at two threads, while the release run's checks shared the machine; the commits after it change only documents and records.
