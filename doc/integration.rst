@@ -415,7 +415,7 @@ The RTL does not depend on the order of the releases, but every bench run releas
    * - ``rst_n``
      - A sample may be offered at once. ``s_axis_tready`` rises at the earliest after the third rising edge of ``clk`` that follows the release (two synchronizer stages and the ready register).
    * - ``rst_n``
-     - The core runs on the defaults (2048 x 1088, gains 1.0, enable 1) until the replay of the last applied set has arrived. Software reads BUSY until it is 0 before the first frame, or that frame runs on the defaults and the applied set takes effect after it.
+     - The core runs on the defaults (2048 x 1088, gains 1.0, enable 1) until the replay of the last applied set has arrived. Software reads BUSY until it is 0 before the first frame, with its first read starting no earlier than the fourth rising edge of ``reg_clk`` after ``rst_n`` asserted, or that frame runs on the defaults and the applied set takes effect after it.
    * - ``reg_rst_n``
      - A request may be held across the release. It starts at the earliest at the third rising edge of ``reg_clk`` and is acknowledged at the next. Reads of APPLY and STATUS in the first two cycles return BUSY 1 and STATUS 0, and with the core seen out of reset APPLY and STATUS writes started then wait until those two cycles have passed.
    * - ``reg_rst_n`` then ``rst_n``

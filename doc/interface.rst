@@ -287,6 +287,7 @@ APPLY acts on bit 0 and STATUS on bits 2..0 only (top bench run ``write_bits``, 
 Reading a register returns the register-side set, not the set the core is running on.
 BUSY is high from an apply until its handshake has returned to idle, and while a replay is waiting or in flight.
 It is also high while the core's acknowledge is seen high, which a core reset sets until the core has seen ``req`` low after the release.
+A read sees a core reset in BUSY from the fourth rising edge of ``reg_clk`` after ``rst_n`` asserts, and one that starts earlier may return 0.
 A write of 0 to APPLY does nothing and is acknowledged at once (run ``config_idle``).
 A write to STATUS with bits 2..0 all 0 does nothing and is acknowledged at once (top bench run ``write_bits``, with all three flags set).
 

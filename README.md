@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Release 1.3
 
-Release 1.3 is commit c3865de: the design and flow of commit d921c38 with the figures that its sign-off recorded (runs/signoff.csv), the crossing entry that names the handshake's acknowledge flops as synthesis names them, and the pending list, none of which a stage reads. A fresh clone of d921c38 beside the locked limits ran `make signoff THREADS=8` from an empty build folder in 2 h 44 min (runs/release_1_3.rst). `signoff run --record` on its databases wrote the new figures, and on c3865de `signoff run --release` gives SIGNOFF PASS on both levels: the partition (`signoff_part_15`) and the top (`signoff_top_14`) are signed off, and `make handoff` wrote every view from those runs.
+Release 1.3 is commit c3865de: the design and flow of commit d921c38 with the figures that its sign-off recorded (runs/signoff.csv), the crossing entry that names the handshake's acknowledge flops as synthesis names them, and the pending list, none of which a stage reads. A fresh clone of d921c38 beside the locked limits ran `make signoff THREADS=8` from an empty build folder in 2 h 44 min (runs/release_1_3.rst). `signoff run --record` on its databases wrote the new figures, and on c3865de `signoff run --release` gives SIGNOFF PASS on both levels, the partition (`signoff_part_15`) and the top (`signoff_top_14`), and `make handoff` wrote every view from those runs.
 The own checks ran in the same run on its final databases: six pass, and the placement estimate (4 of 200 partition paths over 5%) fails and stands in signoff/pending.
 
 Release 1.3 differs from release 1.2 (commit e49c9c2, runs/release_1_2.rst) by the register side's synchronized view of the core reset and handshake flags that drop on clock edges only, the RTL assertions kept off in scan test (runs/rtl_fix_reset_crossing.rst), repair to the partition's own 0.6 ns slew without margin, Metal4 straps on the channel rails at the line buffers' halo edges, and hand-off SDCs that propagate the clocks. Both outlines are whole numbers of rows: the partition is 264 rows (2020.32 x 997.92 um) and the top 735 rows (4080.48 x 2778.30 um, 11,336,798 um2).
@@ -57,7 +57,7 @@ Closed:
 - Every interface rule names its bench run; the top's register port and stream benches, with a wrong expectation and a one-line RTL change for each new check, run in CI (`make test-top`).
 - The register side decides every grant and start on `reg_clk` edges: a timed simulation of the register side, placed with its own clock tree, sweeps both resets across the clock edges and runs in CI (`make test-reset-race`); the bench run `scan_entry` enters shift mode in mid-frame with the RTL assertions on.
 - Constraints by mode and level, the flow library with its note for new blocks, the CI floorplan and flow checks (the partition's utilization band on its placement included), each seen to fail on its bad input.
-- Both levels are signed off at release 1.3: `signoff run --release` gives SIGNOFF PASS on the partition (`signoff_part_15`) and the top (`signoff_top_14`), on the databases of a clean-checkout `make signoff`, and `make handoff` wrote every view from them (runs/release_1_3.rst).
+- Both levels pass `signoff run --release` at release 1.3, with SIGNOFF PASS on the partition (`signoff_part_15`) and the top (`signoff_top_14`), on the databases of a clean-checkout `make signoff`, and `make handoff` wrote every view from them (runs/release_1_3.rst).
 - The hand-off SDCs propagate the clocks; `make handoff` reads each in a fresh OpenSTA session with the delivered netlist and stops if a clock stays ideal, and sees the flow's own SDC fail that check.
 - Both outlines on whole rows, the die area goal met, both utilization bands met on the final placements, and every channel rail of the top strapped to the grid (top `VDD` drop 0.196%, 1.981% at release 1.2).
 - Flat timing across the hierarchy, stage margin on both levels, scan shift on the routed netlists and idle power on the routed levels; `make signoff` runs them on the final databases.
@@ -71,7 +71,7 @@ Weaknesses, not in the pending list:
 - The register-reset sweeps of `make test-reset-race` never reach the case where the core has not yet seen the request, and the STATUS handshake is reasoned, not simulated (runs/rtl_fix_reset_crossing.rst).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
-Both levels are signed off at release 1.3; one own check fails by the figure above.
+Both levels pass `signoff run --release` at release 1.3, but the design is not signed off while the estimate-against-extraction check fails.
 
 ## Layout of the repository
 
