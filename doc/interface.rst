@@ -217,7 +217,7 @@ Reads return ``csr_rdata`` in the ``csr_ack`` cycle.
 An ordinary access raises ``csr_ack`` right after the edge where it starts, so the master sees it at the next rising edge.
 A next access presented at the acknowledging edge starts at the edge after it, so the port serves at most one access every two cycles (every run).
 APPLY and STATUS writes may wait longer, until their transfer to the core is done (see below).
-At the rated clocks a transfer or clear handshake returns to idle 6 ``reg_clk`` cycles after it starts, or up to 10 where its synchronizers resolve late.
+At the rated clocks a transfer or clear handshake returns to idle 7 ``reg_clk`` cycles after it starts, or up to 11 where its synchronizers resolve late.
 From that edge BUSY reads 0, and a STATUS write, or an APPLY held behind the transfer, is served there and seen acknowledged at the next edge.
 ``csr_ack`` is low while ``reg_rst_n`` is asserted, and a request held across the release is served once the register domain is out of reset.
 
@@ -347,6 +347,9 @@ The last column names the bench run that covers each case.
    * - ``reg_rst_n`` asserted while an APPLY waits behind a transfer
      - the access ends without ``csr_ack`` and copies nothing; the transfer in flight is complete in the pending set or not captured
      - none
+   * - ``reg_rst_n`` asserted around the edge that grants an APPLY with the handshake idle
+     - the pending set keeps the earlier set or takes the new one whole; an APPLY acknowledged on that edge may still be dropped
+     - ``make test-reset-race``, shape ``grant`` (timed register side)
    * - register write while the core is in reset
      - lands in the register-side set, as at any time
      - ``reset_core``, whose frame after the replay runs on a set written in core reset
@@ -362,6 +365,9 @@ The last column names the bench run that covers each case.
    * - ``reg_rst_n`` asserted while a STATUS write waits for its handshake
      - the access ends without ``csr_ack``; the flags are cleared if the request had reached the core's synchronizer, and kept otherwise
      - none
+   * - ``reg_rst_n`` asserted around the edge that starts a STATUS clear
+     - the core clears exactly the written bits or nothing
+     - ``make test-reset-race``, shape ``clear`` (timed register side)
    * - two applies before a frame start
      - the later set replaces the earlier in the pending set; the frame runs on the later one
      - ``config_frame``

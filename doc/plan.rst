@@ -485,13 +485,15 @@ A set is the sixteen gains, lambda, the frame width and height and the enable.
 * Register writes land in the register-side set on ``reg_clk``.
 * Writing APPLY copies the register-side set into the transfer register, sets its valid flag and starts a transfer.
   ``reg_rst_n`` clears the valid flag but not the transfer register.
+  ``req`` rises on the ``reg_clk`` edge after the copy, behind a flag that only ``reg_rst_n`` clears asynchronously.
+  A register reset that asserts just before the copying edge can reach part of the register-side set first, and the flag then keeps ``req`` low, because the reset synchronizer holds the reset over the next edge.
 * A four-phase handshake (``req`` from the register side, ``ack`` from the core, each side starting only when it sees the other's signal low) moves the transfer register into the pending set on ``clk``.
   The register side's synchronizer of ``ack`` resets to 1, so after a register reset no transfer starts before the core's ``ack`` has been seen low.
   The core captures the transfer register only after it has synchronized ``req``, and the transfer register does not change until the handshake is over.
   The core's ``ack`` and its synchronizer of ``req`` also reset to 1, so after a core reset the core first waits to see ``req`` low, and a request raised before the core reset is never captured.
-  ``req`` has no asynchronous reset, so no reset opens the transfer register's clock gate between clock edges.
+  ``req`` has no asynchronous reset, so no reset opens the transfer register's clock gate while a transfer is in flight.
   It drops on the first ``reg_clk`` edge of a register reset, where the synchronizer of ``ack`` reads 1, and on the first edge that sees the core in reset.
-  The ``req`` of the STATUS handshake and its mark of a started clear drop in the same way.
+  The ``req`` of the STATUS handshake rises one edge after its mask is held, behind a flag of its own, and it and the mark of a started clear drop in the same way.
 * The core copies the pending set into the active set in one clock whenever the sequencer has no frame in progress, including the clock of the advance that takes a frame's first sample.
   So a frame always runs on one complete set, old or new, and a frame start never waits for the register domain.
   A later apply that arrives before the pending set became active replaces it.

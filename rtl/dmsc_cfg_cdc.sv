@@ -29,6 +29,7 @@ module dmsc_cfg_cdc
   logic transfer_clk;
   config_t transfer;
   logic transfer_valid;
+  logic transfer_armed;
   logic transfer_req;
   logic transfer_ack;
   logic transfer_req_seen;
@@ -38,6 +39,7 @@ module dmsc_cfg_cdc
   logic start_replay;
 
   logic [2:0] clear_hold;
+  logic clear_armed;
   logic clear_req;
   logic clear_ack;
   logic clear_req_seen;
@@ -74,10 +76,10 @@ module dmsc_cfg_cdc
     .q(transfer_ack_seen)
   );
 
-  assign transfer_idle = !transfer_req && !transfer_ack_seen;
+  assign transfer_idle = !transfer_armed && !transfer_req && !transfer_ack_seen;
   assign apply_grant = apply_request && (!core_seen || transfer_idle);
-  assign start_replay = core_seen && transfer_idle && replay && transfer_valid;
-  assign busy = transfer_req || transfer_ack_seen || (replay && transfer_valid);
+  assign start_replay = core_seen && transfer_idle && replay && transfer_valid && !apply_request;
+  assign busy = transfer_armed || transfer_req || transfer_ack_seen || (replay && transfer_valid);
 
   // Kept through the register reset, so that a core reset can still be followed by a replay
   dmsc_clock_gate u_transfer_gate (
@@ -107,12 +109,24 @@ module dmsc_cfg_cdc
     end
   end
 
+  // A register reset that asserts near the edge granting an APPLY can reach the register set before
+  // that edge loads the transfer register, so the request waits one edge behind transfer_armed: a
+  // register reset that asserted before the load holds transfer_armed low on the next edge, since the
+  // reset synchronizer keeps it asserted for two edges at least. transfer_armed takes no view of the
+  // core reset. An APPLY presented while a replay is due is sent in its place.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      transfer_armed <= 1'b0;
+    end else begin
+      transfer_armed <= apply_grant && core_seen;
+    end
+  end
+
   // The request has no asynchronous reset, so that neither reset can open the transfer gate between
   // clock edges. It drops on the first edge of a register reset, where the acknowledge synchronizer
-  // reads 1, and on the first edge that sees the core in reset. An APPLY granted together with a
-  // replay sends the newer set in its place.
+  // reads 1, and on the first edge that sees the core in reset.
   always_ff @(posedge reg_clk) begin
-    if ((apply_grant && core_seen) || start_replay) begin
+    if ((transfer_armed && core_seen) || start_replay) begin
       transfer_req <= 1'b1;
     end else if (transfer_ack_seen || !core_seen) begin
       transfer_req <= 1'b0;
@@ -189,7 +203,7 @@ module dmsc_cfg_cdc
   );
 
   assign start_clear = clear_request && core_seen && !clear_started && !clear_ack_seen;
-  assign clear_grant = clear_request && (!core_seen || (clear_started && !clear_req && !clear_ack_seen));
+  assign clear_grant = clear_request && (!core_seen || (clear_started && !clear_armed && !clear_req && !clear_ack_seen));
 
   always_ff @(posedge reg_clk) begin
     if (start_clear) begin
@@ -205,13 +219,23 @@ module dmsc_cfg_cdc
     end
   end
 
+  // The clear request waits one edge behind clear_armed, as the transfer request does behind
+  // transfer_armed, so that no request leaves from an edge at which a register reset had asserted.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      clear_armed <= 1'b0;
+    end else begin
+      clear_armed <= start_clear;
+    end
+  end
+
   // Like transfer_req, these change on clock edges only, and a register reset clears the mark of a
   // withdrawn write through reg_running. clear_started stays set through the cycle of csr_ack, because a register reset in
   // that cycle drops csr_ack and presents the served write again before the acknowledge synchronizer
   // reads 1.
   always_ff @(posedge reg_clk) begin
     clear_done <= clear_grant;
-    if (start_clear) begin
+    if (clear_armed && core_seen) begin
       clear_req <= 1'b1;
     end else if ((clear_req && clear_ack_seen) || !core_seen) begin
       clear_req <= 1'b0;
