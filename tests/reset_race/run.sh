@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/reset_race
 RTL=$ROOT/rtl
 BUILD=$ROOT/build/reset_race
-SHAPES="core reg"
+SHAPES="core reg grant clear"
 STEP=10
 CHANGED=1
 while [ $# -gt 0 ]; do
@@ -23,7 +23,7 @@ TECH_DIR=${TECH_DIR:-$ROOT/build/tech}
 THREADS=${THREADS:-2}
 STDCELL=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell
 REG_PERIOD=40
-CORE_PERIOD=96
+CORE_PERIOD=11.428
 mkdir -p "$BUILD"
 BUILD=$(cd "$BUILD" && pwd)
 
@@ -46,6 +46,7 @@ TECH_DIR=$TECH_DIR OUT_DIR=$BUILD THREADS=$THREADS REG_PERIOD=$REG_PERIOD CORE_P
   openroad -no_init -no_splash -exit "$HERE/place.tcl" > "$BUILD/place.log" 2>&1 || { tail -5 "$BUILD/place.log"; fail "placement"; }
 python3 "$HERE/delays.py" "$BUILD/reg_side_sta.sdf" "$BUILD/reset_arcs.txt" "$BUILD/reg_side.sdf" || fail "delays"
 grep -A6 "^Clock reg_clk" "$BUILD/place.log" | sed 's/^/placed: /'
+grep "^worst slack" "$BUILD/place.log" | sed 's/^/placed: /'
 sed 's/^/placed arrival (ns): /' "$BUILD/facts.txt"
 fact() {
   awk -v name="$1" '$1 == name {print $2}' "$BUILD/facts.txt"
@@ -78,7 +79,8 @@ iverilog -g2012 -gspecify -ginterconnect -I "$BUILD" -s tb_reset_race -o "$BUILD
 # SWEEP
 # Offsets in ps before the reset edge at the clock pin of csr_ack: every STEP ps from 1 ns after the
 # edge to 4 ns before it, and a few far points between the edges around it. A core reset crosses R6;
-# a register reset crosses R5, where the core captures S1, and R6.
+# a register reset crosses R5, where the core captures S1, and R6. In grant and clear a register reset
+# crosses the edge R0 that grants an APPLY with the handshake idle or starts a STATUS clear.
 seq -1000 "$STEP" 4000 > "$BUILD/points.txt"
 printf '%s\n' -20000 -5000 6000 10000 20000 30000 >> "$BUILD/points.txt"
 expected=$(wc -l < "$BUILD/points.txt")
@@ -87,6 +89,8 @@ for shape in $SHAPES; do
   case $shape in
     core) runs="$runs core:6" ;;
     reg) runs="$runs reg:5 reg:6" ;;
+    grant) runs="$runs grant:0" ;;
+    clear) runs="$runs clear:0" ;;
     *) fail "unknown shape $shape" ;;
   esac
 done
@@ -95,8 +99,14 @@ running=0
 for run in $runs; do
   shape=${run%:*}
   edge=${run#*:}
+  # core and reg run the core slower than reg_clk, so that S1 is still in flight at R6
+  case $shape in
+    core | reg) core_period=96 ;;
+    *) core_period=$CORE_PERIOD ;;
+  esac
   vvp -n "$BUILD/bench.vvp" +shape=$shape +edge=$edge +sdf="$BUILD/reg_side.sdf" +points="$BUILD/points.txt" \
-    +ack_clock=$(fact ack_clock) +ack_q=$(fact ack_q) +gate_clock=$(fact gate_clock) > "$BUILD/${shape}_r$edge.log" 2>&1 &
+    +ack_clock=$(fact ack_clock) +ack_q=$(fact ack_q) +gate_clock=$(fact gate_clock) +core_period=$core_period \
+    > "$BUILD/${shape}_r$edge.log" 2>&1 &
   running=$((running + 1))
   if [ $running -ge "$THREADS" ]; then
     wait -n || true
@@ -139,7 +149,8 @@ for run in $runs; do
 done
 
 # CHECKS SEEN TO FAIL ON CHANGED RTL
-# Each case in tests/cases/reset_race edits one RTL file, and the shapes it names must fail on that copy
+# Each case in tests/cases/reset_race edits one RTL file, and the shapes it names must fail on that copy.
+# The sweep steps by 100 ps, since the grant case fails only in a window of about 500 ps.
 if [ $CHANGED = 1 ]; then
   for case in "$ROOT"/tests/cases/reset_race/*.sed; do
     name=$(basename "$case" .sed)
@@ -156,7 +167,7 @@ if [ $CHANGED = 1 ]; then
       continue
     fi
     for shape in $fails; do
-      if "$0" --rtl "$copy/rtl" --build "$copy/$shape" --shape $shape --step 500 --no-changed-rtl > "$copy/$shape.log" 2>&1; then
+      if "$0" --rtl "$copy/rtl" --build "$copy/$shape" --shape $shape --step 100 --no-changed-rtl > "$copy/$shape.log" 2>&1; then
         echo "RESET-RACE FAIL shape $shape passed on RTL case $name"
         status=1
       elif grep -q "^FAIL $shape " "$copy/$shape.log"; then

@@ -4,15 +4,15 @@
 module tb_reset_race;
 
   localparam real REG_PERIOD = 40.0;
-  localparam real CORE_PERIOD = 96.0;           // slower than reg_clk, so that S1 is still in flight at R6
   localparam real CORE_PHASE = 17.0;
-  localparam real POINT_ALIGN = 480.0;          // both clocks in the same phase at every point start
+  localparam real POINT_ALIGN = 480.0;          // reg_clk in the same phase at every point start
   localparam int RESET_CYCLES = 10;
 
   localparam logic [7:0] ADDR_CTRL = 8'h04;
   localparam logic [7:0] ADDR_FRAME_SIZE = 8'h08;
   localparam logic [7:0] ADDR_LAMBDA = 8'h0C;
   localparam logic [7:0] ADDR_APPLY = 8'h10;
+  localparam logic [7:0] ADDR_STATUS = 8'h14;
   localparam logic [7:0] ADDR_GAIN = 8'h40;
   localparam int CHANGED_BAND = 5;
   localparam logic [15:0] CHANGED_GAIN = 16'h0ABC;
@@ -31,12 +31,16 @@ module tb_reset_race;
   logic [9:0] frame_width_tiles;
   logic [9:0] frame_height_tiles;
   logic start_enable;
+  logic [2:0] events = '0;
+  real core_period;
 
   always #(REG_PERIOD / 2) reg_clk = !reg_clk;
 
-  initial begin
+  // Restarted at every point start, since the rated core period does not divide POINT_ALIGN
+  always begin : core_clock
+    clk = 1'b0;
     #(CORE_PHASE);
-    forever #(CORE_PERIOD / 2) clk = !clk;
+    forever #(core_period / 2) clk = !clk;
   end
 
   reg_side dut (
@@ -53,7 +57,7 @@ module tb_reset_race;
     .test_mode(1'b0),
     .scan_en(1'b0),
     .idle(1'b1),
-    .events(3'd0),
+    .events(events),
     .active(active),
     .frame_width_tiles(frame_width_tiles),
     .frame_height_tiles(frame_height_tiles),
@@ -189,27 +193,65 @@ module tb_reset_race;
     end
   endtask
 
+  task automatic read_status(output logic [2:0] flags, inout string problem);
+    logic [31:0] read_data;
+    int latency;
+    access(1'b0, ADDR_STATUS, 32'd0, read_data, latency);
+    flags = read_data[2:0];
+    if (latency >= 200 && problem == "") begin
+      problem = "no csr_ack for the read of STATUS";
+    end
+  endtask
+
+  task automatic wait_status(input logic [2:0] expected, inout string problem);
+    logic [2:0] flags;
+    int reads = 0;
+    do begin
+      read_status(flags, problem);
+      reads++;
+    end while (flags !== expected && reads < 60);
+    if (flags !== expected && problem == "") begin
+      problem = $sformatf("STATUS never read %b", expected);
+    end
+  endtask
+
+  // CORE EVENTS
+  // Driven between clk edges, one cycle each
+  task automatic pulse_events(input logic [2:0] flags);
+    @(negedge clk);
+    events = flags;
+    @(negedge clk);
+    events = 3'd0;
+  endtask
+
   // ONE SWEEP POINT
-  // R0 grants the APPLY of S1, R2 writes GAIN[5] to give S2, R4 starts the APPLY of S2, and the reset
-  // asserts offset_ps before edge reset_edge reaches the clock pin of csr_ack. offset_ps < 0 is after
-  // that edge; a reference point has no reset.
+  // R0 grants the APPLY of S1 in every shape. In core and reg, R2 writes GAIN[5] to give S2 and R4
+  // starts the APPLY of S2 behind the transfer of S1. In grant and clear the edges are counted again
+  // from the start of the access under test: an APPLY of S2 with the handshake idle, or a STATUS write
+  // of 001 while the flags are 111 and the held mask is 100. The reset asserts offset_ps before edge
+  // reset_edge reaches the clock pin of csr_ack. offset_ps < 0 is after that edge; a reference point
+  // has no reset.
   task automatic run_point(input int offset_ps, input logic reference);
     string problem = "";
     string pending;
     string label;
     string reset_label;
     string ack_label;
-    realtime apply_start;
+    realtime access_start;
     realtime reset_time;
     logic acknowledged = 1'b0;
     int ack_edge = -1;
+    int first_edge;
     int latency;
     logic [31:0] read_data;
+    logic [2:0] flags = 'x;
 
     #(POINT_ALIGN - $realtime + POINT_ALIGN * $floor($realtime / POINT_ALIGN));
+    disable core_clock;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     csr_req = 1'b0;
+    events = 3'd0;
     watching = 1'b0;
     transfer_pulses = 0;
     transfer_changes = 0;
@@ -234,14 +276,33 @@ module tb_reset_race;
       problem = $sformatf("the APPLY of S1 took %0d edges, not 1", latency);
     end
 
-    // S2 and its APPLY, held behind the transfer of S1
-    write_register(ADDR_GAIN + 8'(4 * CHANGED_BAND), {16'd0, CHANGED_GAIN}, problem);
-    present(1'b1, ADDR_APPLY, 32'd1);
-    apply_start = start_edge;
-    if (shape == "reg" && !reference) begin
+    // ACCESS UNDER TEST
+    if (shape == "grant") begin
+      wait_idle(problem);
+      write_register(ADDR_GAIN + 8'(4 * CHANGED_BAND), {16'd0, CHANGED_GAIN}, problem);
+      wait_idle(problem);
+      first_edge = 0;
       watching = 1'b1;
+    end else if (shape == "clear") begin
+      wait_idle(problem);
+      pulse_events(3'b111);
+      wait_status(3'b111, problem);
+      write_register(ADDR_STATUS, 32'd4, problem);
+      pulse_events(3'b100);
+      wait_status(3'b111, problem);
+      first_edge = 0;
+    end else begin
+      write_register(ADDR_GAIN + 8'(4 * CHANGED_BAND), {16'd0, CHANGED_GAIN}, problem);
+      first_edge = 4;
     end
-    reset_time = apply_start + (reset_edge - 4) * REG_PERIOD + ack_clock_ns - offset_ps / 1000.0;
+
+    // The reset is timed from the start the access will have, since in grant and clear it can assert
+    // before the access is presented
+    access_start = REG_PERIOD * ($floor($realtime / REG_PERIOD) + 1.5);
+    reset_time = access_start + (reset_edge - first_edge) * REG_PERIOD + ack_clock_ns - offset_ps / 1000.0;
+    if (reset_time <= $realtime && problem == "") begin
+      problem = "the reset would assert before the access under test is timed";
+    end
     if (!reference) begin
       fork
         begin
@@ -254,13 +315,24 @@ module tb_reset_race;
         end
       join_none
     end
+    if (shape == "clear") begin
+      present(1'b1, ADDR_STATUS, 32'd1);
+    end else begin
+      present(1'b1, ADDR_APPLY, 32'd1);
+    end
+    if (shape == "reg" && !reference) begin
+      watching = 1'b1;
+    end
+    if (start_edge != access_start && problem == "") begin
+      problem = $sformatf("the access under test started at %.3f ns, not %.3f ns", start_edge, access_start);
+    end
 
-    // Master: holds the APPLY until csr_ack, and in the register reset for two cycles after it asserts
+    // Master: holds the access until csr_ack, and in the register reset for two cycles after it asserts
     for (int cycle = 1; cycle <= 40; cycle++) begin
       @(negedge reg_clk);
       if (csr_ack && csr_req) begin
         acknowledged = 1'b1;
-        ack_edge = 3 + cycle;
+        ack_edge = first_edge - 1 + cycle;
         csr_req = 1'b0;
       end
       if (reference) begin
@@ -271,7 +343,7 @@ module tb_reset_race;
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
         break;
-      end else if (shape == "reg" && $realtime > reset_time + 2 * REG_PERIOD) begin
+      end else if (shape != "core" && $realtime > reset_time + 2 * REG_PERIOD) begin
         csr_req = 1'b0;
       end
     end
@@ -283,10 +355,31 @@ module tb_reset_race;
     repeat (20) @(negedge reg_clk);
     watching = 1'b0;
     pending = set_name(active);
+    if (shape == "clear") begin
+      read_status(flags, problem);
+    end
+
+    if (acknowledged) begin
+      ack_label = $sformatf("R%0d", ack_edge);
+    end else begin
+      ack_label = "none";
+    end
 
     // VERDICT
     if (problem != "") begin
       problem = {"set-up: ", problem};
+    end else if (reference && shape == "grant") begin
+      if (!acknowledged || ack_edge != 0) begin
+        problem = $sformatf("set-up: the APPLY of S2 was not granted at R0 (ack %s)", ack_label);
+      end else if (pending != "S2") begin
+        problem = $sformatf("reference: pending set %s after the APPLY of S2", pending);
+      end
+    end else if (reference && shape == "clear") begin
+      if (!acknowledged) begin
+        problem = "set-up: the STATUS write was not acknowledged";
+      end else if (flags !== 3'b110 || pending != "S1") begin
+        problem = $sformatf("reference: STATUS %b and pending set %s after the clear of 001", flags, pending);
+      end
     end else if (reference) begin
       if (!acknowledged || ack_edge <= reset_edge + 1) begin
         problem = $sformatf("set-up: the APPLY of S2 was acknowledged at R%0d, so it does not wait behind the transfer past R%0d",
@@ -300,7 +393,7 @@ module tb_reset_race;
       end else if (pending != "S2") begin
         problem = $sformatf("csr_ack for the APPLY of S2 at R%0d, but the replay left the pending set at %s", ack_edge, pending);
       end
-    end else begin
+    end else if (shape == "reg") begin
       if (acknowledged) begin
         problem = $sformatf("csr_ack for the APPLY of S2 at R%0d across the register reset", ack_edge);
       end else if (transfer_pulses != 0 || transfer_changes != 0) begin
@@ -308,6 +401,17 @@ module tb_reset_race;
                             transfer_pulses, transfer_changes, pending);
       end else if (pending != "S1" && pending != "default") begin
         problem = $sformatf("pending set %s", pending);
+      end
+    end else if (shape == "grant") begin
+      if (pending != "S1" && pending != "S2") begin
+        problem = $sformatf("pending set %s after the APPLY of S2", pending);
+      end
+    end else begin
+      // 111 if the clear was not done, 110 if it was done with exactly 001
+      if (flags !== 3'b111 && flags !== 3'b110) begin
+        problem = $sformatf("STATUS %b after the clear of 001", flags);
+      end else if (pending != "S1") begin
+        problem = $sformatf("pending set %s after the STATUS write", pending);
       end
     end
 
@@ -318,13 +422,12 @@ module tb_reset_race;
       label = shape;
       reset_label = $sformatf("%0d ps before R%0d", offset_ps, reset_edge);
     end
-    if (acknowledged) begin
-      ack_label = $sformatf("R%0d", ack_edge);
+    if (shape == "clear") begin
+      $display("point %s R%0d %0d ps: ack %s, STATUS %b, pending %s", label, reset_edge, offset_ps, ack_label, flags, pending);
     end else begin
-      ack_label = "none";
+      $display("point %s R%0d %0d ps: ack %s, pending %s, transfer pulses %0d, changes %0d", label, reset_edge, offset_ps, ack_label,
+               pending, transfer_pulses, transfer_changes);
     end
-    $display("point %s R%0d %0d ps: ack %s, pending %s, transfer pulses %0d, changes %0d", label, reset_edge, offset_ps, ack_label, pending,
-             transfer_pulses, transfer_changes);
     if (problem != "") begin
       $display("FAIL %s reset %s: %s", shape, reset_label, problem);
       failed++;
@@ -366,8 +469,13 @@ module tb_reset_race;
 
     if (!$value$plusargs("shape=%s", shape) || !$value$plusargs("edge=%d", reset_edge) || !$value$plusargs("sdf=%s", sdf_file) ||
         !$value$plusargs("points=%s", points_file) || !$value$plusargs("ack_clock=%f", ack_clock_ns) ||
-        !$value$plusargs("ack_q=%f", expected_ack_ns) || !$value$plusargs("gate_clock=%f", expected_gate_ns)) begin
+        !$value$plusargs("ack_q=%f", expected_ack_ns) || !$value$plusargs("gate_clock=%f", expected_gate_ns) ||
+        !$value$plusargs("core_period=%f", core_period)) begin
       $display("FAIL bench: a plusarg is missing");
+      $finish;
+    end
+    if (shape != "core" && shape != "reg" && shape != "grant" && shape != "clear") begin
+      $display("FAIL bench: unknown shape %s", shape);
       $finish;
     end
     $sdf_annotate(sdf_file, dut);
