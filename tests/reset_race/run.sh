@@ -80,7 +80,8 @@ iverilog -g2012 -gspecify -ginterconnect -I "$BUILD" -s tb_reset_race -o "$BUILD
 # Offsets in ps before the reset edge at the clock pin of csr_ack: every STEP ps from 1 ns after the
 # edge to 4 ns before it, and a few far points between the edges around it. A core reset crosses R6;
 # a register reset crosses R5, where the core captures S1, and R6. In grant and clear a register reset
-# crosses the edge R0 that grants an APPLY with the handshake idle or starts a STATUS clear.
+# crosses the edge R0 that grants an APPLY with the handshake idle or starts a STATUS clear, and R1,
+# where the request leaves.
 seq -1000 "$STEP" 4000 > "$BUILD/points.txt"
 printf '%s\n' -20000 -5000 6000 10000 20000 30000 >> "$BUILD/points.txt"
 expected=$(wc -l < "$BUILD/points.txt")
@@ -89,8 +90,8 @@ for shape in $SHAPES; do
   case $shape in
     core) runs="$runs core:6" ;;
     reg) runs="$runs reg:5 reg:6" ;;
-    grant) runs="$runs grant:0" ;;
-    clear) runs="$runs clear:0" ;;
+    grant) runs="$runs grant:0 grant:1" ;;
+    clear) runs="$runs clear:0 clear:1" ;;
     *) fail "unknown shape $shape" ;;
   esac
 done
