@@ -26,7 +26,7 @@ Figures name the run that made them. "Frozen RTL" is commit d90f856; the top's R
 | bench runs on the RTL | all pass | 15 of 15 items (top), 14 of 14 (partition) | `signoff_top_14`, `signoff_part_15`, d921c38 |
 | line and branch coverage, mutants | as locked | coverage and mutant checks pass on both levels | `signoff_part_15`, `signoff_top_14`, d921c38 |
 | gate simulation, netlists | all runs pass | 22 of 22 items on each level | `signoff_part_15`, `signoff_top_14`, d921c38 |
-| register side across both resets, timed | no split decision | 0 of 3 x 507 sweep points fail (38 of 507 on the RTL before 64ec9d6) | `make test-reset-race`, 64ec9d6 |
+| register side across both resets, timed | no split decision, no mixed set | 0 of 7 x 507 sweep points fail (50 of 507 in `grant` on the RTL before 5e4922b) | `make test-reset-race`, 4f16227 |
 | partition cells (NUM_DIVIDERS 4) | estimate 18,000 | 24,230 cells at synthesis | `signoff_part_15`, d921c38 |
 | top's own cells | estimate 12,000 | 13,194 cells at synthesis | `signoff_top_14`, d921c38 |
 | partition outline | whole rows | 2020.32 x 997.92 um, 264 rows (2,016,118 um2, goal at most 2,045,000) | `signoff_part_15`, d921c38 |
@@ -68,7 +68,7 @@ Open (with its figure in signoff/pending):
 Weaknesses, not in the pending list:
 - The partition's ECO stage kept the wires of 32,127 unchanged nets in one run and 32,123 in another from an equal detailed route, with equal timing and markers, so that stage does not repeat exactly; not traced (runs/release_1_3.rst).
 - The stricter antenna deck (a driver joined only through a higher metal counts as absent) reports four gates on release 1.3's top GDS at cumulative ratios of 200.1 to 204.1 against 200, within the 220 that may stand, one inside a partition and three in the top; their nets were not traced (runs/release_1_3.rst).
-- The register-reset sweeps of `make test-reset-race` never reach the case where the core has not yet seen the request, and the STATUS handshake is reasoned, not simulated (runs/rtl_fix_reset_crossing.rst).
+- No sweep of `make test-reset-race` ends with a request that was raised and then not captured, the STATUS handshake is simulated across a register reset only, and its sweep has been seen to fail on a wrong reset value only, not on a race (runs/rtl_fix_grant_reset.rst).
 - The partition is 34% over its cell estimate with every allowed NUM_DIVIDERS.
 
 Both levels pass `signoff run --release` at release 1.3, but the design is not signed off while the estimate-against-extraction check fails.
@@ -97,7 +97,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition's flow through global placement with its checks, the partition placed and the top synthesized, the partition's floorplan check on its placement (utilization band included), the floorplan checks' failure cases on the partition's databases and on written facts of both levels, the top's register port and stream benches with their wrong expectations and changed RTL (`make test-top`), the register side's timed reset sweeps (`make test-reset-race`), and `signoff --early` on the partition's placed database and on the top's synthesized netlist |
-| `make test-reset-race` | the register side synthesized, placed with its own clock tree and simulated with its delays while each reset asserts across a clock edge, with two changed copies of the RTL that must fail |
+| `make test-reset-race` | the register side synthesized, placed with its own clock tree and simulated with its delays while each reset asserts across a clock edge, a register reset also across the edges that grant an APPLY or start a STATUS clear with `clk` at its rated period, with four changed copies of the RTL that must fail |
 | `make test-top` | the top's register port and stream benches with stand-in and real partitions, each new check's wrong expectations and one-line RTL changes from tests/cases/top |
 | `make check-floorplan-top`, `make test-flow-checks-top` | the top's floorplan check and its failure cases on its global placement, which needs the routed partition's views |
 | `make dmsc_part`, `make dmsc_top` | each level through detailed placement |
