@@ -14,14 +14,16 @@ proc detailed_route_arguments {stage} {
 }
 
 # Antenna repair on routed wires: diodes, then the router again, up to three rounds or as many as
-# the level's antenna_rounds says.
+# the level's antenna_rounds says. Each round repairs once, as the tool asks of wires from the
+# detailed router (GRT-0121): a second pass over the same wires could not legalize 4 of its diodes
+# at the top (DPL-0036), and the stage was lost.
 proc repair_routed_antennas {route_arguments} {
   set rounds 3
   if {[info exists ::antenna_rounds]} { set rounds $::antenna_rounds }
   unset_dont_use sg13g2_antennanp
   set round 0
   while {[check_antennas] && $round < $rounds} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route {*}$route_arguments
     incr round
   }

@@ -90,7 +90,7 @@ foreach window $mend_windows {
   }
   puts "mend: round $round, window $window um, wires of [dict size $reroute] nets destroyed: [lrange [dict keys $reroute] 0 19]"
   if {$antenna_nets > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     check_placement -verbose
   }
   set route_arguments [string map [list $build/5_4_eco. $build/5_5_mend.$round.] [detailed_route_arguments 5_4_eco]]
