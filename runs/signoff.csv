@@ -18,24 +18,24 @@ dmsc_part,setup_slack_ns,0.456019
 dmsc_part,synth_cells,24230
 dmsc_part,timed_endpoints,14874
 dmsc_part,wire_length_um,1.44584e+06
-dmsc_top,bench_cycles,112627
+dmsc_top,bench_cycles,112634
 dmsc_top,bench_frame_overhead_cycles,90752
-dmsc_top,bench_idle_from_ns,1.26082e+06
-dmsc_top,bench_idle_to_ns,1.28368e+06
-dmsc_top,bench_load_from_ns,871951
-dmsc_top,bench_load_to_ns,1.25738e+06
+dmsc_top,bench_idle_from_ns,1.2609e+06
+dmsc_top,bench_idle_to_ns,1.28376e+06
+dmsc_top,bench_load_from_ns,872031
+dmsc_top,bench_load_to_ns,1.25746e+06
 dmsc_top,bench_pixels_per_cycle,1
-dmsc_top,cell_area_um2,573076
+dmsc_top,cell_area_um2,577208
 dmsc_top,core_area_um2,1.13368e+07
 dmsc_top,die_area_um2,1.13368e+07
-dmsc_top,excepted_endpoints,5056
+dmsc_top,excepted_endpoints,5064
 dmsc_top,exceptions,16
 dmsc_top,frames_per_second,37.7322
-dmsc_top,hold_slack_ns,0.048473
+dmsc_top,hold_slack_ns,0.041338
 dmsc_top,max_delays_ns,51.428
 dmsc_top,period_ns,11.428
-dmsc_top,power_mw,191.669
-dmsc_top,setup_slack_ns,1.47946
-dmsc_top,synth_cells,13194
-dmsc_top,timed_endpoints,26861
-dmsc_top,wire_length_um,2.84904e+06
+dmsc_top,power_mw,191.778
+dmsc_top,setup_slack_ns,1.64184
+dmsc_top,synth_cells,13155
+dmsc_top,timed_endpoints,26875
+dmsc_top,wire_length_um,2.84293e+06
