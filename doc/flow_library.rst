@@ -135,8 +135,8 @@ A setting without a default must be set by every level.
      - unset; 1
    * - ``antenna_rounds``
      - 3
-     - rounds of antenna repair on routed wires, in the route stage and the ECO
-     - unset; 0
+     - rounds of antenna repair on routed wires, in the route stage and the ECO, each one pass of diodes and a detailed route
+     - unset; 1
    * - ``eco_reroute``
      - ``changed``
      - ``changed`` keeps every routed wire whose net the ECO leaves as it was and routes only the others; ``all`` destroys every signal wire and routes afresh

@@ -5,11 +5,11 @@ Honiton-DMSC integration
 It holds four copies of the hardened partition ``dmsc_part``, eight line-buffer macros and the top's own logic, and runs on two clocks, ``clk`` and ``reg_clk``, which in test also shift the scan chains.
 The ports and registers are described in *Honiton-DMSC interface*, and the function in *Honiton-DMSC specification*.
 
-Release 1.3 was built by ``make signoff THREADS=8`` from a clean checkout of commit d921c38: the partition ``dmsc_part_route_12`` with its sign-off ``signoff_part_15``, and the top ``dmsc_top_route_14`` with its sign-off ``signoff_top_14``.
-Both levels are signed off: on release commit c3865de, which adds the sign-off figures recorded from these databases, ``signoff run --release`` ends in SIGNOFF PASS on both (30 checks passed on the partition, 31 on the top).
-The runs inside ``make signoff`` had failed only on the figures recorded for release 1.2 and, on the top, on the crossing entry of the core's two acknowledge flags, which synthesis now names differently (record ``release_1_3.rst``).
-At release 1.2 (commit 134a8ee, release commit e49c9c2) both levels were signed off (``signoff_part_14`` on ``dmsc_part_route_11``, ``signoff_top_13`` on ``dmsc_top_route_13``).
-The outline, pins, macros, wire use, clocks, port budgets, supply straps, static drop, power, scan chains and flow results below are measured on the release 1.3 runs, and the other figures name the earlier runs that made them.
+Release 1.4 was built by ``make signoff THREADS=8`` from a clean checkout of commit 78f1039: the partition ``dmsc_part_route_13`` and the top ``dmsc_top_route_15``.
+On release commit 5056a7f, which adds the top's sign-off figures recorded from these databases, ``signoff run --release`` ends in SIGNOFF PASS on both, the partition (``signoff_part_16``, 30 checks passed) and the top (``signoff_top_15``, 31 checks passed).
+Inside ``make signoff`` the partition's run passed, and the top's failed only on the figures recorded for release 1.3, with 5,064 excepted endpoints against the 5,056 recorded (record ``release_1_4.rst``).
+At release 1.3 (commit d921c38, release commit c3865de) both levels passed ``signoff run --release`` (``signoff_part_15`` on ``dmsc_part_route_12``, ``signoff_top_14`` on ``dmsc_top_route_14``).
+The outline, pins, macros, wire use, clocks, port budgets, supply straps, static drop, power, scan chains and flow results below are measured on the release 1.4 runs, and the other figures name the earlier runs that made them.
 Every figure below names the run that made it.
 
 Outline
@@ -22,7 +22,7 @@ A plain channel between the two partitions of each row carries supply straps and
 Both outlines are whole numbers of 3.78 um rows.
 The band's row next to each row of partitions is left empty, with no cells and no rail, because a rail on the partition's edge would lie over its Metal2 pins and inside its Metal1 obstruction.
 
-.. list-table:: Outline of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
+.. list-table:: Outline of ``dmsc_top_route_15`` (clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - item
@@ -53,7 +53,7 @@ The band's row next to each row of partitions is left empty, with no cells and n
 Pins
 ~~~~
 
-.. list-table:: Pins of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
+.. list-table:: Pins of ``dmsc_top_route_15`` (clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - ports
@@ -100,9 +100,9 @@ Partitions and line buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition has its pin edge on the band and its signal pins at the end nearest the die's vertical centre line.
-In ``dmsc_part_route_12`` the 201 signal pins are on Metal2, 4 tracks (1.92 um) apart, and spread over the whole pin window at the south edge of the R0 copy (x 1616.54 to 2000.54 um, lower pin edges).
+In ``dmsc_part_route_13`` the 201 signal pins are on Metal2, 4 tracks (1.92 um) apart, and spread over the whole pin window at the south edge of the R0 copy (x 1616.54 to 2000.54 um, lower pin edges).
 
-.. list-table:: Macros of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
+.. list-table:: Macros of ``dmsc_top_route_15`` (clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - instance
@@ -155,10 +155,10 @@ Keep-outs and routing layers
      - Metal1 rails, short Metal4 straps at the band's and the halos' edges, Metal5 over the line buffers, TopMetal1 over the band and the plain channels, TopMetal2 straps (its supply pins)
 
 The block leaves no signal layer free above it.
-In ``dmsc_top_route_14`` (clean-checkout run of d921c38) the top's signal wire, clock nets included, is 0.59 m on Metal2, 1.12 m on Metal3, 0.34 m on Metal4, 0.76 m on Metal5 and 0.03 m on TopMetal1, counted from the NETS section of its final DEF, and none on Metal1 or TopMetal2.
+In ``dmsc_top_route_15`` (clean-checkout run of 78f1039) the top's signal wire, clock nets included, is 0.58 m on Metal2, 1.13 m on Metal3, 0.34 m on Metal4, 0.76 m on Metal5 and 0.04 m on TopMetal1, counted from the NETS section of its final DEF, and none on Metal1 or TopMetal2.
 TopMetal2 carries only the supply straps, 10 um wide with gaps of 15 um between neighbours.
 The partition's abstract obstructs Metal1 to TopMetal1 over its core.
-The top's abstract in the hand-off of release 1.3 obstructs every layer from Metal1 to TopMetal2 over the whole block, so it leaves the TopMetal2 gaps closed to the chip's router.
+The top's abstract in the hand-off of release 1.4 obstructs every layer from Metal1 to TopMetal2 over the whole block, so it leaves the TopMetal2 gaps closed to the chip's router.
 
 Clocks
 ------
@@ -184,9 +184,9 @@ In shift mode ``scan_en`` opens every clock gate, so the same trees clock the ch
 
 The flow's own clock report reads every register clock pin of the final tree with extracted wires, at the late arrival with the 5% derate.
 It counts the registers on paths from or to the top's ports as port registers and holds each within 0.5 ns of its own clock's mean.
-On ``dmsc_top_route_14`` it passes and writes ``6_final.clock.txt``.
+On ``dmsc_top_route_15`` it passes and writes ``6_final.clock.txt``.
 
-.. list-table:: Own clock report of ``dmsc_top_route_14`` (final tree, clean-checkout run of d921c38)
+.. list-table:: Own clock report of ``dmsc_top_route_15`` (final tree, clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - clock
@@ -200,60 +200,60 @@ On ``dmsc_top_route_14`` it passes and writes ``6_final.clock.txt``.
    * - ``clk``
      - slow
      - 4,527
-     - 3.307
-     - 0.692
+     - 3.543
+     - 0.669
      - 90
-     - 0.112
-     - 129
+     - 0.101
+     - 113
    * - ``clk``
      - typical
      - 4,527
-     - 2.157
-     - 0.461
+     - 2.310
+     - 0.467
      - 90
-     - 0.103
-     - 109
+     - 0.134
+     - 93
    * - ``clk``
      - fast
      - 4,527
-     - 1.510
-     - 0.334
+     - 1.617
+     - 0.336
      - 90
-     - 0.081
-     - 99
+     - 0.131
+     - 83
    * - ``reg_clk``
      - slow
-     - 697
-     - 1.685
-     - 0.253
-     - 354
-     - 0.132
-     - 65
+     - 699
+     - 1.679
+     - 0.398
+     - 355
+     - 0.243
+     - 64
    * - ``reg_clk``
      - typical
-     - 697
-     - 1.091
-     - 0.158
-     - 354
-     - 0.082
-     - 45
+     - 699
+     - 1.090
+     - 0.249
+     - 355
+     - 0.154
+     - 43
    * - ``reg_clk``
      - fast
-     - 697
-     - 0.747
-     - 0.112
-     - 354
-     - 0.057
-     - 33
+     - 699
+     - 0.750
+     - 0.173
+     - 355
+     - 0.108
+     - 34
 
-The worst slew at typical, 109 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
-The partitions' clock pins arrive at 1.109 to 1.118 ns at the slow corner, and with the partition's own insertion of 2.284 ns they capture at 3.393 to 3.402 ns, against the ``clk`` register mean of 3.307 ns.
-The partition's own report on ``dmsc_part_route_12`` passes with a mean of 2.284, 1.504 and 1.061 ns at the slow, typical and fast corners, a spread of 0.443 ns and its 227 port registers within 0.153 ns of the mean at the slow corner (worst slew 91 ps at typical).
+The worst slew at typical, 93 ps, is under the 150 ps limit; the slow and fast figures are read against no limit.
+The partitions' clock pins arrive at 1.320 to 1.388 ns at the slow corner, and with the partition's own insertion of 2.284 ns they capture at 3.604 to 3.672 ns, against the ``clk`` register mean of 3.543 ns.
+The partition's own report on ``dmsc_part_route_13`` passes with a mean of 2.284, 1.504 and 1.061 ns at the slow, typical and fast corners, a spread of 0.443 ns and its 227 port registers within 0.153 ns of the mean at the slow corner (worst slew 91 ps at typical).
 
 Sign-off takes each register's arrival midway between early and late and counts the port registers in its own way.
 Its mean arrival is the reference of every port budget.
 
-.. list-table:: Clocks at ``signoff_top_14`` (both modes, clean-checkout run of d921c38)
+.. list-table:: Clocks at ``signoff_top_15`` (both modes, clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - clock
@@ -264,42 +264,42 @@ Its mean arrival is the reference of every port budget.
      - limit (ns), functional and shift
    * - ``clk``
      - slow
-     - 3.177
+     - 3.408
      - 862
-     - 0.135
+     - 0.139
      - 0.5, 1.2
    * - ``clk``
      - typical
-     - 2.027
+     - 2.172
      - 862
-     - 0.096
+     - 0.124
      - 0.5, 1.2
    * - ``clk``
      - fast
-     - 1.386
+     - 1.486
      - 862
-     - 0.058
+     - 0.094
      - 0.5, 1.2
    * - ``reg_clk``
      - slow
-     - 1.628
-     - 350
-     - 0.127
+     - 1.619
+     - 351
+     - 0.234
      - 1.2, 1.2
    * - ``reg_clk``
      - typical
-     - 1.023
-     - 350
-     - 0.080
+     - 1.021
+     - 351
+     - 0.147
      - 1.2, 1.2
    * - ``reg_clk``
      - fast
-     - 0.679
-     - 350
-     - 0.055
+     - 0.682
+     - 351
+     - 0.102
      - 1.2, 1.2
 
-The clock slew check of ``signoff_top_14`` passes, worst 108.81 ps at typical on ``u_linebuf/even_word[71]_reg/CLK``, 0 of 5,224 pins over.
+The clock slew check of ``signoff_top_15`` passes, worst 92.41 ps at typical on ``u_linebuf/odd_word[34]_reg/CLK``, 0 of 5,226 pins over.
 
 Port budgets
 ------------
@@ -312,7 +312,7 @@ The minimum delays are 0 ns, so a neighbour's data must not change before the bl
 The budgets of the pixel and register ports are the specification's.
 The scan ports' functional budget of 4.0 ns is the project's own entry, since the specification leaves them to the design.
 
-.. list-table:: Port budgets and slack at ``signoff_top_14`` (clean-checkout run of d921c38)
+.. list-table:: Port budgets and slack at ``signoff_top_15`` (clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - ports
@@ -325,57 +325,57 @@ The scan ports' functional budget of 4.0 ns is the project's own entry, since th
      - ``clk``
      - 4.6
      - 5.7
-     - +2.789
-     - +0.221
+     - +2.742
+     - +0.272
    * - ``s_axis_tready``
      - ``clk``
      - 4.6
      - 5.7
-     - +5.119
-     - +0.429
+     - +5.104
+     - +0.428
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
      - ``clk``
      - 5.7
      - 5.7
-     - +1.479
-     - +0.300
+     - +1.642
+     - +0.296
    * - ``m_axis_tready``
      - ``clk``
      - 5.7
      - 5.7
-     - +3.173
-     - +0.285
+     - +3.150
+     - +0.292
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - ``reg_clk``
      - 18.0
      - 18.0
-     - +15.971
-     - +0.121
+     - +15.760
+     - +0.101
    * - ``csr_ack``, ``csr_rdata``
      - ``reg_clk``
      - 18.0
      - 18.0
-     - +19.458
-     - +0.313
+     - +19.408
+     - +0.294
    * - ``scan_in`` (chain 19 on ``reg_clk``, the others on ``clk``)
      - ``clk``, ``reg_clk``
      - 4.0
      - 10.0
-     - +4.903
-     - +0.122
+     - +5.145
+     - +0.135
    * - ``scan_out`` (likewise)
      - ``clk``, ``reg_clk``
      - 4.0
      - 10.0
-     - +4.695
-     - +0.491
+     - +4.679
+     - +0.433
 
 The slacks are the worst of the paths that sign-off lists from or to each group, one path for each endpoint.
-No path in either mode misses, since sign-off's worst is +1.479 ns for setup and +0.048 ns for hold.
-In shift mode the scan ports read +26.815 ns (``scan_in``) and +26.607 ns (``scan_out``) of setup at the slow corner.
+No path in either mode misses, since sign-off's worst is +1.642 ns for setup and +0.041 ns for hold.
+In shift mode the scan ports read +27.057 ns (``scan_in``) and +26.591 ns (``scan_out``) of setup at the slow corner.
 The port slacks are timed with the partitions' Liberty views.
 The own flat check times the top with the partition's routed netlist in all four instances and the extracted slow and fast parasitics of both levels.
-In the clean-checkout run of d921c38 it passes on ``dmsc_top_route_14`` and ``dmsc_part_route_12``, with worst setup +0.917 ns in the functional and +15.754 ns in the shift mode at the slow corner, and worst hold +0.026 ns in both modes at the fast corner.
+In the clean-checkout run of 78f1039 it passes on ``dmsc_top_route_15`` and ``dmsc_part_route_13``, with worst setup +0.917 ns in the functional and +15.541 ns in the shift mode at the slow corner, and worst hold +0.008 ns in both modes at the fast corner.
 
 ``test_mode`` and ``scan_en`` are constant in each mode.
 In the functional mode ``rst_n`` and ``reg_rst_n`` reach only their synchronizers and are bounded to one ``clk`` period with no hold check.
@@ -428,7 +428,7 @@ Power
 
 The block has one supply pair, ``VDD`` at 1.2 V nominal and ``VSS``.
 Its supply pins are the ends of 55 ``VDD`` and 56 ``VSS`` straps on TopMetal2, each 10 um wide and running the whole width of the die.
-The ``VSS`` straps are centred at y = 20 + 50k um (k = 0 to 55) and the ``VDD`` straps at y = 45 + 50k um (k = 0 to 54) in ``dmsc_top_route_14`` (clean-checkout run of d921c38), so the highest strap, a ``VSS`` strap, ends 3.30 um below the die's north edge.
+The ``VSS`` straps are centred at y = 20 + 50k um (k = 0 to 55) and the ``VDD`` straps at y = 45 + 50k um (k = 0 to 54) in ``dmsc_top_route_15`` (clean-checkout run of 78f1039), so the highest strap, a ``VSS`` strap, ends 3.30 um below the die's north edge.
 
 Below them the top's grid has Metal1 rails on every row but the two halo rows, vertical TopMetal1 straps (5 um wide, a ``VDD`` and a ``VSS`` strap every 50 um) over the band and the plain channels, and Metal5 straps over the line buffers' Metal4 supply pins.
 Short Metal4 straps, one every 50 um between the TopMetal1 straps, join the band's two outermost rails over the whole width, and the channel rails at the edges of the line buffers' halos over each pair of buffers, to the next rail of their net.
@@ -453,12 +453,12 @@ The chip's own drop up to the strap ends comes on top of that.
      - 1%
      - 0.025% (0.305 mV)
      - 0.035% (0.423 mV)
-     - ``signoff_part_15`` on ``dmsc_part_route_12``, d921c38
+     - ``signoff_part_16`` on ``dmsc_part_route_13``, 78f1039
    * - ``dmsc_top``
      - 2%
-     - 0.196% (2.35 mV, at ``delaybuf_42_clk``, 2683.0, 1039.0 um)
-     - 0.139% (1.67 mV, at ``eco_clock_2011493``, 2059.0, 1391.4 um)
-     - ``signoff_top_14`` on ``dmsc_top_route_14``, d921c38
+     - 0.168% (2.01 mV, at ``delaybuf_27_clk``, 2623.4, 1039.0 um)
+     - 0.145% (1.74 mV, at ``u_linebuf/delaybuf_35_clk``, 2047.9, 1036.1 um)
+     - ``signoff_top_15`` on ``dmsc_top_route_15``, 78f1039
 
 .. list-table:: Power
    :header-rows: 1
@@ -468,17 +468,17 @@ The chip's own drop up to the strap ends comes on top of that.
      - corner and activity
      - run, commit
    * - whole block, full load
-     - 191.7 mW, of which 163.2 mW in macros (the line buffers, and the four partitions at 38.78 mW each from their own run) and 28.5 mW in the top's cells (12.5 mW clock, 9.5 mW sequential, 6.4 mW combinational)
+     - 191.8 mW, of which 163.1 mW in macros (the line buffers, and the four partitions at 38.78 mW each from their own run) and 28.6 mW in the top's cells (12.7 mW clock, 9.5 mW sequential, 6.4 mW combinational)
      - typical (1.2 V, 25 C), functional mode, bench run ``workload`` at 87.5 MHz with a sample on every clock, no glitch power
-     - ``signoff_top_14`` on ``dmsc_top_route_14``, d921c38
+     - ``signoff_top_15`` on ``dmsc_top_route_15``, 78f1039
    * - one partition, full load
      - 38.78 mW
      - the same
-     - ``signoff_part_15`` on ``dmsc_part_route_12``, d921c38
+     - ``signoff_part_16`` on ``dmsc_part_route_13``, 78f1039
    * - standard cells of the whole block, idle against full load
-     - 5.81 mW against 167.13 mW (3.47%, target 15%)
-     - typical, the extracted parasitics of ``signoff_part_15`` and ``signoff_top_14``, the ``workload`` run's windows of 2,000 clocks without pixels and of its second frame
-     - own check in the clean-checkout run of d921c38 on ``dmsc_part_route_12`` and ``dmsc_top_route_14``
+     - 5.77 mW against 167.19 mW (3.45%, target 15%)
+     - typical, the extracted parasitics of ``signoff_part_16`` and ``signoff_top_15``, the ``workload`` run's windows of 2,000 clocks without pixels and of its second frame
+     - own check in the clean-checkout run of 78f1039 on ``dmsc_part_route_13`` and ``dmsc_top_route_15``
 
 The partitions' share of the full-load figure is their own run's figure and is not annotated from the top's activity.
 Idle power with the macros has not been measured.
@@ -494,7 +494,7 @@ In shift mode ``test_mode`` and ``scan_en`` are high, the reset synchronizers ar
 The chains are stitched in location order after global placement, and none ends on a synchronizer's first stage.
 The top's chains run branch by branch of their clock tree, with a lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) at each change of branch.
 
-.. list-table:: Scan chains of ``dmsc_top_route_14`` (clean-checkout run of d921c38)
+.. list-table:: Scan chains of ``dmsc_top_route_15`` (clean-checkout run of 78f1039)
    :header-rows: 1
 
    * - chains
@@ -515,15 +515,15 @@ The top's chains run branch by branch of their clock tree, with a lockup latch (
    * - 19
      - the top's ``reg_clk`` flops
      - ``reg_clk``
-     - 677
+     - 679
      - 20
 
-The lengths were counted by tracing the final netlists of ``dmsc_top_route_14`` and ``dmsc_part_route_12`` from each ``scan_in`` to its ``scan_out``.
+The lengths were counted by tracing the final netlists of ``dmsc_top_route_15`` and ``dmsc_part_route_13`` from each ``scan_in`` to its ``scan_out``.
 Every scan flop of both levels lies on one of the chains.
-The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains with these lengths on the routed netlists of ``dmsc_top_route_14`` and ``dmsc_part_route_12`` in the clean-checkout run of d921c38, and the partition's four chains on its own.
+The project's scan check, which shifts a pattern through every chain in simulation, passes all 20 chains with these lengths on the routed netlists of ``dmsc_top_route_15`` and ``dmsc_part_route_13`` in the clean-checkout run of 78f1039, and the partition's four chains on its own.
 
 The tester runs both clocks at 40 ns, applies ``scan_in`` and strobes ``scan_out`` 10 ns from the edge.
-In ``signoff_top_14`` the shift mode meets setup (worst +15.971 ns at the slow corner, on a register-port path) and hold (worst +0.048 ns at the fast corner), and its scan ports meet both (hold +0.122 ns on ``scan_in`` and +0.491 ns on ``scan_out`` at the fast corner).
+In ``signoff_top_15`` the shift mode meets setup (worst +15.760 ns at the slow corner, on a register-port path) and hold (worst +0.053 ns at the fast corner), and its scan ports meet both (hold +0.135 ns on ``scan_in`` and +0.433 ns on ``scan_out`` at the fast corner).
 Only the functional and shift modes are constrained, so capture with ``test_mode`` high and ``scan_en`` low has no timing of its own.
 
 Flow results
@@ -545,11 +545,11 @@ Both run at the slow corner with the functional constraints, against the slow ex
    * - correlation, 200 worst setup paths
      - every path within 5%
      - 4 of 200 over 5%, largest 6.25% (1.735 ns estimated against 1.633 ns extracted at ``g_slot[2].u_slot_gate/u_cell/GATE``), mean 0.64%
-     - own check in the clean-checkout run of d921c38 on ``dmsc_part_route_12``, against ``signoff_part_15``
+     - own check in the clean-checkout run of 78f1039 on ``dmsc_part_route_13``, against ``signoff_part_16``
    * - stage margin against sign-off
      - no endpoint lost
-     - partition 0 of 7,579 (worst 0.450 ns at sign-off), top 0 of 13,738 (worst 1.900 ns)
-     - own check in the clean-checkout run of d921c38 on ``dmsc_part_route_12`` and ``dmsc_top_route_14``, against ``signoff_part_15`` and ``signoff_top_14``
+     - partition 0 of 7,579 (worst 0.450 ns at sign-off), top 0 of 13,744 (worst 1.990 ns)
+     - own check in the clean-checkout run of 78f1039 on ``dmsc_part_route_13`` and ``dmsc_top_route_15``, against ``signoff_part_16`` and ``signoff_top_15``
 
 The 128 SRAM read paths among the 200 agree whatever the wire model. Three misses run from ``rst_n`` over the repeaters of its net to a slot clock gate, with the estimate slower. With the port buffers and their diodes fixed beside the pins, the other input paths agree within 5% but for the fourth miss, the 0.16 ns path from ``bc_raw[10]`` to ``raw_q[10]_reg``, whose two delays are 9 ps apart.
 No per-layer R and C fitted on one level passes on the other, so the technology set-up was not changed.
@@ -595,14 +595,14 @@ Hand-off views
 The flow's own SDCs propagate the clocks only after its clock tree stage, so the delivered SDCs propagate them unconditionally, ahead of the port budgets, which then count from the routed tree's mean arrival (see *Port budgets*).
 ``make handoff`` stops if a fresh OpenSTA session that reads a delivered SDC with the delivered netlist leaves any clock ideal.
 
-The views of release 1.3 were written by ``make handoff SIGNOFF_OUT=build/signoff_release`` at commit c3865de in the clone of the clean-checkout run of d921c38, from ``dmsc_part_route_12`` and ``dmsc_top_route_14`` and their release runs ``signoff_part_15`` and ``signoff_top_14``, both SIGNOFF PASS, as the manifest names them.
+The views of release 1.4 were written by ``make handoff SIGNOFF_OUT=build/signoff_release`` at commit 5056a7f in a clone beside the clean-checkout run of 78f1039, from ``dmsc_part_route_13`` and ``dmsc_top_route_15`` and their release runs ``signoff_part_16`` and ``signoff_top_15``, both SIGNOFF PASS, as the manifest names them.
 
 The timing models in the build folder, which the top's flow and sign-off read for the partition, are characterized on the flow's nominal extraction, and the hand-off's models differ from them by sign-off's scaling of the capacitance.
 
 Open items
 ----------
 
-This is the only row of the project's pending list at release 1.3. It is one of the project's own checks; sign-off passes on both levels.
+This is the only row of the project's pending list at release 1.4. It is one of the project's own checks, and the design is not signed off while it fails.
 
 .. list-table::
    :header-rows: 1
@@ -611,11 +611,11 @@ This is the only row of the project's pending list at release 1.3. It is one of 
    * - item
      - what is open
    * - correlation
-     - 4 of 200 partition paths over 5% between the placement estimate and extraction, three from ``rst_n`` to a slot clock gate (largest 6.25%) and one from ``bc_raw[10]``, on ``dmsc_part_route_12`` (commit d921c38).
+     - 4 of 200 partition paths over 5% between the placement estimate and extraction, three from ``rst_n`` to a slot clock gate (largest 6.25%) and one from ``bc_raw[10]``, on ``dmsc_part_route_13`` (commit 78f1039).
 
-The top's die area, open at release 1.1 (11,413,919 um2 at 740 rows), is met at release 1.3 (11,336,798 um2 at 735 rows, ``signoff_top_14``).
+The top's die area, open at release 1.1 (11,413,919 um2 at 740 rows), is met at release 1.4 (11,336,798 um2 at 735 rows, ``signoff_top_15``).
 
 Some points are open outside that list.
 
-* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports four gates on the top's GDS of ``dmsc_top_route_14``, at cumulative ratios of 200.1 to 204.1 against 200, within the 220 that may stand: one inside ``u_part2`` at (802.6, 372.0) um (204.1), and three in the top at (1949.6, 1692.1), (3564.7, 1002.4) and (2269.6, 1030.2) um (200.1 to 200.7). Their nets were not traced. On release 1.2's GDS it reported the tied-low SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]`` inside every partition at 202.7. Sign-off's antenna check passes on both levels of release 1.3.
+* The stricter copy of the kit's antenna deck, which counts a driver joined only through a higher metal as absent, reports two gates on the top's GDS of ``dmsc_top_route_15``, at cumulative ratios of 200.9 and 204.1 against 200, within the 220 that may stand: one inside ``u_part2`` at (802.6, 372.0) um (204.1), and one in the top at (1150.0, 1002.6) um (200.9). Their nets were not traced. On release 1.2's GDS it reported the tied-low SRAM input ``u_bank/g_bank[0].u_sram/u_macro/A_BIST_ADDR[5]`` inside every partition at 202.7. Sign-off's antenna check passes on both levels in ``signoff_part_16`` and ``signoff_top_15``.
 * The flow results and the hand-off views in this note are those named beside them.

@@ -869,6 +869,38 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 0 (routing, DRC, LVS and antennas clean)
      - 573,076
+   * - ``dmsc_part_route_13`` (clean checkout, 8 threads, 78f1039)
+     - ECO
+     - +0.454
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 574,114
+   * - ``dmsc_part_route_13``, sign-off ``signoff_part_16`` (release bars)
+     - sign-off
+     - +0.456
+     - 0
+     - +0.047
+     - not run
+     - 0 (routing, DRC, LVS and antennas clean)
+     - 574,114
+   * - ``dmsc_top_route_15`` (clean checkout, 8 threads, 78f1039)
+     - mend
+     - +2.096
+     - 0
+     - +0.008
+     - 0
+     - 0, 0 antenna nets
+     - 577,208
+   * - ``dmsc_top_route_15``, sign-off ``signoff_top_15`` (release bars)
+     - sign-off
+     - +1.642
+     - 0
+     - +0.041
+     - not run
+     - 0 (routing, DRC, LVS and antennas clean)
+     - 577,208
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
