@@ -925,7 +925,7 @@ lines are in ``signoff_dmsc_part.txt``.
 
 The top's route 2 deepened the band and moved the guide lane select beside each line buffer
 (record ``dmsc_top_route_2.rst``). Its clock tree met setup and hold on estimated wires, and its
-global route was still iterating when the session's runs stopped; a trial route of the same tree
+global route was still iterating when the run was stopped; a trial route of the same tree
 left 410 overflow.
 
 The top's route 3 (record ``dmsc_top_route_3.rst``, flow of commit d3cd7bb) built its clock tree
@@ -936,7 +936,7 @@ the stage stopped before detailed routing.
 
 Route 4 (record ``dmsc_top_route_4.rst``, commit ec14d6c) repaired setup again after hold repair,
 passed global routing at +0.077 ns and reached detailed routing, which was stopped with 452
-violations left after nine iterations when the session's runs ended.
+violations left after nine iterations when the run was stopped.
 
 Route 5 (record ``dmsc_top_route_5.rst``, commit f31f475) continued route 4's database and
 stopped the router after iteration 12. Nearly every marker left lay in one corner of the east edge,
