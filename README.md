@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Release 1.4
 
-Release 1.4 is commit 5056a7f: the design and flow of commit 78f1039 with the top's figures that its sign-off recorded (runs/signoff.csv) and the pending list, neither of which a stage reads. A fresh clone beside the locked limits ran `make signoff THREADS=8` from an empty build folder (runs/release_1_4.rst). `signoff run --record` on its top database wrote the new figures, and on 5056a7f `signoff run --release` gives SIGNOFF PASS on both levels, the partition (`signoff_part_16`) and the top (`signoff_top_15`), and `make handoff` wrote every view from those runs.
+Release 1.4 is commit 5056a7f: the design and flow of commit 78f1039 with the top's figures that its sign-off recorded (runs/signoff.csv) and the pending list, neither of which a stage reads. A fresh clone beside the locked limits built both levels from an empty build folder with `make signoff THREADS=8`, its partition stages first at earlier commits of equal inputs, which the make judges by content (runs/release_1_4.rst). `signoff run --record` on its top database wrote the new figures, and on 5056a7f `signoff run --release` gives SIGNOFF PASS on both levels, the partition (`signoff_part_16`) and the top (`signoff_top_15`), and `make handoff` wrote every view from those runs.
 The own checks ran in the same run on its final databases: six pass, and the placement estimate (4 of 200 partition paths over 5%) fails and stands in signoff/pending, so the design is not signed off.
 
 Release 1.4 differs from release 1.3 (commit c3865de, runs/release_1_3.rst) by the register side's requests, which rise one `reg_clk` edge after the copy behind flags that only the register reset clears, so that a register reset at the edge that grants an APPLY or starts a STATUS clear sends nothing (runs/rtl_fix_grant_reset.rst), and by antenna repair on routed wires in one pass a round. The partition's inputs are those of release 1.3, and its route 13 repeated route 12's sign-off figures. Both outlines are whole numbers of rows: the partition is 264 rows (2020.32 x 997.92 um) and the top 735 rows (4080.48 x 2778.30 um, 11,336,798 um2).
