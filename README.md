@@ -106,4 +106,4 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make power-sources` | the top's supply sources in signoff/dmsc_top.power.toml, from its final database |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff, the SDCs written with the clocks propagated and checked so in a fresh OpenSTA session |
 
-`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A fresh clone of commit 4f16227 ran `.ci/run` with an empty HOME in 2,227 s at two threads, while the release run shared the machine; the commits after it change the routing stages, which CI does not run, the sign-off record and pending list, documents and records.
+`.ci/run` installs what the checks import and calls `make ci`. The top's placement reads the routed partition's views, so CI places the partition only, and the top's early sign-off reads its synthesized netlist without the partition's Liberty. A fresh clone of commit 1bd6c3b ran `.ci/run` with an empty HOME in 1,163 s at four threads, and one of 4f16227 in 2,227 s at two threads while the release run shared the machine; the commits after 1bd6c3b change only the README and the run table.
