@@ -159,6 +159,7 @@ ci:
 	$(MAKE) test-flow-checks
 	$(MAKE) test-clock-report
 	$(MAKE) test-top
+	$(MAKE) test-dividers
 	$(MAKE) test-reset-race
 	signoff run $(SIGNOFF_PART) --early $(BUILD)/dmsc_part/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early_part
 	signoff run $(SIGNOFF_TOP) --early $(BUILD)/dmsc_top/1_synth.v -j $(THREADS) --out $(BUILD)/ci/early_top
@@ -168,6 +169,13 @@ ci:
 .PHONY: test-top
 test-top:
 	tests/top/run.sh --build $(BUILD)/top_rtl
+
+# DIVIDER COUNTS
+# The partition bench and the top's stream bench with the partitions, on copies of the RTL with each
+# allowed NUM_DIVIDERS, and the changed-RTL cases of tests/cases/dividers.
+.PHONY: test-dividers
+test-dividers:
+	WORK_DIR=$(BUILD)/part_rtl/dividers tests/dividers.sh
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, each judged by the sign-off command, then every own check on the
