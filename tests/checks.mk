@@ -10,8 +10,8 @@ CELL_MODELS := $(STDCELL_MODELS)/sg13g2_udp.v $(STDCELL_MODELS)/sg13g2_stdcell.v
 
 .PHONY: check-floorplan-final test-check-floorplan-final
 .PHONY: own-checks flat-netlists power-inputs check-scan check-xprop check-power-idle check-correlation check-margin \
-	check-flat-timing test-own-checks test-check-scan test-check-xprop test-check-power-idle test-check-correlation \
-	test-check-margin test-check-flat-timing
+	check-flat-timing check-drc-extra test-own-checks test-check-scan test-check-xprop test-check-power-idle \
+	test-check-correlation test-check-margin test-check-flat-timing test-check-drc-extra
 
 # ROUTED DATABASES AND SIGN-OFF PARASITICS
 PART_CTS_ODB ?= $(BUILD)/dmsc_part/4_cts.odb
@@ -26,7 +26,8 @@ FAST_SPEF := parasitics/fast_1p32V_m40C.spef
 
 # EVERY CHECK
 # Each check runs in a make of its own, so that a failing check does not stop the ones after it.
-OWN_CHECKS := check-floorplan-final check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing
+OWN_CHECKS := check-floorplan-final check-scan check-xprop check-power-idle check-correlation check-margin check-flat-timing \
+	check-drc-extra
 OWN_CHECKS_SUMMARY ?= $(VERIFY)/own_checks.txt
 
 own-checks:
@@ -173,11 +174,22 @@ flat-netlists:
 check-flat-timing: flat-netlists
 	$(flat_check) --work $(FLAT_DIR) --mode func=constraints/dmsc_top.func.sdc --mode shift=constraints/dmsc_top.shift.sdc
 
+# THE KIT'S EXTRA RULES
+# The top's sign-off run checks the kit's main rules only, as its configuration says, so the top's
+# GDS gets the extra rules here, in tiles run side by side. The partition's own sign-off run (not a
+# release run) has them.
+TOP_FINAL_GDS ?= $(BUILD)/dmsc_top/6_final.gds
+drc_extra_check = $(PYTHON_EXE) tests/checks/check_drc_extra.py --jobs $(THREADS)
+
+check-drc-extra:
+	@$(call signed_off,$(TOP_FINAL_GDS),$(TOP_SIGNOFF),CHECK-DRC-EXTRA)
+	$(drc_extra_check) --gds $(TOP_FINAL_GDS) --top dmsc_top --work $(VERIFY)/drc_extra
+
 # FAILURES ON BAD INPUTS
 expect_failure = $(PYTHON) tests/checks/expect_failure.py
 
 test-own-checks: test-check-floorplan-final test-check-scan test-check-xprop test-check-power-idle test-check-correlation test-check-margin \
-	test-check-flat-timing
+	test-check-flat-timing test-check-drc-extra
 
 # The partition's facts from its placement, with a tenth of its cell area taken away or added
 test-check-floorplan-final:
@@ -229,6 +241,15 @@ test-check-margin:
 test-check-flat-timing: flat-netlists
 	$(expect_failure) 'CHECK-FLAT-TIMING FAIL .*func_slow: setup slack' -- \
 		$(flat_check) --work $(VERIFY)/bad_flat --mode func=tests/cases/checks/flat_timing_uncertainty.sdc
+
+# A window around one of the top's edge-rail via stacks, with the stack's Metal2 and Metal3 pads taken away
+test-check-drc-extra:
+	$(call need_file,$(TOP_FINAL_GDS),TEST-CHECK-DRC-EXTRA)
+	mkdir -p $(VERIFY)/bad_drc_extra
+	$(PYTHON_EXE) tests/cases/checks/drc_bare_via_stack.py --gds $(TOP_FINAL_GDS) --top dmsc_top \
+		--out $(VERIFY)/bad_drc_extra/bare_via_stack.gds
+	$(expect_failure) 'CHECK-DRC-EXTRA FAIL .*M2.d [0-9]+, M3.d [0-9]+' -- \
+		$(drc_extra_check) --gds $(VERIFY)/bad_drc_extra/bare_via_stack.gds --top dmsc_top --work $(VERIFY)/bad_drc_extra/work
 
 # RESET CROSSINGS OF THE REGISTER SIDE
 # The register side placed with its own clock tree and simulated with its delays while a core or

@@ -121,6 +121,16 @@ set strap_pitch [expr {round([dict get $core_straps pitch] * $units)}]
 set gap_centre [expr {round(([dict get $core_straps offset] + ([dict get $core_straps width] + [dict get $core_straps spacing]) / 2.0) * $units)}]
 set stub_half_width [expr {round(0.15 * $units)}]
 set stub_end [expr {round(0.15 * $units)}]
+
+# The stacked vias alone leave Metal2 and Metal3 pads of 0.29 x 0.21 um, under the kit's minimum
+# area of 0.144 um2 (rules M2.d and M3.d, which only the kit's extra rules check). Each pad is
+# drawn out along its layer's direction: 0.29 x 0.52 um upright on Metal2, 0.70 x 0.21 um along
+# the rail on Metal3.
+set metal2 [$tech findLayer Metal2]
+set metal3 [$tech findLayer Metal3]
+set pad_rects [list \
+  $metal2 [expr {round(0.145 * $units)}] [expr {round(0.26 * $units)}] \
+  $metal3 [expr {round(0.35 * $units)}] [expr {round(0.105 * $units)}]]
 foreach rail $stubbed_rails {
   lassign $rail edge_y net inner_y x_low x_high
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
@@ -133,6 +143,12 @@ foreach rail $stubbed_rails {
     foreach via $stack {
       odb::dbSBox_create $swire $via $x_track $edge_y STRIPE
       odb::dbSBox_create $swire $via $x_track $inner_y STRIPE
+    }
+    foreach y [list $edge_y $inner_y] {
+      foreach {layer half_x half_y} $pad_rects {
+        odb::dbSBox_create $swire $layer [expr {$x_track - $half_x}] [expr {$y - $half_y}] \
+          [expr {$x_track + $half_x}] [expr {$y + $half_y}] STRIPE
+      }
     }
     incr count
   }
