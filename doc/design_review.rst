@@ -36,7 +36,7 @@ Findings R15 to R17 come from a second reading of the plan and the requirements,
      - With NUM_DIVIDERS of 2 or 3, dividers taken in turn by tile column get a task every 8 or 12 clocks while a 16-clock quotient is still running. The lockstep pipeline cannot stall, so quotients are lost.
      - serious for N below 4
      - NUM_DIVIDERS is 4 (radix 2, 16 clocks), 2 (radix 4, 8 clocks) or 1 (pipelined), so each divider has 4 x NUM_DIVIDERS clocks.
-     - RTL assertion that no divider is given a task while busy; the bench on builds with NUM_DIVIDERS 1, 2 and 4 (project test outside sign-off).
+     - RTL assertion that no divider is given a task while busy; the partition bench and the top's stream bench with the partitions on builds with NUM_DIVIDERS 1, 2 and 4, with a changed-RTL case of the pipelined divider that both must fail (``make test-dividers``, in CI).
    * - R5
      - A 16/16 split of the 32-bit coefficient entry clips d = I - a G (I = 50,000 with a = 0 gives +50,000, and I = 1,000, G = 40,000, a = 0.5 gives -19,000), so the output no longer equals the sample at its own site.
      - minor
@@ -86,7 +86,7 @@ Findings R15 to R17 come from a second reading of the plan and the requirements,
      - A line gap of 32 clocks was marginal. Partition 3's window at tile column 511 needs padded column 2051, and slot waits, sums, divide and coefficient write take 30 to 32 clocks.
      - minor
      - G = 64, derived in the specification from the worst partition and the divider latency.
-     - RTL assertion that the last coefficient write of every line lands before the line's gap ends; the bench on builds with NUM_DIVIDERS 1, 2 and 4.
+     - RTL assertion that the last coefficient write of every line lands before the line's gap ends; the benches on builds with NUM_DIVIDERS 1, 2 and 4 (``make test-dividers``, in CI).
    * - R15
      - Set A is applied and, while its handshake is still running, software changes a gain and applies set B. If APPLY is a pulse, B is acknowledged on the port but never reaches the core, since a new request cannot start yet.
      - serious

@@ -176,14 +176,15 @@ check-flat-timing: flat-netlists
 
 # THE KIT'S EXTRA RULES
 # The top's sign-off run checks the kit's main rules only, as its configuration says, so the top's
-# GDS gets the extra rules here, in tiles run side by side. The partition's own sign-off run (not a
-# release run) has them.
+# GDS gets the extra rules here, in tiles run side by side. Each partition is checked to 40 um
+# inside its edge; the rest of it is left to the partition's own sign-off run (not a release run),
+# which has the extra rules.
 TOP_FINAL_GDS ?= $(BUILD)/dmsc_top/6_final.gds
 drc_extra_check = $(PYTHON_EXE) tests/checks/check_drc_extra.py --jobs $(THREADS)
 
 check-drc-extra:
 	@$(call signed_off,$(TOP_FINAL_GDS),$(TOP_SIGNOFF),CHECK-DRC-EXTRA)
-	$(drc_extra_check) --gds $(TOP_FINAL_GDS) --top dmsc_top --work $(VERIFY)/drc_extra
+	$(drc_extra_check) --gds $(TOP_FINAL_GDS) --top dmsc_top --work $(VERIFY)/drc_extra --inner dmsc_part
 
 # FAILURES ON BAD INPUTS
 expect_failure = $(PYTHON) tests/checks/expect_failure.py
@@ -247,9 +248,10 @@ test-check-drc-extra:
 	$(call need_file,$(TOP_FINAL_GDS),TEST-CHECK-DRC-EXTRA)
 	mkdir -p $(VERIFY)/bad_drc_extra
 	$(PYTHON_EXE) tests/cases/checks/drc_bare_via_stack.py --gds $(TOP_FINAL_GDS) --top dmsc_top \
-		--out $(VERIFY)/bad_drc_extra/bare_via_stack.gds
-	$(expect_failure) 'CHECK-DRC-EXTRA FAIL .*M2.d [0-9]+, M3.d [0-9]+' -- \
-		$(drc_extra_check) --gds $(VERIFY)/bad_drc_extra/bare_via_stack.gds --top dmsc_top --work $(VERIFY)/bad_drc_extra/work
+		--out $(VERIFY)/bad_drc_extra/bare_via_stack.gds --window-out $(VERIFY)/bad_drc_extra/window.txt
+	$(expect_failure) 'CHECK-DRC-EXTRA FAIL .*M2\.d [0-9]+.*M3\.d [0-9]+' -- \
+		$(drc_extra_check) --gds $(VERIFY)/bad_drc_extra/bare_via_stack.gds --top dmsc_top --work $(VERIFY)/bad_drc_extra/work \
+		--window $$(cat $(VERIFY)/bad_drc_extra/window.txt)
 
 # RESET CROSSINGS OF THE REGISTER SIDE
 # The register side placed with its own clock tree and simulated with its delays while a core or

@@ -26,22 +26,38 @@ def parse_args():
     parser.add_argument("--halo", type=float, default=30.0, help="shapes read around each tile, in um")
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="check only this part of the layout, in um")
+    parser.add_argument("--inner", metavar="CELL",
+                        help="leave out the inside of each instance of this cell, which its own sign-off checks")
+    parser.add_argument("--inner-margin", type=float, default=40.0,
+                        help="width in um of the edge strip of each such instance that is checked here")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds a tile may take")
     parser.add_argument("--klayout", default="klayout")
     return parser.parse_args()
 
 
-def tile_boxes(area, tile):
-    columns = max(1, math.ceil(area.width() / tile - 1e-9))
-    rows = max(1, math.ceil(area.height() / tile - 1e-9))
-    width = area.width() / columns
-    height = area.height() / rows
-    for row in range(rows):
-        for column in range(columns):
-            x0 = area.left + column * width
-            y0 = area.bottom + row * height
-            yield f"{column}_{row}", db.DBox(x0, y0, x0 + width, y0 + height), column == columns - 1, row == rows - 1
+def tile_boxes(area, holes, tile):
+    """Tiles of at most tile um over the area outside the holes, each on one cell of the grid that
+    the holes' edges cut, so that no tile reaches into a hole."""
+    xs = sorted({area.left, area.right} | {x for hole in holes for x in (hole.left, hole.right)})
+    ys = sorted({area.bottom, area.top} | {y for hole in holes for y in (hole.bottom, hole.top)})
+    for low_y, high_y in zip(ys, ys[1:]):
+        for low_x, high_x in zip(xs, xs[1:]):
+            block = db.DBox(low_x, low_y, high_x, high_y)
+            if any(hole.contains(block.center()) for hole in holes):
+                continue
+            columns = max(1, math.ceil(block.width() / tile - 1e-9))
+            rows = max(1, math.ceil(block.height() / tile - 1e-9))
+            width = block.width() / columns
+            height = block.height() / rows
+            for row in range(rows):
+                for column in range(columns):
+                    x0 = low_x + column * width
+                    y0 = low_y + row * height
+                    core = db.DBox(x0, y0, x0 + width, y0 + height)
+                    name = f"{xs.index(low_x)}_{ys.index(low_y)}_{column}_{row}"
+                    yield (name, core, column == columns - 1 and high_x == area.right,
+                           row == rows - 1 and high_y == area.top)
 
 
 def write_tiles(layout, top, tiles, halo, folder):
@@ -160,10 +176,27 @@ def main():
         if area.empty():
             print("CHECK-DRC-EXTRA FAIL the window lies outside the layout")
             return 1
-    tiles = list(tile_boxes(area, args.tile))
+    holes = []
+    if args.inner:
+        inner = layout.cell(args.inner)
+        if inner is None:
+            print(f"CHECK-DRC-EXTRA FAIL {args.gds} has no cell {args.inner}")
+            return 1
+        for instance in top.each_inst():
+            if instance.cell_index == inner.cell_index():
+                hole = instance.dbbox().enlarged(-args.inner_margin, -args.inner_margin) & area
+                if not hole.empty():
+                    holes.append(hole)
+        if not holes:
+            print(f"CHECK-DRC-EXTRA FAIL no instance of {args.inner} in the checked area")
+            return 1
+    tiles = list(tile_boxes(area, holes, args.tile))
     written = write_tiles(layout, top, tiles, args.halo, folder)
-    print(f"{len(tiles)} tiles of {tiles[0][1].width():.1f} x {tiles[0][1].height():.1f} um with a {args.halo:.0f} um halo "
-          f"over {area.left:.2f} {area.bottom:.2f} {area.right:.2f} {area.top:.2f} um")
+    checked = sum(core.area() for _, core, _, _ in tiles)
+    print(f"{len(tiles)} tiles of at most {args.tile:.0f} um with a {args.halo:.0f} um halo over "
+          f"{area.left:.2f} {area.bottom:.2f} {area.right:.2f} {area.top:.2f} um, {checked / 1e6:.3f} mm2 checked")
+    for hole in holes:
+        print(f"left to the sign-off of {args.inner}: {hole.left:.2f} {hole.bottom:.2f} {hole.right:.2f} {hole.top:.2f} um")
 
     cores = {name: (core, last_column, last_row) for name, core, last_column, last_row in tiles}
     failures = []

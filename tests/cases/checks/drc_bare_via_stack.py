@@ -9,6 +9,7 @@ METAL2 = (10, 0)
 METAL3 = (30, 0)
 PAD_SIZES = {METAL2: (0.29, 0.52), METAL3: (0.70, 0.21)}
 REACH = 30.0
+CLIP_MARGIN = 40.0
 
 
 def main():
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--window-out", required=True, help="file for the window to check, in um")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -33,7 +35,8 @@ def main():
             return 1
         for shape in top.shapes(index).each():
             box = shape.dbbox()
-            if shape.is_box() and abs(box.width() - width) < 1e-6 and abs(box.height() - height) < 1e-6:
+            rectangle = abs(shape.darea() - width * height) < 1e-6
+            if rectangle and abs(box.width() - width) < 1e-6 and abs(box.height() - height) < 1e-6:
                 pads.setdefault((round(box.center().x, 3), round(box.center().y, 3)), []).append((index, shape))
     stacks = sorted(centre for centre, shapes in pads.items() if len(shapes) == 2)
     if not stacks:
@@ -43,13 +46,16 @@ def main():
     x, y = stacks[0]
     for index, shape in pads[stacks[0]]:
         top.shapes(index).erase(shape)
+    # The cut reaches further than the window, so that its own edges lie outside the check's reach.
     window = db.DBox(x - REACH, y - REACH, x + REACH, y + REACH)
-    clip = layout.clip(top.cell_index(), window)
+    clip = layout.clip(top.cell_index(), window.enlarged(CLIP_MARGIN, CLIP_MARGIN))
     layout.rename_cell(top.cell_index(), f"{args.top}_FULL")
     layout.rename_cell(clip, args.top)
     options = db.SaveLayoutOptions()
     options.select_cell(clip)
     layout.write(args.out, options)
+    with open(args.window_out, "w") as out:
+        out.write(f"{window.left:.3f} {window.bottom:.3f} {window.right:.3f} {window.top:.3f}\n")
     print(f"pads taken from the via stack at ({x:.3f}, {y:.3f}) um; window {window.left:.3f} {window.bottom:.3f} "
           f"{window.right:.3f} {window.top:.3f}")
     return 0
