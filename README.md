@@ -97,9 +97,10 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition's flow through global placement with its checks, the partition placed and the top synthesized, the partition's floorplan check on its placement (utilization band included), the floorplan checks' failure cases on the partition's databases and on written facts of both levels, the top's register port and stream benches with their wrong expectations and changed RTL (`make test-top`), the register side's timed reset sweeps (`make test-reset-race`), and `signoff --early` on the partition's placed database and on the top's synthesized netlist |
+| `make ci` | the test command: model checks, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition's flow through global placement with its checks, the partition placed and the top synthesized, the partition's floorplan check on its placement (utilization band included), the floorplan checks' failure cases on the partition's databases and on written facts of both levels, the top's register port and stream benches with their wrong expectations and changed RTL (`make test-top`), the partition bench and the top's stream bench with NUM_DIVIDERS 1, 2 and 4 and a changed pipelined divider (`make test-dividers`), the register side's timed reset sweeps (`make test-reset-race`), and `signoff --early` on the partition's placed database and on the top's synthesized netlist |
 | `make test-reset-race` | the register side synthesized, placed with its own clock tree and simulated with its delays while each reset asserts across a clock edge, a register reset also across the edges that grant an APPLY or start a STATUS clear with `clk` at its rated period, with four changed copies of the RTL that must fail |
 | `make test-top` | the top's register port and stream benches with stand-in and real partitions, each new check's wrong expectations and one-line RTL changes from tests/cases/top |
+| `make test-dividers` | the partition bench and the top's stream bench with the partitions on copies of the RTL with each allowed NUM_DIVIDERS (1, 2 and 4), and the one-line RTL changes of tests/cases/dividers, each of which must fail the benches it names |
 | `make check-floorplan-top`, `make test-flow-checks-top` | the top's floorplan check and its failure cases on its global placement, which needs the routed partition's views |
 | `make dmsc_part`, `make dmsc_top` | each level through detailed placement |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level (the partition's beside the top's back end), the own checks and the checksum of every stage's output |
