@@ -123,14 +123,12 @@ set stub_half_width [expr {round(0.15 * $units)}]
 set stub_end [expr {round(0.15 * $units)}]
 
 # The stacked vias alone leave Metal2 and Metal3 pads of 0.29 x 0.21 um, under the kit's minimum
-# area of 0.144 um2 (rules M2.d and M3.d, which only the kit's extra rules check). Each pad is
-# drawn out along its layer's direction: 0.29 x 0.52 um upright on Metal2, 0.70 x 0.21 um along
-# the rail on Metal3.
-set metal2 [$tech findLayer Metal2]
-set metal3 [$tech findLayer Metal3]
-set pad_rects [list \
-  $metal2 [expr {round(0.145 * $units)}] [expr {round(0.26 * $units)}] \
-  $metal3 [expr {round(0.35 * $units)}] [expr {round(0.105 * $units)}]]
+# area of 0.144 um2 (rules M2.d and M3.d, which only the kit's extra rules check). Both pads are
+# drawn out to 0.70 x 0.21 um along the rail. An upright Metal2 pad reaches into the rows, where the
+# placement check of blocked layers stops the ECO on any cell under it, as it did on four diodes.
+set pad_layers [list [$tech findLayer Metal2] [$tech findLayer Metal3]]
+set pad_half_width [expr {round(0.35 * $units)}]
+set pad_half_height [expr {round(0.105 * $units)}]
 foreach rail $stubbed_rails {
   lassign $rail edge_y net inner_y x_low x_high
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
@@ -145,9 +143,9 @@ foreach rail $stubbed_rails {
       odb::dbSBox_create $swire $via $x_track $inner_y STRIPE
     }
     foreach y [list $edge_y $inner_y] {
-      foreach {layer half_x half_y} $pad_rects {
-        odb::dbSBox_create $swire $layer [expr {$x_track - $half_x}] [expr {$y - $half_y}] \
-          [expr {$x_track + $half_x}] [expr {$y + $half_y}] STRIPE
+      foreach layer $pad_layers {
+        odb::dbSBox_create $swire $layer [expr {$x_track - $pad_half_width}] [expr {$y - $pad_half_height}] \
+          [expr {$x_track + $pad_half_width}] [expr {$y + $pad_half_height}] STRIPE
       }
     }
     incr count

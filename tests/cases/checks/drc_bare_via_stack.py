@@ -7,7 +7,7 @@ import klayout.db as db
 
 METAL2 = (10, 0)
 METAL3 = (30, 0)
-PAD_SIZES = {METAL2: (0.29, 0.52), METAL3: (0.70, 0.21)}
+PAD_SIZES = {METAL2: (0.70, 0.21), METAL3: (0.70, 0.21)}
 REACH = 30.0
 CLIP_MARGIN = 40.0
 
