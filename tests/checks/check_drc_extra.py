@@ -153,7 +153,8 @@ def markers(report, core, last_column, last_row):
 
 def main():
     args = parse_args()
-    folder = Path(args.work)
+    # The deck opens its report relative to the input's folder, so every path it gets is absolute.
+    folder = Path(args.work).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("tile_*"):
         old.unlink()
