@@ -25,17 +25,17 @@ dmsc_top,bench_idle_to_ns,1.28376e+06
 dmsc_top,bench_load_from_ns,872031
 dmsc_top,bench_load_to_ns,1.25746e+06
 dmsc_top,bench_pixels_per_cycle,1
-dmsc_top,cell_area_um2,577208
+dmsc_top,cell_area_um2,576674
 dmsc_top,core_area_um2,1.13368e+07
 dmsc_top,die_area_um2,1.13368e+07
 dmsc_top,excepted_endpoints,5064
 dmsc_top,exceptions,16
 dmsc_top,frames_per_second,37.7322
-dmsc_top,hold_slack_ns,0.041338
+dmsc_top,hold_slack_ns,0.053516
 dmsc_top,max_delays_ns,51.428
 dmsc_top,period_ns,11.428
-dmsc_top,power_mw,191.778
-dmsc_top,setup_slack_ns,1.64184
+dmsc_top,power_mw,191.7
+dmsc_top,setup_slack_ns,1.6083
 dmsc_top,synth_cells,13155
 dmsc_top,timed_endpoints,26875
-dmsc_top,wire_length_um,2.84293e+06
+dmsc_top,wire_length_um,2.84081e+06
