@@ -40,7 +40,7 @@ Level files
      - outline with ``initialize_floorplan``, then ``source $::env(TECH_DIR)/tracks.tcl``, macros with ``place_macro -exact``, keep-outs (``cut_rows``, halo blockages) and pins (``set_io_pin_constraint``, ``place_pin``, ``place_pins`` on the layers of ``LEVELS``)
    * - ``pdn.tcl``
      - ``2_3_pdn``, after the global supply connections and the voltage domain ``CORE``
-     - ``define_pdn_grid``, ``add_pdn_stripe`` and ``add_pdn_connect`` for the core grid and one macro grid a macro type; ``pdngen`` and ``check_power_grid`` on both nets follow, then the level's ``check_edge_rails`` if it defines one (the top's stops the stage unless both band edge rails run the full width of their rows)
+     - ``define_pdn_grid``, ``add_pdn_stripe`` and ``add_pdn_connect`` for the core grid and one macro grid a macro type; ``pdngen`` and ``check_power_grid`` on both nets follow, then the level's ``check_edge_rails`` if it defines one (the top's stops the stage unless both band edge rails run the full width of their rows). Shapes that the script draws itself must meet the kit's minimum areas (a bare Via1 to Via3 stack leaves Metal2 and Metal3 pads under 0.144 um2), and their Metal2 and Metal3 parts must lie along the rail, since an upright supply shape over a row blocks the sites under it and the ECO's placement check stops on a cell there. Only the kit's extra rules check minimum areas; at the top they run in the own check ``check-drc-extra``
    * - ``clock.tcl``
      - ``4_cts``
      - builds the tree (``clock_tree_synthesis`` with ``$clock_buffers``) and anything the level needs around it, such as a fixed root gate or a branch of its own to the clock pins of placed blocks

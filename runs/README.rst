@@ -901,6 +901,38 @@ The top's route 1 read the views of the partition's route 3.
      - not run
      - 0 (routing, DRC, LVS and antennas clean)
      - 577,208
+   * - ``dmsc_part_route_14`` (clean checkout, 8 threads, 7ab9be1)
+     - ECO
+     - +0.454
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 574,114
+   * - ``dmsc_part_route_14``, sign-off ``signoff_part_17``
+     - sign-off
+     - +0.456
+     - 0
+     - +0.047
+     - not run
+     - 0 (routing, DRC with the kit's extra rules, LVS and antennas clean)
+     - 574,114
+   * - ``dmsc_top_route_16`` (clean checkout, 8 threads, 7ab9be1)
+     - mend
+     - +2.036
+     - 0
+     - +0.036
+     - 0
+     - 0, 0 antenna nets
+     - 576,674
+   * - ``dmsc_top_route_16``, sign-off ``signoff_top_16``
+     - sign-off
+     - +1.608
+     - 0
+     - +0.054
+     - not run
+     - 0 (routing, DRC main rules, LVS and antennas clean); the kit's extra rules in the own check
+     - 576,674
 
 The full sign-off of ``dmsc_part_route_2`` read +0.789 ns of setup slack at the slow corner and
 +0.017 ns of hold slack at the fast corner, and passed timing, clocks, routing, DRC and LVS. It
@@ -1026,12 +1058,22 @@ slew.
 The records ``dmsc_part_cts_1``, ``dmsc_part_route_1`` to ``dmsc_part_route_3``,
 ``dmsc_part_route_5`` to ``dmsc_part_route_7`` and ``dmsc_top_route_1`` to ``dmsc_top_route_10``
 beside this file give the causes and fixes. The pictures ``dmsc_part_place.png`` and
-``dmsc_part_route.png`` (partition route 11 placed and after the mend stage) and
-``dmsc_top_place.png`` and ``dmsc_top_route.png`` (top route 13 placed and after the mend stage)
-are drawn by ``flow/layout_image.py`` from the release 1.2 run's databases.
+``dmsc_part_route.png`` (partition route 14 placed and after the mend stage) and
+``dmsc_top_place.png`` and ``dmsc_top_route.png`` (top route 16 placed and after the mend stage)
+are drawn by ``flow/layout_image.py`` from the release 1.5 run's databases.
 
 The release 1.3 run (record ``release_1_3.rst``) built partition route 12 and top route 14 from a
 clean checkout of commit d921c38, with the register side's synchronized core reset view, repair to
 the partition's own slew without margin and straps on the channel rails at the line buffers' halo
 edges. A first attempt at 64ec9d6 built the same partition up to its detailed route and was stopped
 in the top's detailed route once the grid probe had found the two rails without via stacks.
+
+The release 1.4 run (record ``release_1_4.rst``) built partition route 13 and top route 15 from a
+clean checkout of commit 78f1039. The release 1.5 run (record ``release_1_5.rst``) built partition
+route 14 and top route 16 from a clean checkout of commit 7ab9be1, with Metal2 and Metal3 pads of
+the kit's minimum area on the top's edge-rail and halo-rail via stacks. A first attempt at bb11bc1
+drew the Metal2 pads upright and stopped in the top's ECO on the placement check of blocked layers.
+The partition's sign-off inside the make (``signoff_part_17``) ran the kit's extra rules; the top's
+sign-off runs the main rules, and the own check ``check-drc-extra`` runs the extra rules on the
+top's GDS.
+

@@ -14,7 +14,8 @@ odb = "build/dmsc_top/6_final.odb"
 gds = "build/dmsc_top/6_final.gds"
 
 # The kit's main rules only, as a release of over 10,000 cells runs them. With the extra rules a
-# trial run on the top's GDS had not ended after two hours.
+# trial run on the top's GDS had not ended after two hours; the own check check-drc-extra runs
+# them on the top's GDS in tiles (tests/checks.mk).
 [decks]
 extra_rules = false
 
