@@ -9,7 +9,7 @@ The release 1.5 candidate was built by ``make signoff THREADS=8`` from a clean c
 It differs from release 1.4 only in the top's supply grid (see *Power*), since the RTL and the partition's inputs are unchanged, and the partition repeated its release 1.4 figures.
 Inside ``make signoff`` both sign-off runs passed, the partition's (``signoff_part_17``, 30 checks passed) and the top's (``signoff_top_16``, 31 checks passed), each against the figures recorded for release 1.4.
 Commit fe52565 adds the top's sign-off figures recorded from these databases.
-The release bars (``signoff run --release``) and ``make handoff`` have not been run on them, so the delivered views are still those of release 1.4, whose top GDS breaks the kit's minimum-area rules M2.d and M3.d at the edge-rail via stacks.
+On commit 77edc7e ``signoff run --release`` on the same databases ends in SIGNOFF PASS on both levels, but ``make handoff`` has not been run on them, so the delivered views are still those of release 1.4, whose top GDS breaks the kit's minimum-area rules M2.d and M3.d at the edge-rail via stacks.
 At release 1.4 (commit 78f1039, release commit 5056a7f) both levels passed ``signoff run --release`` (``signoff_part_16`` on ``dmsc_part_route_13``, ``signoff_top_15`` on ``dmsc_top_route_15``), and so they did at release 1.3 (commit d921c38, release commit c3865de, ``signoff_part_15`` on ``dmsc_part_route_12``, ``signoff_top_14`` on ``dmsc_top_route_14``).
 The outline, pins, macros, wire use, clocks, port budgets, supply straps, static drop, full-load power and scan chains below are measured on the release 1.5 runs.
 The own checks of flat timing, idle power, correlation and stage margin in the clean-checkout run of 7ab9be1 are quoted where the text names that run, and the idle power, correlation and stage margin tables below still name the release 1.4 runs, whose figures the 7ab9be1 run repeated (idle 3.46% against 3.45%, the same four correlation paths, no endpoint lost), and the other figures name the earlier runs that made them.

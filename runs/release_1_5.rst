@@ -2,8 +2,8 @@ Release 1.5 candidate: minimum-area pads on the top's edge-rail stacks, the kit'
 ========================================================================================================
 
 The release 1.5 candidate is the design and flow of commit 7ab9be1, with the top's sign-off figures
-recorded from its databases in commit fe52565. The release bars and the hand-off have not been run
-on it (below). It differs from release 1.4 by the top's grid, whose edge-rail
+recorded from its databases in commit fe52565. Both levels pass the release bars on its databases,
+but the hand-off has not been run (below). It differs from release 1.4 by the top's grid, whose edge-rail
 and halo-rail via stacks now carry Metal2 and Metal3 pads of the kit's minimum area, by the own
 check ``check-drc-extra``, which runs the kit's extra rules on the top's GDS, and by
 ``make test-dividers`` in CI. The RTL and the partition's flow inputs are those of release 1.4.
@@ -159,10 +159,19 @@ rules only (590 rules) and the note that the extra rules were not run.
 
 ``signoff run --record`` on the top's databases (commit 7ab9be1, 4 threads, beside the own checks)
 ended in SIGNOFF PASS (30 passed) and wrote the top's rows of ``runs/signoff.csv`` (commit fe52565);
-the partition's rows stand. ``signoff run --release`` on both levels was started at fe52565 and
-stopped after about 12 minutes, before any verdict, because with it the machine ran 20 jobs on 15
-cores and the own checks would not have ended in this session. The release bars and ``make handoff``
-are therefore not run on these databases.
+the partition's rows stand. ``signoff run --release`` on both levels was first started at fe52565
+and stopped after about 12 minutes, before any verdict, because with it the machine ran 20 jobs on
+15 cores. Once the own checks had ended it ran again, at commit 77edc7e (the records of this run,
+no change to a sign-off input but the pending list's text and a comment), on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmsc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dmsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+These runs are in ``build/signoff_release``; the top's ``levels`` check read the partition's run
+inside the make. ``make handoff`` has not been run on them, so the delivered views are still those
+of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +238,7 @@ run and the stopped release runs, which at times put 20 jobs on 15 cores.
 Unchecked
 ---------
 
-* The release bars and ``make handoff`` on these databases (above).
+* ``make handoff`` on these databases (above).
 * The strict antenna deck was not run on top route 16's GDS.
 * ``check-drc-extra`` leaves each partition's inside to the partition's own sign-off, so the top's
   TopMetal2 straps and their vias over a partition are checked only in its 40 um edge strip; the

@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Release 1.5 candidate
 
-Commit fe52565 records the top's figures of a clean-checkout run of commit 7ab9be1 (runs/signoff.csv), which no stage reads. A fresh clone beside the locked limits built both levels from an empty build folder with `make signoff THREADS=8` (runs/release_1_5.rst), and inside that make `signoff run` gives SIGNOFF PASS on the partition (`signoff_part_17`, 30 passed, the kit's extra DRC rules included) and on the top (`signoff_top_16`, 31 passed, its record check included). `signoff run --record` on the top's database wrote the new figures. The release bars (`signoff run --release`) and `make handoff` have not been run on these databases yet: both runs were started and stopped to give the machine to the own checks, so release 1.4 (commit 5056a7f, runs/release_1_4.rst) is still the last release, and its GDS breaks the kit's minimum-area rules M2.d and M3.d.
+Commit fe52565 records the top's figures of a clean-checkout run of commit 7ab9be1 (runs/signoff.csv), which no stage reads. A fresh clone beside the locked limits built both levels from an empty build folder with `make signoff THREADS=8` (runs/release_1_5.rst), and inside that make `signoff run` gives SIGNOFF PASS on the partition (`signoff_part_17`, 30 passed, the kit's extra DRC rules included) and on the top (`signoff_top_16`, 31 passed, its record check included). `signoff run --record` on the top's database wrote the new figures. On commit 77edc7e `signoff run --release` on the same databases gives SIGNOFF PASS on the partition (30 passed) and the top (31 passed). `make handoff` has not been run on them, so the delivered views are still those of release 1.4 (commit 5056a7f, runs/release_1_4.rst), whose GDS breaks the kit's minimum-area rules M2.d and M3.d.
 The own checks ran in the same make on its final databases: six of eight pass, the placement estimate (4 of 200 partition paths over 5%) fails and stands in signoff/pending, and `check-drc-extra` was stopped as it started inside the make and ran by hand on the same GDS in two parts, with no marker in any of its 109 tiles. The design is not signed off.
 
 The release 1.5 candidate differs from release 1.4 by the top's grid, whose edge-rail and halo-rail via stacks now carry Metal2 and Metal3 pads of the kit's minimum area (0.70 x 0.21 um along the rail), by the own check `check-drc-extra`, which runs the kit's extra DRC rules on the top's GDS, and by the benches of every allowed NUM_DIVIDERS in CI (`make test-dividers`). The release 1.4 GDS breaks the kit's minimum-area rules M2.d and M3.d at those stacks, which only the extra rules check. The RTL and the partition's inputs are those of release 1.4, and the partition's route 14 repeated its sign-off figures. Both outlines are whole numbers of rows: the partition is 264 rows (2020.32 x 997.92 um) and the top 735 rows (4080.48 x 2778.30 um, 11,336,798 um2).
@@ -58,7 +58,7 @@ Closed:
 - Every interface rule names its bench run; the top's register port and stream benches, with a wrong expectation and a one-line RTL change for each new check, run in CI (`make test-top`).
 - The register side decides every grant and start on `reg_clk` edges, and its requests leave one edge after the copy, so a register reset at the granting edge sends nothing: a timed simulation of the register side, placed with its own clock tree, sweeps both resets across the clock edges, with `clk` at its rated period where the register reset meets an idle handshake, and runs in CI (`make test-reset-race`); the bench run `scan_entry` enters shift mode in mid-frame with the RTL assertions on.
 - Constraints by mode and level, the flow library with its note for new blocks, the CI floorplan and flow checks (the partition's utilization band on its placement included), each seen to fail on its bad input.
-- Both levels passed `signoff run --release` at release 1.4 (`signoff_part_16`, `signoff_top_15`), and `make handoff` wrote every view from those runs (runs/release_1_4.rst). On the release 1.5 candidate both levels pass `signoff run` inside the clean-checkout `make signoff` (`signoff_part_17`, `signoff_top_16`); its release bars and hand-off are open (below).
+- Both levels passed `signoff run --release` at release 1.4 (`signoff_part_16`, `signoff_top_15`), and `make handoff` wrote every view from those runs (runs/release_1_4.rst). On the release 1.5 candidate both levels pass `signoff run` inside the clean-checkout `make signoff` (`signoff_part_17`, `signoff_top_16`) and `signoff run --release` at 77edc7e; its hand-off is open (below).
 - The hand-off SDCs propagate the clocks; `make handoff` reads each in a fresh OpenSTA session with the delivered netlist and stops if a clock stays ideal, and sees the flow's own SDC fail that check.
 - Both outlines on whole rows, the die area goal met, both utilization bands met on the final placements, and every channel rail of the top strapped to the grid (top `VDD` drop 0.169% on the release 1.5 candidate, 1.981% at release 1.2).
 - Flat timing across the hierarchy, stage margin on both levels, scan shift on the routed netlists and idle power on the routed levels; `make signoff` runs them on the final databases.
@@ -66,7 +66,7 @@ Closed:
 - The partition bench and the top's stream bench run with NUM_DIVIDERS 1, 2 and 4 in CI (`make test-dividers`), and both fail on a one-line change of the pipelined divider that only NUM_DIVIDERS 1 builds.
 
 Open:
-- The release bars and the hand-off of the release 1.5 candidate: `signoff run --release` on both levels and `make handoff` have not been run on the databases of the clean-checkout run of 7ab9be1. Until they pass, the delivered views are release 1.4's, whose top GDS breaks M2.d and M3.d at the edge-rail via stacks.
+- The hand-off of the release 1.5 candidate: both levels pass `signoff run --release` on the databases of the clean-checkout run of 7ab9be1 (at commit 77edc7e), but `make handoff` has not been run on them. Until it is, the delivered views are release 1.4's, whose top GDS breaks M2.d and M3.d at the edge-rail via stacks.
 
 Open (with its figure in signoff/pending):
 - Estimate against extraction: 4 of 200 partition paths over 5% (largest 6.25%), the three from `rst_n` to a slot clock gate, where the estimate reads the repeaters' loads high, and one 0.16 ns input path 9 ps apart; no per-layer fit made on one level passes on the other, so the kit's values stay; the same four paths on partition route 14 (runs/release_1_5.rst, runs/dmsc_part_correlation.rst).
@@ -79,7 +79,7 @@ Weaknesses, not in the pending list:
 - `check-drc-extra` checks the top's own TopMetal2 straps and their vias over each partition's inside only where they cross the 40 um edge strips, and the kit's extra rules have not been run on the top's GDS in one piece. Rules that reach past the tiles' 30 um halo (LBE, Pad) concern layers that the design does not draw.
 - Flat timing across the hierarchy leaves +0.026 ns of hold at the fast corner on the release 1.5 candidate (+0.008 ns at release 1.4), against +0.054 ns at the top's own sign-off (runs/release_1_5.rst).
 
-Both levels passed `signoff run --release` at release 1.4, whose top GDS breaks the kit's M2.d and M3.d rules, and both pass `signoff run` on the release 1.5 candidate, whose release bars have not been run. The design is not signed off while those are open and the estimate-against-extraction check fails.
+Both levels passed `signoff run --release` at release 1.4, whose top GDS breaks the kit's M2.d and M3.d rules, and both pass `signoff run --release` on the release 1.5 candidate, whose hand-off has not been run. The design is not signed off while those are open and the estimate-against-extraction check fails.
 
 ## Layout of the repository
 
@@ -111,7 +111,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 | `make check-floorplan-top`, `make test-flow-checks-top` | the top's floorplan check and its failure cases on its global placement, which needs the routed partition's views |
 | `make dmsc_part`, `make dmsc_top` | each level through detailed placement |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level (the partition's beside the top's back end), the own checks and the checksum of every stage's output |
-| `make check-drc-extra`, `make test-check-drc-extra` | the kit's extra DRC rules on the top's signed-off GDS in tiles, THREADS at a time (about an hour at six), and the check's bad case, a window round one edge-rail via stack with its pads taken away |
+| `make check-drc-extra`, `make test-check-drc-extra` | the kit's extra DRC rules on the top's signed-off GDS in tiles, THREADS at a time (about two hours of wall time at six, 40,000 s of deck time on top route 16), and the check's bad case, a window round one edge-rail via stack with its pads taken away |
 | `make power-sources` | the top's supply sources in signoff/dmsc_top.power.toml, from its final database |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff, the SDCs written with the clocks propagated and checked so in a fresh OpenSTA session |
 
