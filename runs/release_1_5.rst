@@ -63,7 +63,7 @@ named above (one tile each, 121 to 264 s):
    window 2807.28 1739.04 2867.28 1799.04 um: CHECK-DRC-EXTRA PASS dmsc_top: 1 tiles, slowest 264 s, 0 markers of the kit's extra rules
 
 The whole check ran by hand on the same GDS, outside the make, in two parts, since its first run at
-six tiles at a time (from 01:19) would not have ended in the session. That run was stopped at 03:00
+six tiles at a time (from 01:19) would have taken about two hours. That run was stopped at 03:00
 once it had done the 84 tiles below y 1820.38 um (3.906 mm2), which its own functions count with
 no marker. A second run with ``--window -0.24 1820.38 4080.72 2778.93`` (4 tiles at a time) did the
 29 tiles above, with the same tile outlines, and passed:
